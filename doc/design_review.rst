@@ -178,9 +178,9 @@ J.
        a beat offered from the first cycle after ``rst_n`` was taken twice.
      - serious
      - The slice takes a beat only on the gated ready that the pin shows.
-     - none yet: the top bench passed with the fault in place, so it needs a case that
-       offers a beat from the first cycle after ``rst_n`` and checks COUNTER 0 against
-       the handshakes seen at the pin
+     - ``frag_resolver_tb +test=ingress_release``, which fails on the fault of commit
+       e5c4770 because COUNTER 0 then reads one beat more than the handshakes seen at the
+       pin after every release.
    * - J
      - Edge counts after an asynchronous release can be one later than the plan states
        (``s_axis_tready`` opens at the fourth or fifth edge), and the shortest released

@@ -34,6 +34,7 @@ module frag_resolver_tb;
   localparam int FLAG_WAIT = 1;
   localparam int FLAG_CUT = 2;
   localparam int FLAG_HOLD = 8;
+  localparam int FLAG_RELEASE = 16;
   localparam int RESET_CLK = 1;
   localparam int RESET_APB = 2;
   localparam int RESET_BOTH = 3;
@@ -521,7 +522,13 @@ module frag_resolver_tb;
     op = op_mem[index];
     case (int'(op[79:64]))
       1: apb_write(op[43:32], op[31:0]);
-      2: apb_expect(op[43:32], op[31:0], "case read");
+      2: begin
+        if (op[43:32] >= ADDR_COUNTER && op[43:32] < ADDR_COUNTER + 12'd48)
+          apb_expect(op[43:32], op[31:0], $sformatf("COUNTER %0d after segment %0d",
+                                                    (op[43:32] - ADDR_COUNTER) / 4, current_segment));
+        else
+          apb_expect(op[43:32], op[31:0], "case read");
+      end
       3: apb_wait_idle(op[31:0]);
       default: fail($sformatf("bad case operation %0d", op[79:64]));
     endcase
@@ -552,7 +559,10 @@ module frag_resolver_tb;
   endtask
 
   // rst_n drops every partial record and every record not yet sent
+  int accepted_at_reset = 0;
+
   always @(negedge rst_n) begin
+    accepted_at_reset = accepted;
     for (int i = 0; i < 128; i++) begin
       record_open[i] = 1'b0;
       record_bad[i] = 1'b0;
@@ -573,10 +583,15 @@ module frag_resolver_tb;
   endtask
 
   task automatic send_beats(int first, int count);
-    int gap;
     // outputs are sampled at the edge and inputs change DRIVE_NS after it
     @(posedge clk);
     #(DRIVE_NS);
+    offer_beats(first, count);
+  endtask
+
+  // from now on, each beat held until the pin takes it; a gap counts edges before the beat
+  task automatic offer_beats(int first, int count);
+    int gap;
     for (int i = first; i < first + count; i++) begin
       gap = int'(beat_mem[i][719:704]);
       if (gap > 0) begin
@@ -1141,6 +1156,112 @@ module frag_resolver_tb;
     endcase
   endtask
 
+  // INGRESS FROM A RELEASE
+  // Each released part offers its first beat at the rst_n release or one edge later, and
+  // holds it until the pin takes it. The block must take exactly the beats handshaken at
+  // the pin, which COUNTER 0 and the model's counters and records show.
+  longint release_cycle = 0;
+
+  task automatic check_since_reset(int s);
+    logic [31:0] value;
+    int handshakes;
+    handshakes = accepted - accepted_at_reset;
+    apb_read(ADDR_COUNTER, value);
+    if (value !== 32'(handshakes))
+      fail($sformatf("part %0d: COUNTER 0 reads %0d after %0d ingress handshakes since rst_n", s, value,
+                     handshakes));
+    else
+      $display("part %0d: COUNTER 0 reads %0d, the ingress handshakes since rst_n", s, value);
+  endtask
+
+  // rst_n inside a cycle that carries an ingress transfer, released at the given phase
+  task automatic reset_during_transfer(int s, real release_phase);
+    int target;
+    real phase;
+    bit found;
+    target = accepted + seg_trigger(s);
+    wait (accepted >= target);
+    phase = 0.2 + 0.6 * real'($urandom_range(1000)) / 1000.0;
+    found = 1'b0;
+    for (int i = 0; i < 200 && !found; i++) begin
+      #(0.1 * period_ns);
+      found = s_axis_tvalid && s_axis_tready;
+      if (!found)
+        @(posedge clk);
+    end
+    if (!found)
+      fail($sformatf("part %0d: no ingress transfer to reset", s));
+    #((phase - 0.1) * period_ns);
+    rst_n = 1'b0;
+    traffic_abort = 1'b1;
+    $display("part %0d: rst_n at %0.2f of a cycle with an ingress transfer, after %0d beats", s, phase,
+             accepted - target + seg_trigger(s));
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(release_phase * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic report_first_take(int s);
+    string offered;
+    offered = beat_mem[seg_first_beat(s)][719:704] == 0 ? "as rst_n rose" : "from the next edge";
+    if (accepted > accepted_at_reset && accepted_at_reset < MAX_BEATS)
+      $display("part %0d: first beat offered %s, taken at edge %0d after rst_n rose", s, offered,
+               accept_cycle[accepted_at_reset] - release_cycle + 1);
+  endtask
+
+  task automatic test_ingress_release();
+    bit released;
+    bit counted;
+    real release_phase;
+    realtime release_time;
+    released = 1'b0;
+    counted = 1'b0;
+    reset_drops = 1'b1;
+    for (int s = 0; s < segment_total; s++) begin
+      if ((seg_flags(s) & FLAG_WAIT) != 0)
+        wait_records(s - 1);
+      if (counted) begin
+        report_first_take(s - 1);
+        check_since_reset(s - 1);
+      end
+      for (int i = seg_first_op(s); i < seg_first_op(s) + seg_ops(s); i++)
+        run_op(i);
+
+      // a released part starts at the rise of rst_n, its own or the cut part's
+      if ((seg_flags(s) & FLAG_RELEASE) != 0) begin
+        release_phase = real'(seg_trigger(s)) / 100.0;
+        if (!released)
+          clk_reset(RESET_CYCLES, release_phase);
+        else if ($realtime != release_time)
+          fail($sformatf("part %0d: not offered at the release of rst_n", s));
+        release_cycle = cycle;
+      end
+      current_segment = s;
+      traffic_abort = 1'b0;
+      if ((seg_flags(s) & FLAG_RELEASE) != 0) begin
+        offer_beats(seg_first_beat(s), seg_beats(s));
+      end else if (seg_reset(s) == RESET_CLK) begin
+        release_phase = s + 1 < segment_total ? real'(seg_trigger(s + 1)) / 100.0 : 0.5;
+        fork
+          send_beats(seg_first_beat(s), seg_beats(s));
+          reset_during_transfer(s, release_phase);
+        join
+        release_time = $realtime;
+      end else begin
+        send_beats(seg_first_beat(s), seg_beats(s));
+      end
+      released = seg_reset(s) == RESET_CLK;
+      counted = (seg_flags(s) & FLAG_RELEASE) != 0;
+    end
+
+    wait_records(segment_total - 1);
+    if (counted) begin
+      report_first_take(segment_total - 1);
+      check_since_reset(segment_total - 1);
+    end
+    check_counters();
+  endtask
+
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed))
@@ -1166,6 +1287,7 @@ module frag_resolver_tb;
       "apb": test_apb();
       "resets": test_resets();
       "lane_order", "hash_collision", "policies", "limits": test_stream();
+      "ingress_release": test_ingress_release();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

@@ -32,9 +32,11 @@ ADDR_STATUS = 0x00C
 ADDR_TRIE_ADDR = 0x010
 ADDR_TRIE_DATA = 0x014
 ADDR_TRIE_CMD = 0x024
+ADDR_COUNTER = 0x040
 
 # APB OPERATION CODES
 OP_WRITE = 1
+OP_EXPECT = 2
 OP_POLL = 3
 
 # SEGMENT FLAGS
@@ -42,6 +44,7 @@ FLAG_WAIT = 1         # wait for every earlier record before this segment
 FLAG_CUT = 2          # rst_n during this segment: its records may be lost
 FLAG_EXPIRE = 4       # open contexts time out after the traffic
 FLAG_HOLD = 8         # m_axis_tready stays low until the traffic has been sent
+FLAG_RELEASE = 16     # rst_n ends just before this segment (see run_ingress_release)
 
 # RESET ACTIONS
 RESET_NONE = 0
@@ -112,6 +115,7 @@ class Segment:
         self.beats = []
         self.records = []
         self.expire_hashes = set()    # flows whose contexts time out before the beats
+        self.check_counters = False   # the next segment reads every counter first
 
     def write(self, addr, data):
         self.ops.append((OP_WRITE, addr, data))
@@ -384,7 +388,9 @@ class Expectation:
             self.model.default_policy = (data >> 4) & 7
 
     def run(self, case):
-        for segment in case.segments:
+        for number, segment in enumerate(case.segments):
+            if segment.flags & FLAG_RELEASE:
+                self.reset_clk()
             if segment.flags & FLAG_WAIT:
                 self.model.drain()
             for op in segment.ops:
@@ -399,6 +405,10 @@ class Expectation:
             if segment.flags & FLAG_EXPIRE:
                 self.model.expire_open()
             segment.records = self.model.records[before:]
+            if segment.check_counters:
+                reads = [(OP_EXPECT, ADDR_COUNTER + 4 * k, value)
+                         for k, value in enumerate(self.model.counters)]
+                case.segments[number + 1].ops[:0] = reads
             if segment.reset in (RESET_APB, RESET_BOTH, RESET_APB_THEN_CLK):
                 self.reset_apb()
             if segment.reset in (RESET_CLK, RESET_BOTH, RESET_APB_THEN_CLK):
@@ -422,10 +432,12 @@ def write_case(case, folder):
     records.memh   [31:0] hash, [33:32] status, [47:36] length, [63:48] first egress word,
                    [79:64] beats, [95:80] segment
     egress.memh    [511:0] tdata, [575:512] tkeep
-    ops.memh       [31:0] data, [63:32] address, [79:64] 1 write, 3 poll STATUS until data bits clear
+    ops.memh       [31:0] data, [63:32] address, [79:64] 1 write, 2 read and compare,
+                   3 poll STATUS until data bits clear
     segments.memh  [15:0] first beat, [31:16] beats, [47:32] first record, [63:48] records,
                    [79:64] first op, [95:80] ops, [103:96] reset, [111:104] flags,
-                   [127:112] beats accepted before the reset
+                   [127:112] beats accepted before the reset, or with FLAG_RELEASE the
+                   release phase in hundredths of a clk period
     counters.memh  COUNTER 0 to 11 at the end
     sizes.memh     beats, records, egress words, ops, segments"""
     os.makedirs(folder, exist_ok=True)
@@ -985,6 +997,49 @@ def run_resets(case):
     final.beats = mixed_traffic(case, ALL_LANES, 3, pool=2, overlap_share=0.5)
 
 
+def run_ingress_release(case):
+    """Parts that each start at a rst_n release. A part's first beat is offered in the cycle
+    in which rst_n rises (gap 0) or from the first edge after it (gap 1), and held until the
+    pin takes it. A released part's trigger is the release phase in hundredths of a clk
+    period. A cut part asserts rst_n during a transfer after `trigger` beats, and the
+    released part after it starts at that reset's release. Every released part is followed
+    by reads of all counters, which must count exactly its own beats."""
+    rng = case.rng
+
+    def small(lane, length, pieces=1):
+        return datagram(case, lane, fragment_set(case, length, pieces, shuffle=False))
+
+    def released(flags, phase, gap, head, others):
+        segment = case.segment(flags=flags | FLAG_RELEASE, trigger=phase)
+        segment.beats = head.beats() + interleave(rng, others)
+        segment.beats[0].gap = gap
+        segment.check_counters = True
+        return segment
+
+    def cut(trigger):
+        segment = case.segment(flags=FLAG_WAIT | FLAG_CUT, reset=RESET_CLK, trigger=trigger)
+        segment.beats = interleave(rng, [small(lane, rng.randrange(64, 400), rng.randint(1, 3))
+                                         for lane in ALL_LANES])
+        return segment
+
+    # one-beat datagram, from the first cycle after the release
+    released(0, 30, 1, small(1, 40), [small(4, 100, 2), small(6, 24)])
+    # first beat of a three-beat fragment, offered as rst_n rises
+    released(FLAG_WAIT, 70, 0, small(3, 150), [small(5, 64), small(0, 72, 2)])
+    # first of two fragments, offered as rst_n rises early in its cycle
+    released(FLAG_WAIT, 10, 0, small(0, 120, 2), [small(2, 200, 3)])
+    # rst_n rises late in its cycle, and the next datagram takes the same lane
+    released(FLAG_WAIT, 90, 1, small(7, 8), [small(7, 300, 2), small(3, 16)])
+
+    # rst_n during a transfer, then the first beat at its release
+    cut(9)
+    released(0, 50, 1, small(2, 64), [small(6, 130, 2), small(1, 40)])
+    cut(14)
+    last = released(0, 20, 0, small(5, 180, 2), [small(4, 8)])
+    # the bench's final counter check covers the last part
+    last.check_counters = False
+
+
 def run_limits(case):
     rng = case.rng
     # every context of every lane open, and one more first beat with none draining
@@ -1155,6 +1210,7 @@ RUNS = {
     "hash_collision": run_hash_collision,
     "policies": run_policies,
     "limits": run_limits,
+    "ingress_release": run_ingress_release,
 }
 
 
