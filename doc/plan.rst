@@ -680,7 +680,7 @@ the lane's first synthesis has done so for the outline and the die.
      - scaled with the outline, about 29 um (planned)
    * - die
      - about 890 x 305 um
-     - about 1,005 x 337 um (derived from the new outline)
+     - 1,004.8 x 364.0 um (lane outline and a 108 um spine)
    * - lanes
      - two rows of four, bottom row R0, top row MX, pin edges facing the spine
      -
@@ -718,13 +718,17 @@ pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to 
 
 The die is four lanes and three channels per row (4 x 225 + 3 x 10.8 = 932 um) plus a
 west column of about 65 um (ingress stage, dispatcher, APB register file, clock root) and
-the egress merge at the east end, about 1,005 um in all. Its height is two lanes and an
-81 um spine, about 337 um, so the die stays about three times as wide as tall. The top's
+the egress merge at the east end, about 1,005 um in all. Its height is two lanes and a
+108 um spine, about 364 um, so the die is about 2.8 times as wide as tall. The top's
 first synthesis is about two and a half times its 16,000-cell estimate, mostly flops of
 the port registers, the dispatch queue, the spine stages and the output FIFO, and still
 fills only a small part of the spine and the west column. The spine
-carries about 1,600 horizontal signals (two ingress slots, the egress bus, grants,
-credits, the trie broadcast, configuration and events) on M2, M4 and M6. Ingress pins are
+carries the two ingress slots, the egress bus, grants, credits, the trie broadcast,
+configuration and events on M2, M4 and M6. Across lane column 1 about 3,000 nets cross
+the spine, since the ingress slots run east to the middle stage at the spine's centre and
+back west to the lane stages of columns 0 and 1 beside the egress bus. An 81 um spine
+(about 4,500 horizontal tracks after the router's reserve) overflowed there in global
+routing, so the spine is 108 um tall (top runs 23 and 24). Ingress pins are
 on the west edge around the spine, egress pins on the east edge around the spine, and
 APB, ``pclk``, ``clk`` and the resets at the southwest corner.
 

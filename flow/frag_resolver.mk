@@ -23,9 +23,14 @@ TOP_PERIOD_PS := 889
 # PLACEMENT
 TOP_SDC := constraints/frag_resolver_func.sdc
 TOP_PLACE_REPAIR_TIMING := 1
+# The spine's logic is spread at 45% with routability on, which took the
+# first global route's overflow from 27,607 to 18,386 on an 81 um spine.
+# At 45% without routability the placer diverged (GPL-0305).
+TOP_PLACE_DENSITY := 0.45
+TOP_PLACE_ROUTABILITY := 1
 
 export TOP_RTL TOP_OWN_RTL TOP_BUILD TOP_THREADS TOP_LANE_LEF TOP_LANE_LIB TOP_PERIOD_PS TOP_SDC \
-  TOP_PLACE_REPAIR_TIMING
+  TOP_PLACE_REPAIR_TIMING TOP_PLACE_DENSITY TOP_PLACE_ROUTABILITY
 
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -95,7 +100,8 @@ top-power-sources: $(TOP_BUILD)/3_pdn.odb
 # PLACEMENT
 $(TOP_STAMPS)/place.sum: $(TOP_BUILD)/3_pdn.odb FORCE
 	$(call top_stamp,place,$< $(TOP_LANE_LIB) flow/top/4_place.tcl flow/top/scan.tcl \
-	  flow/lane/scan_swap.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_PLACE_REPAIR_TIMING))
+	  flow/lane/scan_swap.tcl $(TOP_COMMON) $(TOP_SDC),$(TOP_PLACE_REPAIR_TIMING) $(TOP_PLACE_DENSITY) \
+	  $(TOP_PLACE_ROUTABILITY) $(TOP_LAYER_ADJUSTMENT))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.sum
 	$(call top_run,4_place,$(TOP_OPENROAD) flow/top/4_place.tcl)

@@ -33,8 +33,10 @@ TOP_HOLD_BUFFER_PERCENT := 35
 TOP_MAX_UTILIZATION := 85
 
 # ROUTING
-# Signals route M2 to M7, and the clock's inner nets, trunk included, on M6
-# and M7 alone. Over the lanes the top has M7 only.
+# Signals route M2 to M7, and clock nets M6 and M7 only. Over the lanes the
+# top has M7 only. With clocks on M2 to M7 the router took the trunk down to
+# the thin layers, and the insertion at global route grew from 768 ps to
+# 1,466 ps for 9% less overflow (top run 23).
 TOP_MIN_ROUTING_LAYER := M2
 TOP_MAX_ROUTING_LAYER := M7
 TOP_MIN_CLOCK_LAYER := M6
@@ -53,8 +55,10 @@ TOP_GROUTE_REPAIR := 0
 TOP_GROUTE_TNS_PERCENT := 20
 TOP_GROUTE_HOLD_MARGIN := 5
 # The first pass of the detailed route took 90 minutes with three threads
-# under the overflow above and left 114,942 violations.
-TOP_ROUTE_ITERATIONS := 64
+# under back 02's overflow and left 114,942 violations. Past 20 passes a
+# route that has not converged is stopped, so that the stage ends.
+TOP_ROUTE_ITERATIONS := 20
+TOP_ROUTE_THREADS := 7
 
 # FINAL
 # Decap cells fill the long empty rows of the spine and the west column, and
@@ -71,7 +75,7 @@ export TOP_BACK_BUILD TOP_BACK_PLACED TOP_BACK_LANE_VIEWS TOP_BACK_THREADS \
   TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_LANE_TAP_BUFFER TOP_CTS_CLOCK_GATE TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
   TOP_CTS_ARGS TOP_CTS_DELAY_BUFFER TOP_CTS_DELAY_STAGE_PS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT \
   TOP_MAX_UTILIZATION TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LAYER_ADJUSTMENT TOP_GROUTE_ITERATIONS TOP_GROUTE_REPAIR \
-  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_FILL_CELLS TOP_FINAL
+  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_FILL_CELLS TOP_FINAL
 
 TOP_BACK_STAMPS := $(TOP_BACK_BUILD)/stamps
 TOP_BACK_LOGS := $(TOP_BACK_BUILD)/logs
@@ -132,7 +136,7 @@ $(TOP_BACK_BUILD)/6_groute.odb: $(TOP_BACK_STAMPS)/groute.sum
 # DETAILED ROUTE
 $(TOP_BACK_STAMPS)/route.sum: $(TOP_BACK_BUILD)/6_groute.odb FORCE
 	$(call top_back_stamp,route,$< flow/top/7_route.tcl flow/top/back.tcl flow/common/platform.tcl,\
-	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_ITERATIONS))
+	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
 
 $(TOP_BACK_BUILD)/7_route.odb: $(TOP_BACK_STAMPS)/route.sum
 	$(call top_back_run,7_route,$(TOP_BACK_OPENROAD) flow/top/7_route.tcl)

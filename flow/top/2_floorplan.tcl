@@ -33,11 +33,14 @@ if {[llength $lanes] != 8} {
 
 # DIE AND CORE
 # The spine carries the ingress slots, the egress bus, trie broadcast,
-# configuration and events between the rows on M2, M4 and M6.
+# configuration and events between the rows on M2, M4 and M6. Its height is
+# set by the route across lane column 1, where about 3,000 nets cross: the
+# ingress bus to the spine's centre and back west to columns 0 and 1, and
+# the egress bus. An 81 um spine overflowed there in global routing.
 set margin 1.08                             ;# core inset, four rows
 set west_column 64.8                        ;# ingress, dispatcher, APB, clock root
 set channel 10.8                            ;# plain channel between lanes of a row
-set spine 81.0                              ;# between the rows' pin edges
+set spine 108.0                             ;# between the rows' pin edges
 set east_margin 5.4
 
 set lane_pitch [expr {$lane_width + $channel}]

@@ -44,7 +44,17 @@ set scan_enable_net [[$scan_enable_buffer findITerm Y] getNet]
 $scan_enable_net setDoNotTouch 1
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# With routability on, the placer inflates cells where its estimate of the
+# route overflows, so it needs the global router's layer adjustments.
+set place_args {}
+if {$::env(TOP_PLACE_ROUTABILITY)} {
+  foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal M2-M7
+  lappend place_args -routability_driven
+}
+global_placement -timing_driven {*}$place_args -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 write_db $build/4_1_global_place.odb
 
 $scan_enable_net setDoNotTouch 0
@@ -62,6 +72,8 @@ if {$::env(TOP_PLACE_REPAIR_TIMING)} {
 }
 
 # DETAILED PLACEMENT
+# No padding here: with fences, the legalizer crashes in its padding check
+# (signal 11 in PlacementDRC::checkPadding, global or by master alike).
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

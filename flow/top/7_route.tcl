@@ -1,6 +1,7 @@
 source flow/top/back.tcl
 
 read_db $build/6_groute.odb
+set_thread_count $::env(TOP_ROUTE_THREADS)
 
 # DETAILED ROUTE
 set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
