@@ -4,15 +4,28 @@
 LANE_BACK_THREADS := 8
 # SLVT buffers throughout, and the strong buffer at the root too, since
 # the root now stands at the clock pin and the port's driver sees only
-# its input. Register leaves take 30 flops within 40 um. The clock gates
+# its input. Register leaves take 20 flops within 30 um. The clock gates
 # are leaves of their own, in clusters of 8 within 25 um.
 LANE_CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 LANE_CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-LANE_CTS_ARGS := -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
+LANE_CTS_ARGS := -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 25
-# Each copy of a gate drives at most 24 registers directly.
-LANE_CTS_CLOCK_GATE := ICGx4_ASAP7_75t_SL
-LANE_CTS_GATE_SINKS := 24
+# The specification's clock-pin slew limit, which the tree must meet at
+# SS. Each copy of a gate drives at most 16 registers within 20 um (half
+# perimeter); copies of 24 registers along a chain reached 130 ps at TT.
+LANE_CLOCK_SLEW_LIMIT := 60
+LANE_CTS_CLOCK_GATE := ICGx5_ASAP7_75t_SL
+LANE_CTS_GATE_SINKS := 16
+LANE_CTS_GATE_SPAN := 20
+# Longest clock wire without a buffer, in um: 40 keeps every tree pin
+# within 55 ps at SS on placement parasitics.
+LANE_CTS_MAX_WIRE := 40
+# Leaf drivers clocked ahead of the 90th percentile of register arrivals
+# get a BUFx2 for each 15 ps that they lie ahead: skew at SS fell from 150
+# to 45 ps on the tree of lane run 11's placement, for 4,474 buffers.
+LANE_CTS_BALANCE_BUFFER := BUFx2_ASAP7_75t_SL
+LANE_CTS_BALANCE_STEP := 15
+LANE_CTS_BALANCE_PERCENTILE := 90
 LANE_SETUP_MARGIN := 0
 # Sign-off times one corner a session, and the lane loses 4 to 6 ps of
 # hold in flat timing at the top, so the flow repairs hold with a margin
@@ -40,14 +53,31 @@ LANE_MIN_CLOCK_LAYER := M4
 # global routing: at 0.45 the same lane routed globally with no overflow
 # and 55% of M2 in use.
 LANE_LAYER_ADJUSTMENT := M2 0.45 M3 0.15 M4 0.15 M5 0 M6 0
+# Over the ingress region of placement, routing used 75 to 90% of M3 to
+# M6 and the router failed there, so global routing keeps 15% of M4 free
+# there, and through-nets pass elsewhere. Vertical layers keep their
+# capacity, since the pins' own nets drop on them: with 15% of M3 and M5
+# kept free as well, the region overflowed by 247 after 30 rounds. M6 is
+# left alone too, since the region adjustment wrapped its edges of zero
+# capacity to 65,531 (GRT-0113).
+LANE_INGRESS_ROUTE_ADJUSTMENT := M4 0.15
 # The router's first ten passes take about 70 minutes on eight threads
 # and leave about 1,500 violations. Left to its 64 passes it stalled near
 # 900 from the twelfth pass on, at five minutes a pass, so the stage
 # stops after its tenth.
 LANE_ROUTE_ITERATIONS := 9
 
+# ECO
+# Repair on the extracted routed lane, with the margins that sign-off's
+# own extraction leaves, and a buffer at every port that meets logic. The
+# port buffer is the RVT BUFx2 of the port budgets, which also keeps the
+# RVT implant layers that the placed lane's abstract lists.
+LANE_ECO_SETUP_MARGIN := 3
+LANE_ECO_HOLD_MARGIN := 5
+LANE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
+
 # FINAL
-LANE_ROUTED_SOURCE := 7_route
+LANE_ROUTED_SOURCE := 9_eco
 # One filler family for each threshold voltage, since the filler next to a
 # cell must carry its implant.
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -55,24 +85,25 @@ LANE_FINAL := $(LANE_BUILD)/final
 LANE_SIGNOFF_OUT := build/signoff/$(LANE_TOP)
 LANE_SIGNOFF_JOBS := 8
 
-export LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_ARGS LANE_CTS_CLOCK_GATE LANE_CTS_GATE_SINKS LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_HOLD_BUFFER_PERCENT LANE_MAX_UTILIZATION \
-  LANE_GROUTE_TNS_PERCENT LANE_GROUTE_HOLD_MARGIN LANE_MIN_ROUTING_LAYER LANE_MIN_CLOCK_LAYER LANE_LAYER_ADJUSTMENT LANE_ROUTE_ITERATIONS \
-  LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
+export LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_ARGS LANE_CLOCK_SLEW_LIMIT LANE_CTS_CLOCK_GATE LANE_CTS_GATE_SINKS LANE_CTS_GATE_SPAN LANE_CTS_MAX_WIRE LANE_CTS_BALANCE_BUFFER LANE_CTS_BALANCE_STEP LANE_CTS_BALANCE_PERCENTILE LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_HOLD_BUFFER_PERCENT LANE_MAX_UTILIZATION \
+  LANE_GROUTE_TNS_PERCENT LANE_GROUTE_HOLD_MARGIN LANE_MIN_ROUTING_LAYER LANE_MIN_CLOCK_LAYER LANE_LAYER_ADJUSTMENT LANE_INGRESS_ROUTE_ADJUSTMENT LANE_ROUTE_ITERATIONS \
+  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
 
 LANE_BACK_COMMON := $(LANE_COMMON) flow/lane/back.tcl $(LANE_SDC)
 LANE_BACK_OPENROAD := LANE_THREADS=$(LANE_BACK_THREADS) openroad -no_init -no_splash -threads $(LANE_BACK_THREADS) -exit
 
-.PHONY: lane-cts lane-groute lane-route lane-final lane-final-views lane-signoff lane-picture
+.PHONY: lane-cts lane-groute lane-route lane-eco lane-final lane-final-views lane-signoff lane-picture
 
 lane-cts: $(LANE_BUILD)/5_cts.odb
 lane-groute: $(LANE_BUILD)/6_groute.odb
 lane-route: $(LANE_BUILD)/7_route.odb
+lane-eco: $(LANE_BUILD)/9_eco.odb
 lane-final: $(LANE_FINAL)/$(LANE_TOP).gds
 
 # CLOCK TREE
 $(LANE_STAMPS)/cts.sum: $(LANE_BUILD)/4_place.odb FORCE
 	$(call lane_stamp,cts,$< flow/lane/5_cts.tcl $(LANE_BACK_COMMON),\
-	  $(LANE_CTS_ROOT_BUFFER) $(LANE_CTS_BUFFERS) $(LANE_CTS_ARGS) $(LANE_CTS_CLOCK_GATE) $(LANE_CTS_GATE_SINKS) $(LANE_SETUP_MARGIN) $(LANE_HOLD_MARGIN) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
+	  $(LANE_CTS_ROOT_BUFFER) $(LANE_CTS_BUFFERS) $(LANE_CTS_ARGS) $(LANE_CLOCK_SLEW_LIMIT) $(LANE_CTS_CLOCK_GATE) $(LANE_CTS_GATE_SINKS) $(LANE_CTS_GATE_SPAN) $(LANE_CTS_MAX_WIRE) $(LANE_CTS_BALANCE_BUFFER) $(LANE_CTS_BALANCE_STEP) $(LANE_CTS_BALANCE_PERCENTILE) $(LANE_SETUP_MARGIN) $(LANE_HOLD_MARGIN) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
 
 $(LANE_BUILD)/5_cts.odb: $(LANE_STAMPS)/cts.sum
 	$(call lane_run,5_cts,$(LANE_BACK_OPENROAD) flow/lane/5_cts.tcl)
@@ -80,9 +111,9 @@ $(LANE_BUILD)/5_cts.odb: $(LANE_STAMPS)/cts.sum
 
 # GLOBAL ROUTE
 $(LANE_STAMPS)/groute.sum: $(LANE_BUILD)/5_cts.odb FORCE
-	$(call lane_stamp,groute,$< flow/lane/6_groute.tcl $(LANE_BACK_COMMON),\
+	$(call lane_stamp,groute,$< flow/lane/6_groute.tcl flow/lane/ingress.tcl $(LANE_BACK_COMMON),\
 	  $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) $(LANE_LAYER_ADJUSTMENT) \
-	  $(LANE_SETUP_MARGIN) $(LANE_GROUTE_TNS_PERCENT) $(LANE_GROUTE_HOLD_MARGIN) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
+	  $(LANE_INGRESS_ROUTE_ADJUSTMENT) $(LANE_SETUP_MARGIN) $(LANE_GROUTE_TNS_PERCENT) $(LANE_GROUTE_HOLD_MARGIN) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
 
 $(LANE_BUILD)/6_groute.odb: $(LANE_STAMPS)/groute.sum
 	$(call lane_run,6_groute,$(LANE_BACK_OPENROAD) flow/lane/6_groute.tcl)
@@ -96,6 +127,19 @@ $(LANE_STAMPS)/route.sum: $(LANE_BUILD)/6_groute.odb FORCE
 $(LANE_BUILD)/7_route.odb: $(LANE_STAMPS)/route.sum
 	$(call lane_run,7_route,$(LANE_BACK_OPENROAD) flow/lane/7_route.tcl)
 	@grep -E 'DRT-0199|violations' $(LANE_LOGS)/7_route.log | tail -2
+
+# ECO
+$(LANE_STAMPS)/eco.sum: $(LANE_BUILD)/7_route.odb FORCE
+	$(call lane_stamp,eco,$< flow/lane/9_eco_rc.tcl flow/lane/9_eco.tcl flow/lane/9_eco_route.tcl flow/lane/ingress.tcl \
+	  $(LANE_BACK_COMMON),$(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) $(LANE_LAYER_ADJUSTMENT) \
+	  $(LANE_INGRESS_ROUTE_ADJUSTMENT) $(LANE_ROUTE_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) \
+	  $(LANE_ECO_PORT_BUFFER) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
+
+$(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/eco.sum
+	$(call lane_run,9_eco_rc,$(LANE_BACK_OPENROAD) flow/lane/9_eco_rc.tcl)
+	$(call lane_run,9_eco,$(LANE_BACK_OPENROAD) flow/lane/9_eco.tcl)
+	$(call lane_run,9_eco_route,$(LANE_BACK_OPENROAD) flow/lane/9_eco_route.tcl)
+	@grep -E '^9_eco' $(LANE_LOGS)/9_eco.log; grep -E 'DRT-0199' $(LANE_LOGS)/9_eco_route.log | tail -1
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(LANE_STAMPS)/final.sum: $(LANE_BUILD)/$(LANE_ROUTED_SOURCE).odb FORCE

@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/utilization.tcl
+source flow/lane/ingress.tcl
 
 read_lane_libs SS
 read_db $build/3_pdn.odb
@@ -21,9 +22,17 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -setup -from [get_ports scan_en]
 
+# INGRESS FAN-OUT
+# A partial blockage over the ingress region holds global placement to
+# LANE_INGRESS_DENSITY percent there. It is removed before legalization,
+# since the detailed placer counts its sites as outside the rows.
+set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[ingress_region]]
+$blockage setMaxDensity $::env(LANE_INGRESS_DENSITY)
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(LANE_PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
+odb::dbBlockage_destroy $blockage
 write_db $build/4_1_global_place.odb
 
 # SCAN CHAINS

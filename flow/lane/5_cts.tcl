@@ -11,14 +11,17 @@ set block [ord::get_db_block]
 # Each RTL gate drives one register group of 57 to 379 flops, spread over
 # up to 100 um. Under one gate the tree builder puts two or three buffer
 # levels, so the gate is clocked that much ahead of its registers and
-# every enable path loses the time. Each gate is therefore copied until a
-# copy drives at most LANE_CTS_GATE_SINKS registers directly, so that the
-# gate takes the place of a leaf buffer. A copy takes a run of registers
+# every enable path loses the time. Each gate is therefore copied so that
+# a copy takes the place of a leaf buffer. A copy takes a run of registers
 # that follow each other in a scan chain, which the stitch ordered by
 # location within the group: the copy is placed at their centre, and
 # every shift path inside the run launches and captures on one net.
+# A run ends at LANE_CTS_GATE_SINKS registers, or where the next register
+# would stretch it beyond LANE_CTS_GATE_SPAN um (half perimeter), since
+# runs of 24 registers along the chain reached 130 ps of clock slew at TT.
 set gate_master [[ord::get_db] findMaster $::env(LANE_CTS_CLOCK_GATE)]
 set gate_sinks $::env(LANE_CTS_GATE_SINKS)
+set gate_span [expr {round($::env(LANE_CTS_GATE_SPAN) * [$block getDbUnitsPerMicron])}]
 
 # The next flop of a chain, through any buffers that repair put in.
 proc next_scan_flop {net} {
@@ -53,13 +56,28 @@ foreach bterm [$block getBTerms] {
 }
 puts "[dict size $scan_position] flops found on the scan chains"
 
-proc split_by_chain {sinks limit} {
-  set parts [expr {int(ceil([llength $sinks] / double($limit)))}]
-  set sorted [lsort -integer -index 3 $sinks]
+proc split_by_chain {sinks limit span} {
   set runs {}
-  for {set part 0} {$part < $parts} {incr part} {
-    lappend runs [lrange $sorted [expr {$part * [llength $sinks] / $parts}] \
-      [expr {($part + 1) * [llength $sinks] / $parts - 1}]]
+  set run {}
+  foreach sink [lsort -integer -index 3 $sinks] {
+    lassign $sink iterm x y
+    if {[llength $run]} {
+      set left [expr {min($left, $x)}]
+      set right [expr {max($right, $x)}]
+      set bottom [expr {min($bottom, $y)}]
+      set top [expr {max($top, $y)}]
+      if {[llength $run] >= $limit || $right - $left + $top - $bottom > $span} {
+        lappend runs $run
+        set run {}
+      }
+    }
+    if {![llength $run]} {
+      lassign [list $x $x $y $y] left right bottom top
+    }
+    lappend run $sink
+  }
+  if {[llength $run]} {
+    lappend runs $run
   }
   return $runs
 }
@@ -86,7 +104,7 @@ foreach gate $gates {
     lappend sinks [list $iterm $x $y $position]
   }
   set index 0
-  foreach part [split_by_chain $sinks $gate_sinks] {
+  foreach part [split_by_chain $sinks $gate_sinks $gate_span] {
     set sum_x 0
     set sum_y 0
     foreach sink $part {
@@ -158,9 +176,10 @@ foreach iterm [[$block findNet clk] getITerms] {
 }
 detailed_placement
 
-# Each SRAM takes the leaf net of the ungated tree whose driver stands
-# nearest to its clock pin, one SRAM a leaf, so that no leaf buffer is
-# slowed by several macro loads.
+# Each SRAM gets a buffer of its own next to its clock pin, driven from
+# the net above the ungated leaf buffer that stands nearest to the pin, so
+# that the macro is a leaf of the register tree. Hung on the leaf net
+# itself, the trie macro 40 um away slowed its leaf to 100 ps of slew.
 proc ungated_leaf_drivers {block} {
   set root [$block findNet clk]
   set drivers {}
@@ -197,13 +216,13 @@ proc ungated_leaf_drivers {block} {
 
 set leaf_drivers [ungated_leaf_drivers $block]
 puts "[llength $leaf_drivers] ungated leaf buffers"
+set index 0
 foreach iterm $sram_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   foreach inst $leaf_drivers {
-    if {[info exists taken([$inst getName])]} continue
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -211,12 +230,89 @@ foreach iterm $sram_clock_pins {
       set best_distance $distance
     }
   }
-  set taken([$best getName]) 1
-  set net [[$best findITerm Y] getNet]
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
   $iterm connect $net
-  puts "[[$iterm getInst] getName]/clk on [$net getName],\
-    [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/clk on [$buffer getName] below [$parent getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um from the leaf buffer"
+  incr index
 }
+global_connect
+detailed_placement
+
+# LONG CLOCK WIRES
+# The tree builder hangs leaf buffers up to 100 um from their parent (up
+# to 270 ps of slew at SS), and neither its characterization slew nor its
+# buffer distance changed that. Every clock wire longer than
+# LANE_CTS_MAX_WIRE um gets buffers, the root's wire too.
+repair_clock_nets -max_wire_length $::env(LANE_CTS_MAX_WIRE)
+detailed_placement
+
+# LEAF BALANCE
+# Register groups reach their leaves between 220 and 370 ps at SS, since
+# the gates' branches carry the gate's delay and the buffers of long
+# wires. A leaf driver (gate copy or leaf buffer) whose registers are
+# clocked earlier than the LANE_CTS_BALANCE_PERCENTILE of all register
+# arrivals gets delay buffers ahead of its clock input, one for each
+# LANE_CTS_BALANCE_STEP ps that it lies ahead. Two rounds, since a buffer's
+# delay depends on its load.
+proc leaf_arrivals {} {
+  set groups [dict create]
+  set all {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      lassign $key clock scene
+      if {$clock ne "clk" || $scene ne "SS"} continue
+      set time [sta::time_sta_ui $time]
+      lappend all $time
+      dict lappend groups [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $time
+    }
+  }
+  return [list [lsort -real $all] $groups]
+}
+
+set delay_master $::env(LANE_CTS_BALANCE_BUFFER)
+set step $::env(LANE_CTS_BALANCE_STEP)
+set delays 0
+read_lane_timing 1
+estimate_parasitics -placement
+for {set round 1} {$round <= 2} {incr round} {
+  report_corner_timing 5_cts_balance_$round
+  lassign [leaf_arrivals] all groups
+  set target [lindex $all [expr {int([llength $all] * $::env(LANE_CTS_BALANCE_PERCENTILE) / 100.0)}]]
+  set added 0
+  dict for {name times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {min(4, int(($target - $mean) / $step + 0.5))}]
+    if {$count < 1} continue
+    set inst [$block findInst $name]
+    set clock_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$inst getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [insert_buffer -buffer_cell $delay_master -load_pins [sta::find_pin $name/$clock_pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkdelay -net_name clknet_delay]
+      [[$inst findITerm $clock_pin] getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts "leaf balance round $round: target [format %.1f $target] ps, [llength $all] registers from\
+    [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps, $added delay buffers"
+  incr delays $added
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "$delays delay buffers ahead of leaf drivers"
 
 # TIMING AFTER THE TREE
 read_lane_timing 1

@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/lane/back.tcl
+source flow/lane/ingress.tcl
 
 read_db $build/5_cts.odb
 read_lane_corners
@@ -14,6 +15,31 @@ set_routing_layers -signal $::env(LANE_MIN_ROUTING_LAYER)-$top_layer \
 foreach {layer adjustment} $::env(LANE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# INGRESS FAN-OUT
+adjust_ingress_routing
+
+# SOUTH MARGIN
+# The top routes against the abstract of the placed lane, whose
+# obstructions end at the lowest supply rail. The routers used the margin
+# below it to pass under the macros, which moved the obstructions of the
+# routed abstract down to the die edge, so the margin is blocked on every
+# routing layer until the final database is written.
+set block [ord::get_db_block]
+set rail_bottom [[$block getDieArea] yMax]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set rail_bottom [expr {min($rail_bottom, [$box yMin])}]
+    }
+  }
+}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create $block $layer 0 0 [[$block getDieArea] xMax] $rail_bottom
+}
+puts "south margin blocked below [expr {$rail_bottom / double([$block getDbUnitsPerMicron])}] um"
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -verbose \

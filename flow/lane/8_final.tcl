@@ -13,6 +13,17 @@ check_placement -verbose -report_file_name $reports/8_final_legality.rpt
 global_connect
 check_supply_pins
 
+# SOUTH MARGIN
+# The routing obstructions of the south margin are taken off, since the
+# abstract would count them as occupied.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box yMin] == 0 && [$box xMin] == 0 && [$box xMax] == [[$block getDieArea] xMax]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
 write_db $final/$::env(LANE_TOP).odb

@@ -82,5 +82,37 @@ proc report_lane_clock {stage} {
     puts $handle "  earliest [format %.1f $early] ps at $early_pin"
     puts $handle "  latest [format %.1f $late] ps at $late_pin"
   }
+
+  # worst slew over the tree's pins and the registers' clock pins
+  set pins [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && $pin ne ""} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  set worst 0
+  set worst_pin ""
+  set over 0
+  dict for {name pin} $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(LANE_CLOCK_SLEW_LIMIT)} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $name
+    }
+  }
+  set line "$stage: clock slew [format %.1f $worst] ps at $worst_pin, $over of [dict size $pins] pins over $::env(LANE_CLOCK_SLEW_LIMIT) ps (worst corner)"
+  puts $line
+  puts $handle $line
   close $handle
 }

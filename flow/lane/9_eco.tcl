@@ -1,0 +1,112 @@
+source flow/common/openroad.tcl
+source flow/lane/back.tcl
+source flow/lane/ingress.tcl
+
+read_db $build/7_route.odb
+read_lane_corners
+set_lane_dont_use
+read_lane_timing 1
+set block [ord::get_db_block]
+
+# PARASITICS
+foreach corner $lane_corners {
+  read_spef -corner $corner $build/9_eco_routed.spef
+}
+report_corner_timing 9_eco_routed
+
+# ROUTING LAYERS
+set top_layer $::env(LANE_MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(LANE_MIN_ROUTING_LAYER)-$top_layer \
+  -clock $::env(LANE_MIN_CLOCK_LAYER)-$top_layer
+foreach {layer adjustment} $::env(LANE_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+adjust_ingress_routing
+global_route -start_incremental
+
+# Cells of the routed lane are locked while the new and resized ones are
+# legalized, so that no routed cell moves.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# PORT BUFFERS
+# Every port except the clock meets a buffer or an inverter of its own.
+# Placement buffers only ports whose nets need it for timing, so the rest
+# (trie data straight into its registers, scan ports, the reset) get one
+# here, placed at the pin.
+set buffer_master [lindex $::env(LANE_ECO_PORT_BUFFER) 0]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk" || [$net getSigType] in {POWER GROUND}} continue
+  set plain 1
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set plain 0
+    }
+  }
+  if {$plain} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set y [expr {[$box yMin] / double([$block getDbUnitsPerMicron]) - 1.5}]
+  insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer_$buffered
+  incr buffered
+}
+puts "9_eco: $buffered ports buffered"
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION) \
+  -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)
+report_corner_timing 9_eco_repaired
+
+# LEGALIZATION
+# A resized cell may have grown into its neighbour, so it is free to move.
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [$inst getPlacementStatus] ne "LOCKED"} continue
+  if {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose -report_file_name $reports/9_eco_legality.rpt
+global_connect
+check_supply_pins
+
+# TOUCHED NETS
+# Every net on a new, resized or moved cell is routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "9_eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# The router runs in a session of its own, without the timing data.
+write_db $build/9_eco_groute.odb
