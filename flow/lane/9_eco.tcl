@@ -86,12 +86,27 @@ global_connect
 check_supply_pins
 
 # TOUCHED NETS
-# Every net on a new, resized or moved cell is routed again.
+# Every net on a new, resized or moved cell is routed again, except on a
+# cell that only changed its threshold voltage in place, whose layout is
+# the same. Routed again, the scan enable net of a swapped buffer left a
+# register's SE pin without an access point (DRT-1231).
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|SL|R)$} $master {} base
+  return $base
+}
 set touched [dict create]
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  if {[dict exists $before [$inst getName]]} {
+    set old [dict get $before [$inst getName]]
+    if {$old eq $now} continue
+    if {[lrange $old 1 end] eq [lrange $now 1 end] && [footprint [lindex $old 0]] eq [footprint [lindex $now 0]]} {
+      incr swapped
+      continue
+    }
+  }
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -105,7 +120,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "9_eco: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+puts "9_eco: $changed cells new, resized or moved, $swapped swapped in place, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
 # The router runs in a session of its own, without the timing data.
