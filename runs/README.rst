@@ -376,3 +376,19 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - not run
      - not run
      - 67,438 instances with 9,158 taps and 8 lanes (commit 982df42)
+   * - top 23 (`spine route <top_23_spine_route.rst>`__)
+     - global route (first pass), 81 um spine, scan by clock group, routability at 45%
+     - -53.0 ps (+9.5 ps after the tree)
+     - -0.67 ns
+     - -33.4 ps (FF)
+     - 20,149
+     - not run
+     - 7,906 hold buffers after the tree
+   * - top 24 (`spine route <top_23_spine_route.rst>`__)
+     - global route with 30 router iterations, die 1004.8 x 364.0 um (108 um spine)
+     - -93.5 ps (+29.9 ps placed, +8.0 ps after the tree)
+     - -0.63 ns
+     - -28.4 ps (FF)
+     - 0 (8,061 after the first pass)
+     - not run
+     - 69,237 instances, 6,956 hold buffers after the tree

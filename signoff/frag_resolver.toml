@@ -1,5 +1,7 @@
 include = ["signoff/frag_resolver.limits.toml", "signoff/frag_resolver.power.toml"]
 design = "designs/frag_resolver.json"
+# The top reads eight routed lanes flat, about four times the lane.
+patience = 3
 
 # The top is built on the routed lane's views. Its LEF is the abstract that
 # the top was placed with, which 'make top-signoff' passes on.
