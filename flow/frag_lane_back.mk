@@ -80,7 +80,10 @@ LANE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 LANE_ECO_NEIGHBOUR := 2
 
 # FINAL
-LANE_ROUTED_SOURCE := 9_eco
+# The ECO's route stopped twice on a register's SE pin without an access
+# point (DRT-1231, in its first and third pass), so the final views come
+# from the routed lane until it finishes: set 9_eco to take the ECO.
+LANE_ROUTED_SOURCE := 7_route
 # One filler family for each threshold voltage, since the filler next to a
 # cell must carry its implant.
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
