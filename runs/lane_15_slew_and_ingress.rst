@@ -206,8 +206,8 @@ What was not run
 - The ECO's route did not finish (DRT-1231 twice), so no ECO landed, and the routed lane
   was not repaired for setup, hold, data slew or port buffers.
 - The detailed router held about 20 GB (22.6 GB peak), and the ECO's router 22 GB, over
-  the 16 GB that a lane run may take. Three threads instead of eight still held 14 GB at
-  a tenth of the first pass, so fewer threads would not have brought it under the limit.
+  the 16 GB that a lane run may take. A trial of the ECO's router on three threads still
+  held 14 GB early in its first pass, so fewer threads would not have kept it under.
 - The clock tree was not built to the specification's share of 150 ps of insertion.
 - No second iteration of placement was run on the 66 violations left below the pins.
 
