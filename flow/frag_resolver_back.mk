@@ -45,12 +45,12 @@ TOP_MIN_CLOCK_LAYER := M6
 # mostly on M2, M4 and M6 around the egress stages of columns 1 and 2, and
 # by 38,700 with these.
 TOP_LAYER_ADJUSTMENT := M2 0.25 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05
-# The router's own iterations took two to four minutes each on the first
-# pass, and with the tree builder's rules on clock nets it kept starting
-# over, so the route goes on with the overflow that is left.
-TOP_GROUTE_ITERATIONS := 0
-# Repair on global routes: the incremental route after it ran for more than
-# half an hour under this overflow, so it is off until the spine routes.
+# On the 108 um spine the router's own iterations clear the first pass's
+# overflow (8,061) in about six minutes (top run 24).
+TOP_GROUTE_ITERATIONS := 30
+# Repair on global routes took run 24 from -93.5 ps to -22.8 ps at SS, but
+# its hold repair legalized after every pass and had not ended after 25
+# minutes, so repair waits for the ECO on the routed top.
 TOP_GROUTE_REPAIR := 0
 TOP_GROUTE_TNS_PERCENT := 20
 TOP_GROUTE_HOLD_MARGIN := 5
@@ -59,6 +59,14 @@ TOP_GROUTE_HOLD_MARGIN := 5
 # route that has not converged is stopped, so that the stage ends.
 TOP_ROUTE_ITERATIONS := 20
 TOP_ROUTE_THREADS := 7
+
+# ECO
+# One round of setup and hold repair on the routed top with its extracted
+# parasitics, then an incremental route. TOP_ROUTED_SOURCE is the database
+# that the final stage takes: 7_eco, or 7_route without the round.
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_ROUTE_ATTEMPTS := 6
+TOP_ROUTED_SOURCE := 7_route
 
 # FINAL
 # Decap cells fill the long empty rows of the spine and the west column, and
@@ -75,7 +83,7 @@ export TOP_BACK_BUILD TOP_BACK_PLACED TOP_BACK_LANE_VIEWS TOP_BACK_THREADS \
   TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_LANE_TAP_BUFFER TOP_CTS_CLOCK_GATE TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
   TOP_CTS_ARGS TOP_CTS_DELAY_BUFFER TOP_CTS_DELAY_STAGE_PS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT \
   TOP_MAX_UTILIZATION TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LAYER_ADJUSTMENT TOP_GROUTE_ITERATIONS TOP_GROUTE_REPAIR \
-  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_FILL_CELLS TOP_FINAL
+  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_HOLD_MARGIN TOP_ECO_ROUTE_ATTEMPTS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
 
 TOP_BACK_STAMPS := $(TOP_BACK_BUILD)/stamps
 TOP_BACK_LOGS := $(TOP_BACK_BUILD)/logs
@@ -105,11 +113,12 @@ define top_back_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BACK_BUILD)/reports/run_times.txt
 endef
 
-.PHONY: top-cts top-groute top-route top-final top-signoff top-routed-picture
+.PHONY: top-cts top-groute top-route top-eco top-final top-signoff top-routed-picture
 
 top-cts: $(TOP_BACK_BUILD)/5_cts.odb
 top-groute: $(TOP_BACK_BUILD)/6_groute.odb
 top-route: $(TOP_BACK_BUILD)/7_route.odb
+top-eco: $(TOP_BACK_BUILD)/7_eco.odb
 top-final: $(TOP_FINAL)/frag_resolver.gds
 
 # CLOCK TREE
@@ -142,9 +151,22 @@ $(TOP_BACK_BUILD)/7_route.odb: $(TOP_BACK_STAMPS)/route.sum
 	$(call top_back_run,7_route,$(TOP_BACK_OPENROAD) flow/top/7_route.tcl)
 	@grep -E 'DRT-0199|violations' $(TOP_BACK_LOGS)/7_route.log | tail -2
 
+# ECO
+$(TOP_BACK_STAMPS)/eco.sum: $(TOP_BACK_BUILD)/7_route.odb FORCE
+	$(call top_back_stamp,eco,$< flow/top/7_eco_rc.tcl flow/top/7_eco.tcl flow/top/7_eco_route.tcl $(TOP_BACK_COMMON),\
+	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_LAYER_ADJUSTMENT) $(TOP_SETUP_MARGIN) \
+	  $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_MAX_UTILIZATION) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) \
+	  $(TOP_ECO_ROUTE_ATTEMPTS))
+
+$(TOP_BACK_BUILD)/7_eco.odb: $(TOP_BACK_STAMPS)/eco.sum
+	$(call top_back_run,7_eco_rc,$(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
+	$(call top_back_run,7_eco,$(TOP_BACK_OPENROAD) flow/top/7_eco.tcl)
+	$(call top_back_run,7_eco_route,$(TOP_BACK_OPENROAD) flow/top/7_eco_route.tcl)
+	@grep -E '^7_eco' $(TOP_BACK_LOGS)/7_eco.log; grep -E 'DRT-0199' $(TOP_BACK_LOGS)/7_eco_route.log | tail -1
+
 # FINAL DATABASE, NETLIST AND PARASITICS
-$(TOP_BACK_STAMPS)/final.sum: $(TOP_BACK_BUILD)/7_route.odb FORCE
-	$(call top_back_stamp,final,$< flow/top/8_final.tcl $(TOP_BACK_COMMON),$(TOP_FILL_CELLS))
+$(TOP_BACK_STAMPS)/final.sum: $(TOP_BACK_BUILD)/$(TOP_ROUTED_SOURCE).odb FORCE
+	$(call top_back_stamp,final,$< flow/top/8_final.tcl $(TOP_BACK_COMMON),$(TOP_FILL_CELLS) $(TOP_ROUTED_SOURCE))
 
 $(TOP_FINAL)/frag_resolver.odb: $(TOP_BACK_STAMPS)/final.sum
 	$(call top_back_run,8_final,$(TOP_BACK_OPENROAD) flow/top/8_final.tcl)

@@ -392,3 +392,11 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 (8,061 after the first pass)
      - not run
      - 69,237 instances, 6,956 hold buffers after the tree
+   * - top back 05 (`first routed top <top_back_05_first_routed_top.rst>`__)
+     - detailed route, fill, extraction and GDS, run 24's placement, lane views of lane route 02
+     - -108.6 ps (extracted, flow's report)
+     - -1.23 ns
+     - -60.8 ps (FF)
+     - 0
+     - 24 router violations
+     - 69,237 instances, 421,915 fill cells

@@ -1,6 +1,6 @@
 source flow/top/back.tcl
 
-read_db $build/7_route.odb
+read_db $build/$::env(TOP_ROUTED_SOURCE).odb
 set final $::env(TOP_FINAL)
 file mkdir $final
 

@@ -17,10 +17,11 @@ proc write_bump_sources {path} {
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-        lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend straps [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
       }
     }
-    set straps [lsort -real -unique $straps]
+    set straps [lsort -real -index 0 -unique $straps]
     if {![llength $straps]} {
       error "bumps: $net has no M9 strap"
     }
@@ -28,14 +29,18 @@ proc write_bump_sources {path} {
     # Each rail's bumps lie on a 50 um grid, VSS offset by half a pitch both
     # ways. A bump's 16 um pad lands on every M9 strap of its rail below it,
     # so each such strap gets three feed points. One point per bump would
-    # overstate the drop, because M9 is thin.
+    # overstate the drop, because M9 is thin. A point beyond the strap's end
+    # (the top row of bumps over a shorter VSS strap) is left out.
     set points {}
     for {set y $start} {$y + $half <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       for {set x $start} {$x + $half <= $die_width} {set x [expr {$x + $bump_pitch}]} {
         foreach strap $straps {
-          if {abs($strap - $x) > $half} continue
+          lassign $strap strap_x strap_bottom strap_top
+          if {abs($strap_x - $x) > $half} continue
           foreach offset [list [expr {-$half + 2}] 0 [expr {$half - 2}]] {
-            lappend points [format {  ["M9", %.3f, %.3f],} $strap [expr {$y + $offset}]]
+            set point_y [expr {$y + $offset}]
+            if {$point_y < $strap_bottom || $point_y > $strap_top} continue
+            lappend points [format {  ["M9", %.3f, %.3f],} $strap_x $point_y]
           }
         }
       }
