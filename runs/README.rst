@@ -400,3 +400,51 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 24 router violations
      - 69,237 instances, 421,915 fill cells
+   * - lane 15 (`clock slew and ingress <lane_15_slew_and_ingress.rst>`__)
+     - placement, ingress region held to 45%
+     - -1.7 ps
+     - -12.7 ps
+     - -9.1 ps (ideal clock)
+     - not run
+     - not run
+     - 18,982 um2 with macros, 55.67%
+   * - lane CTS 03 (`clock slew and ingress <lane_15_slew_and_ingress.rst>`__)
+     - clock tree, gate copies of at most 16 registers, leaves balanced
+     - -3.3 ps
+     - -21.8 ps
+     - +5.3 ps (FF)
+     - not run
+     - not run
+     - 20,323 um2 with macros
+   * - lane route 03 (`clock slew and ingress <lane_15_slew_and_ingress.rst>`__)
+     - detailed route, fill, GDS and views (commit 53eb385)
+     - -32.2 ps (-12.0 ps at global route)
+     - -1.728 ns
+     - -1.1 ps (FF)
+     - 0
+     - 66 router markers
+     - 20,339 um2 with macros
+   * - lane ECO 01 (`clock slew and ingress <lane_15_slew_and_ingress.rst>`__)
+     - repair on the routed lane, route stopped on DRT-1231
+     - +3.4 ps after repair, before route
+     - 0
+     - +5.0 ps (FF)
+     - not run
+     - not run
+     - not run
+   * - lane sign-off 03 (`whole run on lane run 15 <lane_signoff_03.rst>`__)
+     - sign-off of lane route 03
+     - -32.2 ps
+     - -1.728 ns
+     - -1.1 ps (FF)
+     - 0
+     - deck passes, 66 router markers, 13 LVS shorts
+     - 10,411 um2 of cells
+   * - top sign-off 02 (`first routed top <top_signoff_02.rst>`__)
+     - sign-off of top back 05, every check but DRC and LVS
+     - -108.6 ps
+     - -1.074 ns
+     - -60.8 ps (FF)
+     - 0
+     - 24 router markers, 5 shorts; DRC not run
+     - 11,342 um2 of cells, 392,754 cells over both levels

@@ -58,6 +58,9 @@ foreach netlist [list $lane_netlist $top_netlist] {
 if {![dict size $used]} {
   fail "no ASAP7 cell in the netlists"
 }
+# The SDC drives every port with an RVT buffer, which neither netlist needs
+# to contain.
+dict set used R 1
 foreach suffix [dict keys $used] {
   set vt [dict get $flavors $suffix]
   foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz \

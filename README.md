@@ -11,17 +11,17 @@ datagrams leave on a 512-bit AXI4-Stream egress. The block is built in ASAP7 at 
 each, and the top, which holds the dispatcher, the spine, the egress merge, the APB
 register file and the counters.
 
-![Placed top: eight lanes in two rows, the spine between them](doc/frag_resolver_placed.png)
+![Routed top: eight lanes in two rows, the spine between them](doc/frag_resolver_routed.png)
 
-The picture shows the placed top of run top 22 (commit 982df42, die 1004.8 x 337.0 um,
-the lanes as their abstracts, standard cells in orange).
+The picture shows the routed top of top back 05 (commit c0a8ea0, die 1004.8 x 364.0 um) on
+M4 to M7: the lanes' M6 straps and routing, the top's M7 straps over them, and the spine's
+routing between the rows.
 
-**The design is not signed off.** The lane is placed, clock-tree built, detail-routed,
-filled and streamed to GDS with its hand-off views, and its whole `signoff run` has been
-made on that layout. The top is placed within its timing, has its designed clock trunk and
-a global route, and reaches a filled database and GDS with the lanes' routed layout merged
-in, but its global route overflows and it has no detailed route. No level has a SIGNOFF
-PASS, and every known failure of the lane stands in `signoff/pending` with its figure.
+**The design is not signed off.** Both levels are placed, clock-tree built, detail-routed,
+filled and streamed to GDS, and each has had a `signoff run` on that layout: the lane's
+whole run (lane sign-off 03) and the top's run of every check but DRC and LVS (top
+sign-off 02). Neither gives SIGNOFF PASS. No ECO has landed on either routed database,
+and every known failure stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,27 +31,27 @@ layout) are estimates, and every timing and power figure here includes them.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane routed and extracted -24.0 ps (sign-off), lane placed -2.5 ps; top placed +54.9 ps (ideal clock), top on global routes -63.1 ps | lane sign-off 02 (d97ab2d), lane 11 (deb3e3e), top 22 (982df42), top back 04 (9ff00b6) | open |
-| hold at FF and SS | no negative slack | lane routed -7.1 ps at FF (sign-off); top on global routes -27.9 ps at FF | lane sign-off 02 (d97ab2d), top back 04 (9ff00b6) | open |
-| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top 22 (982df42) | met |
-| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane sign-off 02 (d97ab2d) | met |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane routed -32.2 ps (sign-off, 202 endpoints); top routed -108.6 ps (sign-off, 47 endpoints), both before any ECO | lane sign-off 03 (53eb385), top sign-off 02 (c0a8ea0) | open |
+| hold at FF and SS | no negative slack | lane -1.1 ps at FF (one endpoint); top -60.8 ps at FF (1,015 endpoints) | lane sign-off 03 (53eb385), top sign-off 02 (c0a8ea0) | open |
+| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top sign-off 02 (c0a8ea0) | met |
+| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane sign-off 03 (53eb385) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
-| clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 714.1 ps at SS over both levels on global routes (lane alone 300.9 ps routed) | top back 04 (9ff00b6), lane route 02 (52354df) | open |
-| clock skew over both levels | at most 100 ps (40 ps in a lane) | 123.1 ps at SS over both levels on global routes (lane alone 91.2 ps routed) | top back 04 (9ff00b6), lane route 02 (52354df) | open |
-| SLVT share | at most 28% of cells at each level | lane 3.35%, top 1.13% (project's check on the final databases) | lane route 02 (52354df), top back 04 (9ff00b6) | met so far |
-| lane starting utilization | 53% | 53.18% | lane 04 (0ed072c) | met |
-| plain channels between lanes | at most 12 um | 10.728 to 10.872 um | top back 04 (9ff00b6), project's channel check | met |
-| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6 with 1,473 router violations left in one spot; top globally routed on M2 to M7 with an overflow of 29,082 | lane route 02 (52354df), top back 04 (9ff00b6) | open |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.75% on VDD and 0.68% on VSS (estimates, macros at 3.0 and 1.6 mW), top not run on a routed top | lane sign-off 02 (d97ab2d) | lane met, top open |
-| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,083 at synthesis | lane sign-off 02 (d97ab2d), top 22 (982df42) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL, every failure in `signoff/pending`; top: run on the globally routed top, with files, modes, crossings, structure and equivalence passing and every failure in `signoff/pending` | lane sign-off 02 (d97ab2d), top sign-off 01 (5b4119b) | open |
+| clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 891.4 ps at SS over both levels on the routed top with the lane's route 02 view (flow's report); the lane alone 315.0 to 376.0 ps at SS | top back 05 (c0a8ea0), lane route 03 (53eb385) | open |
+| clock skew over both levels | at most 100 ps (40 ps in a lane) | 210.4 ps at SS over both levels (flow's report); sign-off's top-level skew 167.3 ps; the lane alone 61.0 ps at SS | top back 05, top sign-off 02 (c0a8ea0), lane route 03 (53eb385) | open |
+| SLVT share | at most 28% of cells at each level | lane 11.35%, top 1.27% (project's check on the final databases) | lane route 03 (53eb385), top back 05 (c0a8ea0) | met |
+| lane starting utilization | 53% | 53.83% (project's check) | lane 15 (53eb385) | met |
+| plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top back 05 (c0a8ea0) | met |
+| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6 with 66 router markers left below its ingress pins; top routed on M2 to M7 with 24 markers left at its west edge | lane route 03 (53eb385), top back 05 (c0a8ea0) | open |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.74% on VDD and 0.70% on VSS; top VDD 1.47%, VSS not computed in top sign-off 02 (estimates, macros at 3.0 and 1.6 mW) | lane sign-off 03 (53eb385), top sign-off 02 (c0a8ea0) | lane met, top open |
+| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis | lane sign-off 03 (53eb385), top sign-off 02 (c0a8ea0) | see below |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL, every failure in `signoff/pending`; top: SIGNOFF FAIL on every check but DRC and LVS, every failure in `signoff/pending`, DRC and LVS not run on the routed top | lane sign-off 03 (53eb385), top sign-off 02 (c0a8ea0) | open |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
 buffer) come to about 14,900 flops. Fewer contexts save little (42,400 cells at 6) and
 miss both throughput goals, so `CONTEXTS` stays at 8 (perf 01). The specification records
-the corrected sizes, outline (225 x 126.9 um) and die (1004.8 x 337.0 um).
+the corrected sizes, outline (225 x 126.9 um) and die (1004.8 x 364.0 um).
 
 ## What is closed and what is open
 
@@ -61,53 +61,56 @@ Closed:
 - Python reference model and two Murphi models (`make model`, about 100 s each), and the
   bench cases generated from the model (`tests/cases/`).
 - Full RTL of both levels, with self-checking benches written from the specification.
-  Every bench run passes at both levels, coverage is above 99% of lines and branches at
-  both levels and runs in CI, and the mutant bars are met. The top survivors that change
-  no specified output are listed with their reasons in `tb/mutant_survivors.rst`.
-- Placed timing at both levels: the lane at -2.5 ps (lane 11) and the top at +54.9 ps
-  (top 22), against the trial goal of -45 ps.
-- The lane's back end: M5 supply straps clear of the north-edge pins, scan chains stitched
-  in clock-gate order, a clock tree with the clock gates copied as leaves (insertion 300
-  ps, setup met after the tree), global route without overflow, detailed route, fill,
-  GDS, LEF and one Liberty view a corner.
-- The top's designed clock trunk from the southwest pin along the spine, with the eight
-  lane clock pins within 2.9 ps of each other and the top's registers balanced to the lane
-  registers' mean arrival.
-- `make signoff`, which rebuilds both levels to GDS on the lane's final views and runs
-  `signoff` at each level and the project's own checks.
+  Every bench run passes at both levels, also on the synthesized and final netlists of
+  the routed top (gatesim), coverage is above 99% of lines and branches at both levels
+  and runs in CI, and the mutant bars are met (top 93.3% and 95.0%). The top survivors
+  that change no specified output are listed with their reasons in
+  `tb/mutant_survivors.rst`. Review case I (a beat offered in the first cycle after
+  `rst_n`) has its bench case, `ingress_release`, which fails on the fault.
+- The top's equivalence, RTL match, structure, crossings, placement, macros, grid, power,
+  corners, parasitics, SDC, constrained and exceptions checks pass on the routed top (top
+  sign-off 02).
+- The lane's clock-pin slew (34.7 ps at TT against 60 ps) and the DRC deck pass on the
+  routed lane (lane sign-off 03).
+- Both levels reach GDS: the lane with its LEF and one Liberty view a corner, the top
+  with the eight lanes merged.
+- The top routes: a 108 um spine, routability-driven placement and scan chains in
+  clock-group order took the first global route's overflow from 29,082 to 8,061 and the
+  hold buffers from 18,362 to 6,956; the router's own iterations clear the rest, and the
+  detailed route ends with 24 markers (top runs 23 and 24, top back 05).
+- The project's flat timing across both levels runs on the routed top with the lanes'
+  parasitics, in both modes, and fails where the slack is negative (see below).
 
 Open (the next work):
-- Lane routing: 1,473 router violations, 353 shorts, 42 DRC markers and 53 LVS shorts, all
-  in one spot of about 15 x 8 um in the ingress band where the `in_data` and `in_key` nets
-  converge. It needs a placement blockage or padding there and a new back-end run.
-- Lane timing after routing: setup -24.0 ps at SS on the merge issue gate's enable, hold
-  -7.1 ps at FF from `trie_data[18]`, 74 pins over the slew limit and 81 ports without a
-  buffer. No ECO has been run on the routed lane.
-- Lane clock: clock-pin slew up to 129.7 ps at TT against 60 ps on the registers of the
-  gate copies, and insertion of about 300 ps against the 150 ps share, which with the
-  top's trunk of about 425 ps to the lane pins puts the whole design past 595 ps.
-- Top routing: the global route overflows by about 29,000 in the spine's horizontal
-  layers around the egress fences of columns 1 and 2, so the detailed route left more
-  than 100,000 violations and was stopped. The spine needs more horizontal room or a
-  spread placement there.
-- Top clock: 714.1 ps of insertion and 123.1 ps of skew over both levels at SS on global
-  routes, against 595 ps and 100 ps. The lane pins are at about 425 ps from the corner
-  pin, and the lane's own tree adds 163 to 261 ps against its 150 ps share.
-- The top's back end ran on placement run 19 (commit a55fcac), before the top's local
-  reset flops became reset synchronizers. The placement of the current RTL (top 22, commit
-  982df42) has not been taken through it.
-- Flat timing across both levels with extracted parasitics, the top's IR drop, and the
-  top's own scan and clock checks on a routed top have not been run, since the top has no
-  detailed route and no SPEF.
-- The top's DRC and LVS have not completed: on the globally routed top, sign-off's own
-  process grew to 41.5 GB in the deck and was stopped by the kernel (top sign-off 01).
-- A review of the reset and credit-return changes (cases G to J in
-  `doc/design_review.rst`) found a beat taken twice after `rst_n`, now fixed in the RTL
-  (982df42) but not yet covered by a bench case, and a credit round trip of 10 to 11
-  cycles against the 10-entry lane input buffer, which the plan still has to correct.
-- No level has a SIGNOFF PASS, and `make signoff` has not been run from a clean checkout
-  to its end. RTL freeze is not declared, since the runs above still call for RTL and
-  floorplan changes.
+- ECO on both routed databases. The scripted ECO stages (`make lane-eco`, `make top-eco`)
+  repair well before their route: the lane to +3.4 ps setup and +5.0 ps hold, the top
+  from -108.6 ps to 0.0 ps setup and from -60.8 ps to +5.0 ps hold at FF, on their own
+  extraction. Both incremental routes stop on pins that lose their access point
+  (DRT-1231) after cells next to them are placed, so neither ECO has landed in a final
+  database.
+- Top timing: setup -108.6 ps at SS and hold -60.8 ps at FF, 2,702 pins over the slew
+  limit on long spine nets, clock-pin slew 151.4 ps on the egress entries' leaf, and the
+  east-edge port registers 77.8 ps from the mean clock arrival.
+- Clock insertion and skew: the trunk reaches the lane pins at 518 to 547 ps at SS once
+  extracted, so the whole design reads 891 ps of insertion and 210 ps of skew against
+  595 ps and 100 ps. The lane's own tree now spans 315 to 376 ps (61 ps of skew), twice
+  its 150 ps share. The lane's new views (lane run 15) arrive about 85 ps later than the
+  ones the top was balanced to, so the top's tree must be built again on them.
+- Lane routing and LVS: 66 router markers and 13 LVS shorts remain in a spot of about
+  4 x 3 um below the ingress pins (1,473 and 53 before lane run 15).
+- Top routing: 24 markers, most among the ingress pins at the west edge, and six at a
+  turn of the column 1 trunk's double-width wire.
+- Top DRC and LVS have not run on the routed top. On the globally routed top sign-off's
+  own process reached 41.5 GB at deck window 77 of 687 and was stopped by the kernel
+  (top sign-off 01), so the run was left out on this 47 GB machine.
+- Top IR on VSS was not computed in top sign-off 02 (a feed point lay beyond its strap,
+  fixed since); VDD drops 1.47% against the top's 2%.
+- Flat timing across both levels (project's check, lane route 02's netlist and the
+  flow's extraction of both levels): setup -108.6 ps and TNS -7.2 ns at SS in `func`,
+  hold -45.6 ps at SS. FLAT_SUMMARY
+- `make signoff` has not been run from a clean checkout to its end. RTL freeze is not
+  declared: the runs above call for flow and ECO work, and review case H (a queue-fed lane
+  can pause one cycle in 11) is still open in the RTL.
 - The lane and the top are about twice their cell estimates (see the targets table).
 
 ## Using the repository
