@@ -51,8 +51,29 @@ they now arrive 45 ps after the lane registers' mean on average, and the skew ov
 levels (210 ps) adds the lane's own 98 ps spread, the trunk's 29 ps and the top's own
 spread of 179 ps between its earliest tap (``lane_valid[2]_reg``) and the egress entries.
 
-No ECO has run on this database: the setup and hold misses above, and the 24 router
-violations, are the ECO's work (``make top-eco``, scripted but not run in this round).
+ECO trial
+---------
+
+``make top-eco``'s three sessions ran once on a copy of this database (run by hand with
+the stage's settings, since the copy's content stamps named another folder). On the
+flow's own extraction, repair with the routed cells locked reached:
+
+.. code-block:: text
+
+    7_eco_routed SS: worst setup slack -108.6 ps, TNS -1233.8 ps, worst hold slack -44.7 ps
+    7_eco_repaired SS: worst setup slack 0.0 ps, TNS 0.0 ps, worst hold slack 15.1 ps
+    7_eco_repaired FF: worst setup slack 183.2 ps, TNS 0.0 ps, worst hold slack 5.0 ps
+    7_eco: 2008 cells new, resized or moved, 3503 nets routed again
+
+The incremental route then stopped on DRT-1231 (a register's SE pin without an access
+point) on ``lane_timeout[0]_reg``, ``u_egress_merge.arrive_beat[246]_reg`` and
+``u_egress_merge.entry[2368]_reg`` in turn. Each time the nets of the cells within 2 um
+lost their wires and the router started again; the third restart came in its second pass
+(7,891 markers after the first), and the run was stopped after 40 minutes. Every pin
+that lost its access was a scan-enable pin, so the scan enable's nets, which the repair
+may buffer or route again, are the likely cause; that was not confirmed. The next trial
+holds those nets and their drivers fixed in the ECO. The final stage still takes
+``7_route``.
 
 Results
 -------

@@ -67,3 +67,27 @@ deck window 77 of 687 and was stopped by the kernel; the machine has 47 GB and t
 runs shared it. The run was not recorded, since it failed. The lane's new views (lane
 run 15) came after the top's tree was balanced, so the top has not been signed off with
 them.
+
+Project checks on the same layout
+---------------------------------
+
+The project's own checks ran on the final netlists of top back 05 and lane route 02,
+with the flow's extraction of each level (sign-off keeps no top SPEF in its folder), one
+mode and corner a session:
+
+.. code-block:: text
+
+    FLAT func SS setup_wns -108.6 ps, setup_tns -7205.9 ps, hold_wns -45.6 ps, hold_tns -174.1 ps
+    FLAT func FF setup_wns 148.2 ps, setup_tns 0.0 ps, hold_wns -60.8 ps, hold_tns -19114.1 ps
+    FLAT shift SS setup_wns 288.0 ps, setup_tns 0.0 ps, hold_wns -47.8 ps, hold_tns -182.4 ps
+    CLOCK func SS insertion 881.3 ps (limit 595), skew 184.6 ps (limit 100), 135779 sinks
+    CLOCK func FF insertion 654.1 ps (limit 595), skew 150.5 ps (limit 100)
+    SLVT frag_resolver: 877 of 69266 standard cells, 1.27% (limit 28%)
+    PASS channels: widest gap in a row 10.872 um
+    SCAN frag_lane: 8 chains, lengths 1866 to 1867, 14929 of 14929 scan flops (lane route 03)
+
+The flat setup TNS includes every lane's own misses (eight lanes of lane route 02). The
+flat check first failed on the SDC's port driver, an RVT buffer whose library it did not
+read because neither netlist uses RVT cells; it now reads that library always. Not
+finished when the round stopped: flat timing in ``shift`` at FF, the clock check at TT and
+in ``shift``, and the top's scan shift simulation.

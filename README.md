@@ -85,8 +85,9 @@ Open (the next work):
 - ECO on both routed databases. The scripted ECO stages (`make lane-eco`, `make top-eco`)
   repair well before their route: the lane to +3.4 ps setup and +5.0 ps hold, the top
   from -108.6 ps to 0.0 ps setup and from -60.8 ps to +5.0 ps hold at FF, on their own
-  extraction. Both incremental routes stop on pins that lose their access point
-  (DRT-1231) after cells next to them are placed, so neither ECO has landed in a final
+  extraction. The lane's incremental route stopped on pins that lost their access point
+  (DRT-1231); the top's met it three times, each time on another scan-enable pin, and
+  was stopped after 40 minutes without converging, so neither ECO has landed in a final
   database.
 - Top timing: setup -108.6 ps at SS and hold -60.8 ps at FF, 2,702 pins over the slew
   limit on long spine nets, clock-pin slew 151.4 ps on the egress entries' leaf, and the
@@ -105,9 +106,13 @@ Open (the next work):
   (top sign-off 01), so the run was left out on this 47 GB machine.
 - Top IR on VSS was not computed in top sign-off 02 (a feed point lay beyond its strap,
   fixed since); VDD drops 1.47% against the top's 2%.
-- Flat timing across both levels (project's check, lane route 02's netlist and the
-  flow's extraction of both levels): setup -108.6 ps and TNS -7.2 ns at SS in `func`,
-  hold -45.6 ps at SS. FLAT_SUMMARY
+- Flat timing across both levels (project's check on both levels' final netlists, with
+  the flow's extraction of the top and of lane route 02 read for each lane instance):
+  in `func` setup -108.6 ps (TNS -7.2 ns) and hold -45.6 ps at SS, hold -60.8 ps at FF;
+  in `shift` setup +288.0 ps and hold -47.8 ps at SS. The project's clock check over both
+  levels reads 881.3 ps of insertion and 184.6 ps of skew at SS (654.1 ps and 150.5 ps at
+  FF). The scan shift simulation passes on the lane's final netlist (8 chains, 14,929
+  flops); the top's had not ended when this round stopped.
 - `make signoff` has not been run from a clean checkout to its end. RTL freeze is not
   declared: the runs above call for flow and ECO work, and review case H (a queue-fed lane
   can pause one cycle in 11) is still open in the RTL.
@@ -131,6 +136,7 @@ its early sign-off check, and the top's synthesis with its early check.
 | `make lane-signoff` | the whole `signoff run` of the lane |
 | `make top-place` | top synthesis, floorplan, power grid and placement with the lanes' views |
 | `make top-cts`, `top-groute`, `top-route`, `top-final`, `top-routed-picture` | top clock trunk and trees, routing, fill, GDS with the lanes merged, routed picture |
+| `make lane-eco`, `make top-eco` | one round of timing repair on the routed database with its extraction, then an incremental route (at neither level the final stage's source yet) |
 | `make top-signoff` | the whole `signoff run` of the top |
 | `make signoff` | both levels from a clean checkout to GDS on the lane's final views, `signoff` at both levels and the project's own checks; fails unless both levels give SIGNOFF PASS and every check passes (hours: run it with `nohup`) |
 | `make model` | both Murphi models (outside CI) |
