@@ -6,7 +6,7 @@ TOP_BACK_BUILD ?= $(TOP_BUILD)
 TOP_BACK_PLACED ?= $(TOP_BUILD)/4_place.odb
 TOP_BACK_LANE_VIEWS ?= build/flow_lane/final
 TOP_BACK_LANE_GDS ?= build/flow_lane/final/frag_lane.gds
-TOP_BACK_CPUS ?= 12-14
+TOP_BACK_CPUS ?= 0-7
 TOP_BACK_THREADS := 3
 
 # CLOCK TREE
@@ -15,9 +15,22 @@ TOP_BACK_THREADS := 3
 # trees below the taps of the top's registers and below every clock gate.
 TOP_TRUNK_BUFFER := BUFx16f_ASAP7_75t_SL
 TOP_TRUNK_SPACING := 160
+# The trunk's wires are three times the minimum width: the deck forbids even
+# multiples on M4 to M7 (M6.W.3, seen on the double-width trunk of top back
+# 05). Extraction reads them at single width, so wider ones gain nothing.
+TOP_TRUNK_WIDTH := 3
+# Each column's ungated registers get four taps, one for each spine side and
+# column half: with one tap a column, its tree spread the top's registers
+# over 180 ps and left long leaves at 150 ps of clock slew (top back 05).
+TOP_REGISTER_TAP_SPLIT := 1
 TOP_LANE_TAP_BUFFER := BUFx6f_ASAP7_75t_SL
 TOP_CTS_CLOCK_GATE := ICGx2_ASAP7_75t_SL
-TOP_CTS_ROOT_BUFFER := BUFx6f_ASAP7_75t_SL
+# Copies of a clock gate, one for each part of at most this many registers,
+# gained no skew at the tree (80.5 against 80.6 ps) and cost 15 ps of setup
+# on the enables (top back 06), so none are made. Each gate still moves to
+# the centre of its registers.
+TOP_CTS_GATE_SINKS := 100000
+TOP_CTS_ROOT_BUFFER := BUFx12f_ASAP7_75t_SL
 TOP_CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # No non-default rule below the taps: the spine's horizontal layers are
 # short of tracks, and the global router spent its iterations taking the
@@ -48,17 +61,16 @@ TOP_LAYER_ADJUSTMENT := M2 0.25 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 # On the 108 um spine the router's own iterations clear the first pass's
 # overflow (8,061) in about six minutes (top run 24).
 TOP_GROUTE_ITERATIONS := 30
-# Repair on global routes took run 24 from -93.5 ps to -22.8 ps at SS, but
-# its hold repair legalized after every pass and had not ended after 25
-# minutes, so repair waits for the ECO on the routed top.
-TOP_GROUTE_REPAIR := 0
-TOP_GROUTE_TNS_PERCENT := 20
+# Repair on global routes, with the placed cells locked, so that the router
+# starts from met timing and the ECO on the routed top is left with little.
+TOP_GROUTE_REPAIR := 1
+TOP_GROUTE_TNS_PERCENT := 100
 TOP_GROUTE_HOLD_MARGIN := 5
 # The first pass of the detailed route took 90 minutes with three threads
 # under back 02's overflow and left 114,942 violations. Past 20 passes a
 # route that has not converged is stopped, so that the stage ends.
 TOP_ROUTE_ITERATIONS := 20
-TOP_ROUTE_THREADS := 7
+TOP_ROUTE_THREADS := 8
 
 # ECO
 # One round of setup and hold repair on the routed top with its extracted
@@ -66,6 +78,11 @@ TOP_ROUTE_THREADS := 7
 # that the final stage takes: 7_eco, or 7_route without the round.
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_ROUTE_ATTEMPTS := 6
+# A round that only changes threshold voltages keeps every wire: faster
+# cells on failing setup paths, slower ones on failing hold paths where a
+# cell keeps TOP_ECO_VT_SETUP_KEEP ps of setup slack.
+TOP_ECO_VT_SETUP_KEEP := 30
+TOP_ECO_VT_ROUNDS := 4
 TOP_ROUTED_SOURCE := 7_route
 
 # FINAL
@@ -80,10 +97,10 @@ TOP_SIGNOFF_OUT ?= build/signoff/frag_resolver
 TOP_SIGNOFF_JOBS := 3
 
 export TOP_BACK_BUILD TOP_BACK_PLACED TOP_BACK_LANE_VIEWS TOP_BACK_THREADS \
-  TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_LANE_TAP_BUFFER TOP_CTS_CLOCK_GATE TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
+  TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_TRUNK_WIDTH TOP_REGISTER_TAP_SPLIT TOP_LANE_TAP_BUFFER TOP_CTS_CLOCK_GATE TOP_CTS_GATE_SINKS TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
   TOP_CTS_ARGS TOP_CTS_DELAY_BUFFER TOP_CTS_DELAY_STAGE_PS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT \
   TOP_MAX_UTILIZATION TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LAYER_ADJUSTMENT TOP_GROUTE_ITERATIONS TOP_GROUTE_REPAIR \
-  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_HOLD_MARGIN TOP_ECO_ROUTE_ATTEMPTS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
+  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_HOLD_MARGIN TOP_ECO_ROUTE_ATTEMPTS TOP_ECO_VT_SETUP_KEEP TOP_ECO_VT_ROUNDS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
 
 TOP_BACK_STAMPS := $(TOP_BACK_BUILD)/stamps
 TOP_BACK_LOGS := $(TOP_BACK_BUILD)/logs
@@ -113,7 +130,7 @@ define top_back_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BACK_BUILD)/reports/run_times.txt
 endef
 
-.PHONY: top-cts top-groute top-route top-eco top-final top-signoff top-routed-picture
+.PHONY: top-cts top-groute top-route top-eco top-eco-vt top-final top-signoff top-routed-picture
 
 top-cts: $(TOP_BACK_BUILD)/5_cts.odb
 top-groute: $(TOP_BACK_BUILD)/6_groute.odb
@@ -124,7 +141,7 @@ top-final: $(TOP_FINAL)/frag_resolver.gds
 # CLOCK TREE
 $(TOP_BACK_STAMPS)/cts.sum: $(TOP_BACK_PLACED) FORCE
 	$(call top_back_stamp,cts,$< flow/top/5_cts.tcl $(TOP_BACK_COMMON),\
-	  $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) $(TOP_LANE_TAP_BUFFER) $(TOP_CTS_CLOCK_GATE) $(TOP_CTS_ROOT_BUFFER) \
+	  $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) $(TOP_TRUNK_WIDTH) $(TOP_REGISTER_TAP_SPLIT) $(TOP_LANE_TAP_BUFFER) $(TOP_CTS_CLOCK_GATE) $(TOP_CTS_GATE_SINKS) $(TOP_CTS_ROOT_BUFFER) \
 	  $(TOP_CTS_BUFFERS) $(TOP_CTS_ARGS) $(TOP_CTS_DELAY_BUFFER) $(TOP_CTS_DELAY_STAGE_PS) $(TOP_SETUP_MARGIN) \
 	  $(TOP_HOLD_MARGIN) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_MAX_UTILIZATION))
 
@@ -164,9 +181,19 @@ $(TOP_BACK_BUILD)/7_eco.odb: $(TOP_BACK_STAMPS)/eco.sum
 	$(call top_back_run,7_eco_route,$(TOP_BACK_OPENROAD) flow/top/7_eco_route.tcl)
 	@grep -E '^7_eco' $(TOP_BACK_LOGS)/7_eco.log; grep -E 'DRT-0199' $(TOP_BACK_LOGS)/7_eco_route.log | tail -1
 
+top-eco-vt: $(TOP_BACK_BUILD)/7_eco_vt.odb
+$(TOP_BACK_STAMPS)/eco_vt.sum: $(TOP_BACK_BUILD)/7_route.odb FORCE
+	$(call top_back_stamp,eco_vt,$< flow/top/7_eco_rc.tcl flow/top/7_eco_vt.tcl $(TOP_BACK_COMMON),\
+	  $(TOP_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_VT_SETUP_KEEP) $(TOP_ECO_VT_ROUNDS))
+
+$(TOP_BACK_BUILD)/7_eco_vt.odb: $(TOP_BACK_STAMPS)/eco_vt.sum
+	$(call top_back_run,7_eco_rc,$(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
+	$(call top_back_run,7_eco_vt,$(TOP_BACK_OPENROAD) flow/top/7_eco_vt.tcl)
+	@grep -E '^7_eco_vt' $(TOP_BACK_LOGS)/7_eco_vt.log
+
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(TOP_BACK_STAMPS)/final.sum: $(TOP_BACK_BUILD)/$(TOP_ROUTED_SOURCE).odb FORCE
-	$(call top_back_stamp,final,$< flow/top/8_final.tcl $(TOP_BACK_COMMON),$(TOP_FILL_CELLS) $(TOP_ROUTED_SOURCE))
+	$(call top_back_stamp,final,$< flow/top/8_final.tcl flow/top/pdn_patch.tcl $(TOP_BACK_COMMON),$(TOP_FILL_CELLS) $(TOP_ROUTED_SOURCE))
 
 $(TOP_FINAL)/frag_resolver.odb: $(TOP_BACK_STAMPS)/final.sum
 	$(call top_back_run,8_final,$(TOP_BACK_OPENROAD) flow/top/8_final.tcl)

@@ -19,6 +19,65 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GATE COPIES
+# The egress gates sit at the east edge while their registers spread over
+# 280 um, so their trees came out 140 ps later than the rest of the top.
+# A gate with more than TOP_CTS_GATE_SINKS registers is copied: its
+# registers are halved along the longer side of their box until each part
+# is small enough, and each part gets a copy of the gate at its centre.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]
+}
+
+set copies {}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set index 0
+  foreach part [split_sinks $sinks $::env(TOP_CTS_GATE_SINKS)] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    if {$index == 0} {
+      set copy $gate
+      set net $gated_net
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $part {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      lappend copies $copy
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+set gates [concat $gates $copies]
+puts "cts: [llength $gates] clock gates, [llength $copies] of them copies"
+global_connect
+detailed_placement
+
 # TRUNK GEOMETRY
 # The trunk runs from the clk pin north to the middle of the spine, east
 # to the spine's centre between lanes 1 and 2, and from there as a binary
@@ -168,18 +227,32 @@ foreach column [lsort -integer [dict keys $groups]] {
       lappend registers $iterm
     }
   }
-  if {[llength $registers]} {
-    set xs [lmap iterm $registers {lindex [center_of [[$iterm getInst] getBBox]] 0}]
-    set ys [lmap iterm $registers {lindex [center_of [[$iterm getInst] getBBox]] 1}]
-    set name clk_top_tap${column}_registers
+  # With TOP_REGISTER_TAP_SPLIT, the column's ungated registers are split by
+  # spine side and by column half, so that each tap's tree spans a quarter
+  # of the column and is padded on its own.
+  set parts [dict create]
+  foreach iterm $registers {
+    lassign [center_of [[$iterm getInst] getBBox]] x y
+    if {$::env(TOP_REGISTER_TAP_SPLIT)} {
+      set part _[expr {$y < $spine_y ? "s" : "n"}][expr {$x < [lindex $columns $column] ? "w" : "e"}]
+    } else {
+      set part ""
+    }
+    dict lappend parts $part $iterm
+  }
+  foreach part [lsort [dict keys $parts]] {
+    set members [dict get $parts $part]
+    set xs [lmap iterm $members {lindex [center_of [[$iterm getInst] getBBox]] 0}]
+    set ys [lmap iterm $members {lindex [center_of [[$iterm getInst] getBBox]] 1}]
+    set name clk_top_tap${column}_registers$part
     set tap [clock_buffer $name $tap_master [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $top_root]
-    foreach iterm $registers {
+    foreach iterm $members {
       $iterm connect $tap
     }
     lappend taps [$block findInst $name]
     lappend tap_nets $tap
-    dict set tap_sinks $name [lmap iterm $registers {[$iterm getInst] getName}]
+    dict set tap_sinks $name [lmap iterm $members {[$iterm getInst] getName}]
   }
   puts "cts: column $column has [llength $registers] ungated registers and\
     [expr {[llength [dict get $groups $column]] - [llength $registers]}] clock gates"
@@ -195,8 +268,8 @@ foreach net $trunk_nets {
 }
 
 # NON-DEFAULT RULE
-# Double width and double spacing on M6 and M7, where the trunk runs.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# Wide wires and double spacing on M6 and M7, where the trunk runs.
+create_ndr -name clock_trunk -width "M6:M7 *$::env(TOP_TRUNK_WIDTH)" -spacing {M6:M7 *2}
 foreach net $trunk_nets {
   $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }

@@ -4,6 +4,12 @@ read_db $build/$::env(TOP_ROUTED_SOURCE).odb
 set final $::env(TOP_FINAL)
 file mkdir $final
 
+# EDGE RAILS
+# A top routed on a grid without the edge rails' jumpers gets them here.
+# On one built with them, none are added.
+source flow/top/pdn_patch.tcl
+add_rail_jumpers
+
 # FILL
 # Every gap in every row is filled; the taps stay where the floorplan put
 # them.

@@ -60,15 +60,12 @@ proc read_top_timing {built} {
   free_scan_enable
 }
 
-# Clock nets above the leaves run on M6 and M7 at double width, so their
-# estimate takes half of M6's resistance per micron. The leaves are short.
-# The tool keeps SI units, which are turned into kohm and fF per micron.
+# Clock nets above the leaves run on M6 and M7. Their wires are drawn at
+# double width, but extraction gives them M6's single-width resistance
+# (12 ohm per um on the trunk of top back 05), so the estimate takes M6's
+# own values.
 proc clock_wire_rc {} {
   set_wire_rc -clock -layer M6
-  set scene [sta::cmd_scene]
-  set resistance [expr {[est::wire_clk_resistance $scene] * 1e-9}]
-  set capacitance [expr {[est::wire_clk_capacitance $scene] * 1e9}]
-  set_wire_rc -clock -resistance [expr {$resistance / 2}] -capacitance $capacitance
 }
 
 # The scan enable stays free in the flow, so that repair sees the shift

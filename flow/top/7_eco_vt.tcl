@@ -1,0 +1,130 @@
+source flow/top/back.tcl
+
+read_db $build/7_route.odb
+set block [ord::get_db_block]
+
+# CORNERS
+# Every threshold voltage is read, since hold is mended with slower cells.
+source $platform_dir/liberty_suppressions.tcl
+define_corners {*}$top_corners
+foreach corner $top_corners {
+  foreach lib [concat [cell_libs $corner {LVT SLVT RVT}] [lane_view $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set_top_dont_use
+read_top_timing 1
+foreach corner $top_corners {
+  read_spef -corner $corner $build/7_eco_routed.spef
+}
+report_corner_timing 7_eco_vt_routed
+
+# Only the threshold voltage of a cell changes in this round. The cells of
+# one size share their layout across threshold voltages, so every wire
+# stays as routed and no cell moves.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getWidth] [[$inst getMaster] getHeight] {*}[$inst getLocation]]
+}
+set net_count [llength [$block getNets]]
+
+# A swapped master marks its nets for the global router, which must be
+# set up for it, or the swap crashes in the router's callback. Its
+# incremental round is never ended, so no wire changes.
+set_routing_layers -signal $::env(TOP_MIN_ROUTING_LAYER)-$::env(TOP_MAX_ROUTING_LAYER) \
+  -clock $::env(TOP_MIN_CLOCK_LAYER)-$::env(TOP_MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# SETUP
+# Faster cells of the same footprint on the failing paths.
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(TOP_SETUP_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
+report_corner_timing 7_eco_vt_setup
+
+# HOLD
+# Each failing hold path takes a slower flavour of the one gate on it with
+# the most setup slack, round by round, as long as that gate keeps
+# TOP_ECO_VT_SETUP_KEEP ps of setup slack. Registers keep theirs, since a
+# slower flop also needs more hold time at its own inputs.
+proc slower_master {name} {
+  foreach {from to} {_75t_SL _75t_L _75t_L _75t_R} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set keep $::env(TOP_ECO_VT_SETUP_KEEP)
+set swaps 0
+for {set round 1} {$round <= $::env(TOP_ECO_VT_ROUNDS)} {incr round} {
+  # The paths' pins are read first, their setup slacks next and the cells
+  # changed last, since each step invalidates the paths that the one
+  # before it found.
+  set candidates {}
+  foreach corner $top_corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::env(TOP_ECO_HOLD_MARGIN) \
+        -group_path_count 20000 -endpoint_path_count 1] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+          lappend pins $pin
+        }
+      }
+      lappend candidates $pins
+    }
+  }
+  set picks [dict create]
+  foreach pins $candidates {
+    set best ""
+    set best_slack $keep
+    foreach pin $pins {
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[slower_master $master] eq "" || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master]} continue
+      set slack [get_property $pin slack_max]
+      if {$slack > $best_slack} {
+        set best $inst
+        set best_slack $slack
+      }
+    }
+    if {$best ne ""} {
+      dict set picks [get_full_name $best] $best
+    }
+  }
+  foreach inst [dict values $picks] {
+    replace_cell $inst [slower_master [get_property $inst ref_name]]
+  }
+  incr swaps [dict size $picks]
+  puts "7_eco_vt: hold round $round, [dict size $picks] cells slower"
+  if {![dict size $picks]} break
+}
+report_corner_timing 7_eco_vt_hold
+
+# CHECK
+# Anything beyond a change of threshold voltage would need a route.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] ||
+      [dict get $before $name] ne [list [[$inst getMaster] getWidth] [[$inst getMaster] getHeight] {*}[$inst getLocation]]} {
+    incr moved
+  }
+}
+if {$moved || [llength [$block getInsts]] != [dict size $before] || [llength [$block getNets]] != $net_count} {
+  error "7_eco_vt: $moved cells added, moved or resized, the round is not threshold voltage only"
+}
+
+# REPORTS
+report_corner_timing 7_eco_vt
+report_top_clock 7_eco_vt
+hold_scan_enable
+report_top_timing 7_eco_vt
+report_top_area 7_eco_vt
+puts "7_eco_vt: $swaps cells slower for hold"
+
+write_db $build/7_eco_vt.odb
