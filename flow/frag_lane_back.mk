@@ -75,15 +75,22 @@ LANE_ROUTE_ITERATIONS := 9
 LANE_ECO_SETUP_MARGIN := 3
 LANE_ECO_HOLD_MARGIN := 5
 LANE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
-# Around a pin that the ECO route leaves without an access point, the
-# nets of cells within this many um are routed again.
+# Buffer for loads that the extracted wires take over the slew limit
+LANE_ECO_SLEW_BUFFER := BUFx12f_ASAP7_75t_L
+# The ECO runs on its own four threads, and its results repeat at four.
+LANE_ECO_THREADS := 4
+# Around a pin that the ECO route leaves without an access point, and
+# around each marker that the lane's own route left, the nets of cells
+# within this many um are routed again, at most twice.
 LANE_ECO_NEIGHBOUR := 2
+LANE_ECO_ROUTE_RETRIES := 2
+# Passes after the eighth take under a minute when few markers are left,
+# and the lane's own route still gained on its ninth (171 to 66).
+LANE_ECO_ROUTE_ITERATIONS := 20
 
 # FINAL
-# The ECO's route stopped twice on a register's SE pin without an access
-# point (DRT-1231, in its first and third pass), so the final views come
-# from the routed lane until it finishes: set 9_eco to take the ECO.
-LANE_ROUTED_SOURCE := 7_route
+# The final views come from the ECO's route.
+LANE_ROUTED_SOURCE := 9_eco
 # One filler family for each threshold voltage, since the filler next to a
 # cell must carry its implant.
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -93,10 +100,11 @@ LANE_SIGNOFF_JOBS := 8
 
 export LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_ARGS LANE_CLOCK_SLEW_LIMIT LANE_CTS_CLOCK_GATE LANE_CTS_GATE_SINKS LANE_CTS_GATE_SPAN LANE_CTS_MAX_WIRE LANE_CTS_BALANCE_BUFFER LANE_CTS_BALANCE_STEP LANE_CTS_BALANCE_PERCENTILE LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_HOLD_BUFFER_PERCENT LANE_MAX_UTILIZATION \
   LANE_GROUTE_TNS_PERCENT LANE_GROUTE_HOLD_MARGIN LANE_MIN_ROUTING_LAYER LANE_MIN_CLOCK_LAYER LANE_LAYER_ADJUSTMENT LANE_INGRESS_ROUTE_ADJUSTMENT LANE_ROUTE_ITERATIONS \
-  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ECO_NEIGHBOUR LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
+  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ECO_SLEW_BUFFER LANE_ECO_NEIGHBOUR LANE_ECO_ROUTE_RETRIES LANE_ECO_ROUTE_ITERATIONS LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
 
 LANE_BACK_COMMON := $(LANE_COMMON) flow/lane/back.tcl $(LANE_SDC)
 LANE_BACK_OPENROAD := LANE_THREADS=$(LANE_BACK_THREADS) openroad -no_init -no_splash -threads $(LANE_BACK_THREADS) -exit
+LANE_ECO_OPENROAD := LANE_THREADS=$(LANE_ECO_THREADS) openroad -no_init -no_splash -threads $(LANE_ECO_THREADS) -exit
 
 .PHONY: lane-cts lane-groute lane-route lane-eco lane-final lane-final-views lane-signoff lane-picture
 
@@ -135,17 +143,27 @@ $(LANE_BUILD)/7_route.odb: $(LANE_STAMPS)/route.sum
 	@grep -E 'DRT-0199|violations' $(LANE_LOGS)/7_route.log | tail -2
 
 # ECO
+# Repair and the global route of the touched nets, then the detailed route
+# in a stage of its own.
 $(LANE_STAMPS)/eco.sum: $(LANE_BUILD)/7_route.odb FORCE
-	$(call lane_stamp,eco,$< flow/lane/9_eco_rc.tcl flow/lane/9_eco.tcl flow/lane/9_eco_route.tcl flow/lane/ingress.tcl \
-	  $(LANE_BACK_COMMON),$(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) $(LANE_LAYER_ADJUSTMENT) \
-	  $(LANE_INGRESS_ROUTE_ADJUSTMENT) $(LANE_ROUTE_ITERATIONS) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) \
-	  $(LANE_ECO_PORT_BUFFER) $(LANE_ECO_NEIGHBOUR) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
+	$(call lane_stamp,eco,$< flow/lane/9_eco_rc.tcl flow/lane/9_eco.tcl flow/lane/ingress.tcl \
+	  $(LANE_BACK_COMMON),$(LANE_ECO_THREADS) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) \
+	  $(LANE_LAYER_ADJUSTMENT) $(LANE_INGRESS_ROUTE_ADJUSTMENT) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) \
+	  $(LANE_ECO_PORT_BUFFER) $(LANE_ECO_SLEW_BUFFER) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION))
 
-$(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/eco.sum
-	$(call lane_run,9_eco_rc,$(LANE_BACK_OPENROAD) flow/lane/9_eco_rc.tcl)
-	$(call lane_run,9_eco,$(LANE_BACK_OPENROAD) flow/lane/9_eco.tcl)
-	$(call lane_run,9_eco_route,$(LANE_BACK_OPENROAD) flow/lane/9_eco_route.tcl)
-	@grep -E '^9_eco' $(LANE_LOGS)/9_eco.log; grep -E 'DRT-0199' $(LANE_LOGS)/9_eco_route.log | tail -1
+$(LANE_BUILD)/9_eco_groute.odb: $(LANE_STAMPS)/eco.sum
+	$(call lane_run,9_eco_rc,$(LANE_ECO_OPENROAD) flow/lane/9_eco_rc.tcl)
+	$(call lane_run,9_eco,$(LANE_ECO_OPENROAD) flow/lane/9_eco.tcl)
+	@grep -E '^9_eco' $(LANE_LOGS)/9_eco.log
+
+$(LANE_STAMPS)/eco_route.sum: $(LANE_BUILD)/9_eco_groute.odb FORCE
+	$(call lane_stamp,eco_route,$< $(LANE_BUILD)/reports/7_route_drc.rpt flow/lane/9_eco_route.tcl $(LANE_COMMON),\
+	  $(LANE_ECO_THREADS) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) \
+	  $(LANE_ECO_NEIGHBOUR) $(LANE_ECO_ROUTE_RETRIES) $(LANE_ECO_ROUTE_ITERATIONS))
+
+$(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/eco_route.sum
+	$(call lane_run,9_eco_route,$(LANE_ECO_OPENROAD) flow/lane/9_eco_route.tcl)
+	@grep -E '^9_eco_route|DRT-0199' $(LANE_LOGS)/9_eco_route.log | tail -4
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(LANE_STAMPS)/final.sum: $(LANE_BUILD)/$(LANE_ROUTED_SOURCE).odb FORCE

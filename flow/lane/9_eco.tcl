@@ -14,6 +14,27 @@ foreach corner $lane_corners {
 }
 report_corner_timing 9_eco_routed
 
+# Loads over the slew limit on the extracted wires, with their nets
+set escape [list "\[" "\\\[" "\]" "\\\]"]
+report_check_types -max_slew -violators > $reports/9_eco_slew.rpt
+set slew_drivers [dict create]
+set slew_loads [dict create]
+set handle [open $reports/9_eco_slew.rpt]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet [string map $escape $name]]
+  if {$pin eq ""} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] eq "output"} {
+    dict set slew_drivers $net $pin
+  } else {
+    dict lappend slew_loads $net $pin
+  }
+}
+close $handle
+puts "9_eco: [sta::max_slew_violation_count] pins over the slew limit on\
+  [llength [lsort -unique [concat [dict keys $slew_drivers] [dict keys $slew_loads]]]] nets"
+
 # ROUTING LAYERS
 set top_layer $::env(LANE_MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(LANE_MIN_ROUTING_LAYER)-$top_layer \
@@ -60,12 +81,47 @@ foreach bterm [$block getBTerms] {
 }
 puts "9_eco: $buffered ports buffered"
 
+# SLEW ON ROUTED WIRES
+# repair_design judges a net by its estimate and missed the scan enable
+# nets of the input buffer's gate copies, whose extracted wires alone take
+# the far loads to 408 ps. A net whose driver is over the limit gets a
+# buffer at the driver. Otherwise the loads over the limit get a buffer of
+# their own at their centre.
+set slew_master $::env(LANE_ECO_SLEW_BUFFER)
+set slew_buffers 0
+proc pin_location {pin} {
+  global block
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+dict for {net pin} $slew_drivers {
+  insert_buffer -buffer_cell $slew_master -net [get_nets -of_objects $pin] -location [pin_location $pin] \
+    -buffer_name slew_buffer_$slew_buffers
+  incr slew_buffers
+}
+dict for {net pins} $slew_loads {
+  if {[dict exists $slew_drivers $net]} continue
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  insert_buffer -buffer_cell $slew_master -load_pins $pins -location [list $x $y] \
+    -buffer_name slew_buffer_$slew_buffers
+  incr slew_buffers
+}
+puts "9_eco: $slew_buffers buffers for slew on routed wires"
+
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION) \
   -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)
 report_corner_timing 9_eco_repaired
+puts "9_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
 
 # LEGALIZATION
 # A resized cell may have grown into its neighbour, so it is free to move.
