@@ -25,47 +25,30 @@ report_corner_timing 6_groute_first
 report_top_clock 6_groute_first
 
 # REPAIR ON GLOBAL ROUTES
-# Placed cells are locked while timing repair works, and only new and
-# resized cells are legalized: with every cell free, hold repair legalized
-# the whole top after each of its passes and had not ended after 25
-# minutes. Repair runs outside the router's incremental mode, which slowed
-# repair_design to a standstill.
+# The global routes' parasitics are written out and read back as fixed
+# SPEF, since repair on live global-route parasitics reroutes each net
+# that it changes: hold repair had not ended after 12 minutes that way.
+# The top is then routed again from scratch, since the router's incremental
+# mode crashed on the new nets (GRT callback in detailed_placement).
+# repair_design takes 15 minutes here (TOP_GROUTE_REPAIR_DESIGN).
 if {$::env(TOP_GROUTE_REPAIR)} {
-  set block [ord::get_db_block]
-  repair_design
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_design.rpt
-  estimate_parasitics -global_routing
-  report_corner_timing 6_groute_design
+  estimate_parasitics -global_routing -spef_file $build/6_groute_estimate.spef
+  foreach corner $top_corners {
+    read_spef -corner $corner $build/6_groute_estimate_$corner.spef
+  }
+  report_corner_timing 6_groute_estimate
 
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+  if {$::env(TOP_GROUTE_REPAIR_DESIGN)} {
+    repair_design
   }
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns $::env(TOP_GROUTE_TNS_PERCENT) \
     -max_utilization $::env(TOP_MAX_UTILIZATION)
   repair_timing -hold -hold_margin $::env(TOP_GROUTE_HOLD_MARGIN) \
     -max_utilization $::env(TOP_MAX_UTILIZATION) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
   report_corner_timing 6_groute_repaired
-
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_route -start_incremental
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
+  global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
+    -congestion_report_file $reports/6_groute_congestion_repair.rpt
 }
 check_placement -verbose -report_file_name $reports/6_groute_legality.rpt
 global_connect

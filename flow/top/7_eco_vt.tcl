@@ -3,15 +3,7 @@ source flow/top/back.tcl
 read_db $build/7_route.odb
 set block [ord::get_db_block]
 
-# CORNERS
-# Every threshold voltage is read, since hold is mended with slower cells.
-source $platform_dir/liberty_suppressions.tcl
-define_corners {*}$top_corners
-foreach corner $top_corners {
-  foreach lib [concat [cell_libs $corner {LVT SLVT RVT}] [lane_view $corner]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_top_corners
 set_top_dont_use
 read_top_timing 1
 foreach corner $top_corners {

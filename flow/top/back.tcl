@@ -15,9 +15,7 @@ proc read_top_corners {} {
   source $platform_dir/liberty_suppressions.tcl
   define_corners {*}$top_corners
   foreach corner $top_corners {
-    set rvt [list $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib \
-      $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
-    foreach lib [concat [cell_libs $corner {LVT SLVT}] $rvt [lane_view $corner]] {
+    foreach lib [concat [cell_libs $corner {LVT SLVT RVT}] [lane_view $corner]] {
       read_liberty -corner $corner $lib
     }
   }
@@ -31,7 +29,8 @@ proc lane_view {corner} {
   return $lib
 }
 
-# RVT serves only the SDC's port driver and the RTL's clock gates.
+# RVT serves the SDC's port driver, the RTL's clock gates and the ECO's
+# slower cells for hold.
 proc set_top_dont_use {} {
   global dont_use_cells
   set_dont_use [concat $dont_use_cells {*_ASAP7_75t_R}]
