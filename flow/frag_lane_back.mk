@@ -89,8 +89,10 @@ LANE_ECO_ROUTE_RETRIES := 2
 LANE_ECO_ROUTE_ITERATIONS := 20
 
 # FINAL
-# The final views come from the ECO's route.
-LANE_ROUTED_SOURCE := 9_eco
+# The ECO's route (9_eco) ran through with one router marker, but its new
+# wires short to the held ones (100 shorts in sign-off's LVS), so the final
+# views come from the lane's own route until the ECO routes against them.
+LANE_ROUTED_SOURCE := 7_route
 # One filler family for each threshold voltage, since the filler next to a
 # cell must carry its implant.
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

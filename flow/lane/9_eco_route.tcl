@@ -55,10 +55,13 @@ puts "9_eco_route: [clear_wires [lsort -unique $marked]] nets around the routed 
 # HELD NETS
 # Read whole, the routed lane took the router past 14 GB within a tenth of
 # its first pass (and to 22.6 GB in the lane's own route). Every net that
-# keeps its wires is made special for the route, which the router reads as
-# fixed shapes and neither routes nor writes back, and is made a regular
-# net again afterwards. Its guides go, since the router would take them
-# for a net to route (DRT-0218).
+# keeps its wires is made special for the route, so that the router
+# neither routes nor writes it back, and is made a regular net again
+# afterwards. Its guides go, since the router would take them for a net to
+# route (DRT-0218). The router does not check its new wires against the
+# held wires, held as special signal or as supply nets alike: sign-off
+# found 100 shorts and 182 deck markers on the result, so this stage is not
+# the final stage's source.
 # A copy of each held wire is kept as the net's global wire, which the
 # router does not read, and the held wires are put back from it.
 set held [dict create]
