@@ -86,7 +86,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 
 # POWER GRID
 $(TOP_STAMPS)/pdn.sum: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call top_stamp,pdn,$< flow/top/3_pdn.tcl flow/top/pdn_patch.tcl flow/top/bumps.tcl $(TOP_COMMON))
+	$(call top_stamp,pdn,$< flow/top/3_pdn.tcl flow/top/bumps.tcl $(TOP_COMMON))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn.sum
 	$(call top_run,3_pdn,$(TOP_OPENROAD) flow/top/3_pdn.tcl)

@@ -36,11 +36,6 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
-# EDGE RAILS
-# pdngen leaves the spine's outermost VSS rails without vias.
-source flow/top/pdn_patch.tcl
-add_rail_jumpers
-
 # CHECKS
 # The platform gives M8 and M9 no resistance. These are the extraction
 # rules' values, so the grid can be analysed once cells draw current.

@@ -4,12 +4,6 @@ read_db $build/$::env(TOP_ROUTED_SOURCE).odb
 set final $::env(TOP_FINAL)
 file mkdir $final
 
-# EDGE RAILS
-# A top routed on a grid without the edge rails' jumpers gets them here.
-# On one built with them, none are added.
-source flow/top/pdn_patch.tcl
-add_rail_jumpers
-
 # FILL
 # Every gap in every row is filled; the taps stay where the floorplan put
 # them.
@@ -17,6 +11,14 @@ filler_placement $::env(TOP_FILL_CELLS)
 check_placement -verbose -report_file_name $reports/8_final_legality.rpt
 global_connect
 check_supply_pins
+
+# EDGE RAILS
+# pdngen leaves the spine's outermost VSS rails without vias. Their M3
+# jumpers go in on free tracks of the routed top, after the placement
+# check: placed before it, its blocked-layers test (DPL-0010) flagged the
+# 47 port registers under them on back 05's top.
+source flow/top/pdn_patch.tcl
+add_rail_jumpers
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
