@@ -121,6 +121,16 @@ proc add_rail_jumpers {} {
     }
   }
 
+  # CELLS
+  # A jumper crosses fill only: the placement check's blocked-layers test
+  # flagged 47 registers under jumpers (DPL-0010).
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $band_low || [$box yMin] > $band_high} continue
+    add_obstacle obstacles M3 [$box xMin] [$box yMin] [$box xMax] [$box yMax] $bin
+  }
+
   # JUMPERS
   # M3 needs 0.018 um at its sides and 0.031 um past a line end, V2 0.018.
   array unset swires
