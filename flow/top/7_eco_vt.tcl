@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getWidth] [[$inst getMaster] getHeight] {*}[$inst getLocation]]
 }
 set net_count [llength [$block getNets]]
+set wired [lmap net [$block getNets] {expr {[$net getWire] eq "NULL" ? [continue] : $net}}]
 
 # A swapped master marks its nets for the global router, which must be
 # set up for it, or the swap crashes in the router's callback. Its
@@ -31,9 +32,39 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
 global_route -start_incremental
 
 # SETUP
-# Faster cells of the same footprint on the failing paths.
-repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin $::env(TOP_SETUP_MARGIN) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
+# Each gate on a failing setup path takes the next faster flavour, round by
+# round. repair_timing's own swap was not used: it dropped the wires of 183
+# nets that it touched.
+proc faster_master {name} {
+  foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+for {set round 1} {$round <= $::env(TOP_ECO_VT_ROUNDS)} {incr round} {
+  set picks [dict create]
+  foreach corner $top_corners {
+    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $::env(TOP_SETUP_MARGIN) \
+        -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+        set inst [get_cells -of_objects $pin]
+        set master [get_property $inst ref_name]
+        if {[faster_master $master] eq "" || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master]} continue
+        dict set picks [get_full_name $inst] $inst
+      }
+    }
+  }
+  foreach inst [dict values $picks] {
+    replace_cell $inst [faster_master [get_property $inst ref_name]]
+  }
+  puts "7_eco_vt: setup round $round, [dict size $picks] cells faster"
+  if {![dict size $picks]} break
+}
 report_corner_timing 7_eco_vt_setup
 
 # HOLD
@@ -109,6 +140,10 @@ foreach inst [$block getInsts] {
 }
 if {$moved || [llength [$block getInsts]] != [dict size $before] || [llength [$block getNets]] != $net_count} {
   error "7_eco_vt: $moved cells added, moved or resized, the round is not threshold voltage only"
+}
+set unwired [llength [lmap net $wired {expr {[$net getWire] eq "NULL" ? $net : [continue]}}]]
+if {$unwired} {
+  error "7_eco_vt: $unwired nets lost their wires"
 }
 
 # REPORTS
