@@ -76,7 +76,7 @@ TOP_ROUTE_THREADS := 8
 # ECO
 # One round of setup and hold repair on the routed top with its extracted
 # parasitics, then an incremental route. TOP_ROUTED_SOURCE is the database
-# that the final stage takes: 7_eco, or 7_route without the round.
+# that the final stage takes: 7_eco_vt, 7_eco, or 7_route without a round.
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_ROUTE_ATTEMPTS := 6
 # A round that only changes threshold voltages keeps every wire: faster
@@ -84,7 +84,7 @@ TOP_ECO_ROUTE_ATTEMPTS := 6
 # cell keeps TOP_ECO_VT_SETUP_KEEP ps of setup slack.
 TOP_ECO_VT_SETUP_KEEP := 30
 TOP_ECO_VT_ROUNDS := 4
-TOP_ROUTED_SOURCE := 7_route
+TOP_ROUTED_SOURCE := 7_eco_vt
 
 # FINAL
 # Decap cells fill the long empty rows of the spine and the west column, and
