@@ -733,8 +733,10 @@ on the west edge around the spine, egress pins on the east edge around the spine
 APB, ``pclk``, ``clk`` and the resets at the southwest corner.
 
 The clock enters at the southwest corner, runs north to the spine and east along it as a
-buffered trunk on M6 and M7 with double width and double spacing, and taps down to each
-lane's clock pin (middle of the pin edge) and to the top's register groups.
+buffered trunk on M6 and M7 with double spacing, and taps down to each lane's clock pin
+(middle of the pin edge) and to the top's register groups. The trunk's wires are three
+times the minimum width rather than twice, because the ASAP7 rules forbid a width that is
+an even multiple of the minimum on M4 to M7 (M6.W.3, M7.W.3).
 
 Power and IR drop
 =================

@@ -440,6 +440,22 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - deck passes, 66 router markers, 13 LVS shorts
      - 10,411 um2 of cells
+   * - lane 16 (`ECO routed against no held wire <lane_16_eco.rst>`__)
+     - ECO on lane run 15 through its route and final views (unfit: shorts)
+     - -9.7 ps
+     - -0.033 ns
+     - +2.3 ps (FF)
+     - not run
+     - 1 router marker; 9,052 routing shorts at sign-off
+     - 20,344 um2 with macros
+   * - lane sign-off 04 (`the ECO's views <lane_signoff_04.rst>`__)
+     - sign-off of lane run 16 (not the committed final stage)
+     - -9.7 ps
+     - -0.033 ns
+     - +2.3 ps (FF)
+     - 0
+     - deck 182 markers on 60 of 299 windows, 100 LVS shorts
+     - 20,344 um2 with macros
    * - top sign-off 02 (`first routed top <top_signoff_02.rst>`__)
      - sign-off of top back 05, every check but DRC and LVS
      - -108.6 ps
@@ -448,3 +464,19 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 24 router markers, 5 shorts; DRC not run
      - 11,342 um2 of cells, 392,754 cells over both levels
+   * - top back 06 (`new tree on lane run 15's views <top_back_06.rst>`__)
+     - detailed route stopped after pass 4; run 24's placement
+     - -67.7 ps (global route, after repair)
+     - -0.115 ns
+     - -5.5 ps (FF, global route)
+     - 0
+     - 9,385 router violations after pass 4
+     - 72,957 instances
+   * - top sign-off 03 (`back 05 after a threshold-voltage ECO <top_signoff_03.rst>`__)
+     - sign-off of back 05 with the ECO and the edge-rail jumpers, every check but DRC, LVS and mutants
+     - -49.7 ps
+     - -0.078 ns
+     - -50.4 ps (FF)
+     - 0
+     - routing check of part D not ended at the time of writing; DRC and LVS not run
+     - 69,237 instances, 1.68% SLVT
