@@ -478,5 +478,5 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - -0.078 ns
      - -50.4 ps (FF)
      - 0
-     - routing check of part D not ended at the time of writing; DRC and LVS not run
+     - 24 router markers, 5 shorts (wires of back 05); DRC and LVS not run
      - 69,237 instances, 1.68% SLVT

@@ -85,3 +85,8 @@ Not run: drc (about eight hours on this machine, see ``signoff/pending``), lvs (
 process was stopped by the kernel at 29 GB), mutants (the RTL is that of top sign-off 02,
 where they passed), the project's scan shift on this netlist (it passed on back 05's,
 which differs only in threshold-voltage flavours), and the clock check in shift mode.
+
+Part D ended ``SIGNOFF FAIL``: routing still finds back 05's 24 markers and 5 shorts (16
+among the ingress pins at the west edge, six Rect Only at the column 1 trunk's turn), none
+at the jumpers; clocks and levels are as above; goals errs only because part D measured
+no bench figure (the bench ran in part A); record has no row, since no run passed.

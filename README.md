@@ -45,7 +45,7 @@ layout) are estimates, and every timing and power figure here includes them.
 | SLVT share | at most 28% of cells at each level | lane 11.35%, top 1.68% (project's check on the final databases) | lane route 03 (53eb385), top sign-off 03 (d3cb1d5) | met |
 | lane starting utilization | 53% | 53.83% (project's check) | lane 15 (53eb385) | met |
 | plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top sign-off 03 (d3cb1d5) | met |
-| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6 with 66 router markers left below its ingress pins; top routed on M2 to M7 with 24 markers left at its west edge | lane route 03 (53eb385), top back 05 (c0a8ea0) | open |
+| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6 with 66 router markers left below its ingress pins; top routed on M2 to M7 with 24 markers and 5 shorts left, most at its west edge | lane route 03 (53eb385), top sign-off 03 (d3cb1d5) | open |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.74% on VDD and 0.70% on VSS; top 1.06% on VDD and 1.05% on VSS with the edge-rail jumpers (estimates, macros at 3.0 and 1.6 mW) | lane sign-off 03 (53eb385), top sign-off 03 (d3cb1d5) | met |
 | cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis | lane sign-off 03 (53eb385), top sign-off 02 (c0a8ea0) | see below |
 | sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL, every failure in `signoff/pending`; top: SIGNOFF FAIL on every check but DRC, LVS and mutants (mutants passed in top sign-off 02 on the same RTL), every failure in `signoff/pending` | lane sign-off 03 (53eb385), top sign-off 03 (d3cb1d5) | open |
