@@ -23,7 +23,9 @@ took two scripted rounds that change no signal wire:
 The first version of the stage used repair_timing's own swap for setup. It dropped the
 wires of the 183 nets that it touched, which sign-off's parasitics check caught (183 of
 74,758 nets without parasitics) and which made the flow's own report read +1.0 ps of setup.
-The stage now swaps by its own loop and checks every wire. The hold round mends few paths:
+The stage now swaps by its own loop and checks every wire. The check was seen to fail:
+the same stage with repair_timing's swap put back stops with
+``7_eco_vt: 183 nets lost their wires``. The hold round mends few paths:
 most failing hold paths are a register's QN straight into the next register's SI or D,
 with no gate to slow, and need buffers, which need a route.
 
