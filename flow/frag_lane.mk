@@ -19,6 +19,10 @@ LANE_MACRO_HALO := 2
 LANE_UTILIZATION := 53
 LANE_TAP_DISTANCE := 30
 LANE_MOUTH_DEPTH := 6
+# The upper ownership macro's lowest pin lay 48 nm above the lower one's M4
+# obstruction when the two abutted, which left a spacing marker that no
+# route could avoid (lane run 16). The stack keeps a gap between them.
+LANE_STACK_GAP := 0.5
 LANE_TRIE_MACROS := *trie*
 # The ownership stack stands between the payload pairs, so that the
 # per-granule decision reaches all four banks in one cycle: see runs/.
@@ -49,7 +53,7 @@ LANE_VIEW_SOURCE := 4_place
 LANE_VIEW_CORNERS := SS TT FF
 
 export LANE_TOP LANE_RTL LANE_BUILD LANE_THREADS LANE_PERIOD_PS LANE_WIDTH LANE_HEIGHT \
-  LANE_CORE_MARGIN LANE_MACRO_HALO LANE_UTILIZATION LANE_TAP_DISTANCE LANE_MOUTH_DEPTH \
+  LANE_CORE_MARGIN LANE_MACRO_HALO LANE_UTILIZATION LANE_TAP_DISTANCE LANE_MOUTH_DEPTH LANE_STACK_GAP \
   LANE_TRIE_MACROS LANE_COLUMNS LANE_PLACE_DENSITY LANE_PLACE_REPAIR_TIMING LANE_SCAN_STITCH LANE_SCAN_CHAINS LANE_SYNC_FIRST_STAGE \
   LANE_INGRESS_DEPTH LANE_INGRESS_DENSITY LANE_MAX_ROUTING_LAYER LANE_UTILIZATION_TOLERANCE LANE_CHECK_DB LANE_VIEW_SOURCE
 
@@ -104,7 +108,7 @@ $(LANE_BUILD)/1_synth.v: $(LANE_STAMPS)/synth.sum
 $(LANE_STAMPS)/floorplan.sum: $(LANE_BUILD)/1_synth.v FORCE
 	$(call lane_stamp,floorplan,$< flow/lane/2_floorplan.tcl flow/utilization.tcl $(LANE_COMMON) $(LANE_SDC),\
 	  $(LANE_WIDTH) $(LANE_HEIGHT) $(LANE_CORE_MARGIN) $(LANE_MACRO_HALO) $(LANE_TAP_DISTANCE) \
-	  $(LANE_MOUTH_DEPTH) $(LANE_TRIE_MACROS) $(LANE_COLUMNS) $(LANE_UTILIZATION))
+	  $(LANE_MOUTH_DEPTH) $(LANE_STACK_GAP) $(LANE_TRIE_MACROS) $(LANE_COLUMNS) $(LANE_UTILIZATION))
 
 $(LANE_BUILD)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sum
 	$(call lane_run,2_floorplan,$(LANE_OPENROAD) flow/lane/2_floorplan.tcl)

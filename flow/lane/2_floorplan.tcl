@@ -61,6 +61,7 @@ set core_width [expr {[$core dx] / double($dbu)}]
 # Macros that meet back to back keep a small gap, because place_macro
 # snaps each one to the routing tracks.
 set back_gap 0.5
+set stack_gap $::env(LANE_STACK_GAP)
 set order $::env(LANE_COLUMNS)
 set gaps 0
 foreach group [lrange $order 0 end-1] {
@@ -77,7 +78,7 @@ foreach group $order {
   lassign [dict get $groups $group] first second
   if {$group eq "ownership"} {
     place_macro -macro_name $first -location [list $x $core_bottom] -orientation MY
-    place_macro -macro_name $second -location [list $x [expr {$core_bottom + $short_height}]] \
+    place_macro -macro_name $second -location [list $x [expr {$core_bottom + $short_height + $stack_gap}]] \
       -orientation MY
     set x [expr {$x + $macro_width}]
     lappend channels $x [expr {$x + $channel}]
@@ -102,7 +103,7 @@ tapcell -distance $::env(LANE_TAP_DISTANCE) \
 # CHANNEL MOUTHS
 # Soft blockages where the channels open into the pin-edge band keep the
 # placer from packing the mouths that every channel net crosses.
-set macro_top [expr {$core_bottom + 2 * $short_height}]
+set macro_top [expr {$core_bottom + 2 * $short_height + $stack_gap}]
 set mouth $::env(LANE_MOUTH_DEPTH)
 foreach {left right} $channels {
   set blockage [odb::dbBlockage_create $block \

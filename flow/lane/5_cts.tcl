@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/lane/back.tcl
+source flow/lane/ingress.tcl
 
 read_db $build/4_place.odb
 read_lane_corners
@@ -324,10 +325,10 @@ report_lane_clock 5_cts_tree
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(LANE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) \
-  -max_utilization $::env(LANE_MAX_UTILIZATION) -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)
+repair_lane_hold $::env(LANE_HOLD_MARGIN)
 
 # DETAILED PLACEMENT
+pad_ingress_hold_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/5_cts_legality.rpt

@@ -50,15 +50,16 @@ report_corner_timing 6_groute_first
 # REPAIR ON GLOBAL ROUTES
 repair_design
 global_route -start_incremental
+pad_ingress_hold_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns $::env(LANE_GROUTE_TNS_PERCENT) \
   -max_utilization $::env(LANE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(LANE_GROUTE_HOLD_MARGIN) \
-  -max_utilization $::env(LANE_MAX_UTILIZATION) -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)
+repair_lane_hold $::env(LANE_GROUTE_HOLD_MARGIN)
 global_route -start_incremental
+pad_ingress_hold_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
 check_placement -verbose -report_file_name $reports/6_groute_legality.rpt

@@ -118,8 +118,7 @@ puts "9_eco: $slew_buffers buffers for slew on routed wires"
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION) \
-  -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)
+repair_lane_hold $::env(LANE_ECO_HOLD_MARGIN)
 report_corner_timing 9_eco_repaired
 puts "9_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
 

@@ -33,10 +33,9 @@ proc nets_near {x0 y0 x1 y1 reach} {
 }
 
 # MARKERS OF THE ROUTED LANE
-# The lane's own route stopped with markers in one spot below the ingress
-# pins, where the M5 supply pair at x 77 um drops a via stack onto every
-# rail beside the pins' fan-out. Every net named in a marker, and the nets
-# of the cells around each marker, are routed again from their guides.
+# Every net named in a marker of the lane's own route, and the nets of the
+# cells around each marker, are routed again from their guides. Every
+# other wire stays, and the router checks the new wires against it.
 set reach $::env(LANE_ECO_NEIGHBOUR)
 set marked {}
 set handle [open $reports/7_route_drc.rpt]
@@ -51,28 +50,6 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 puts "9_eco_route: [clear_wires [lsort -unique $marked]] nets around the routed lane's markers routed again"
-
-# HELD NETS
-# Read whole, the routed lane took the router past 14 GB within a tenth of
-# its first pass (and to 22.6 GB in the lane's own route). Every net that
-# keeps its wires is made special for the route, so that the router
-# neither routes nor writes it back, and is made a regular net again
-# afterwards. Its guides go, since the router would take them for a net to
-# route (DRT-0218). The router does not check its new wires against the
-# held wires, held as special signal or as supply nets alike: sign-off
-# found 100 shorts and 182 deck markers on the result, so this stage is not
-# the final stage's source.
-# A copy of each held wire is kept as the net's global wire, which the
-# router does not read, and the held wires are put back from it.
-set held [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  [odb::dbWire_create $net 1] append [$net getWire]
-  $net setSpecial
-  $net clearGuides
-  dict set held [$net getName] $net
-}
-puts "9_eco_route: [dict size $held] routed nets held"
 
 # ACCESS POINTS
 # The routed lane's access points stood beside cells that the ECO added or
@@ -125,25 +102,6 @@ for {set attempt 1} {1} {incr attempt} {
   puts "9_eco_route: no access point on $name, [clear_wires [lsort -unique $nets]] nets around it routed again"
 }
 
-# HELD NETS BACK
-set changed 0
-dict for {name net} $held {
-  set copy [$net getGlobalWire]
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [$wire count] != [$copy count] || [llength [$net getSWires]]} {
-    incr changed
-  }
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  [odb::dbWire_create $net] append $copy
-  odb::dbWire_destroy $copy
-  $net clearSpecial
-}
-puts "9_eco_route: [dict size $held] held nets put back, $changed of them changed by the router"
 check_antennas -report_file $reports/9_eco_antennas.rpt
 
 write_db $build/9_eco.odb

@@ -34,6 +34,17 @@ proc free_scan_enable {} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# HOLD REPAIR
+# The delay cells (HB1xp67 to HB4xp67), which the platform bars with every
+# other *xp* cell, are freed for hold repair alone: each gives several
+# times a BUFx2's delay, so fewer buffers crowd the input pins.
+proc repair_lane_hold {margin} {
+  unset_dont_use [get_lib_cells $::env(LANE_HOLD_DELAY_CELLS)]
+  repair_timing -hold -hold_margin $margin -max_utilization $::env(LANE_MAX_UTILIZATION) \
+    -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)
+  set_lane_dont_use
+}
+
 # Reports are written in the func mode's constraints as they stand.
 proc hold_scan_enable {} {
   unset_path_exceptions -setup -from [get_ports scan_en]

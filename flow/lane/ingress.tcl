@@ -35,3 +35,25 @@ proc adjust_ingress_routing {} {
   }
   puts "ingress region [lmap value $region {format %.2f $value}] um: $::env(LANE_INGRESS_ROUTE_ADJUSTMENT)"
 }
+
+# HOLD BUFFERS BELOW THE PINS
+# Hold repair puts its buffers at the input pins, and 195 of them packed
+# the cells below the ingress pins to 94%, where the route left its
+# markers (lane run 16). Those in the ingress region get padding of
+# LANE_INGRESS_HOLD_PADDING sites a side, so that legalization spreads them.
+proc pad_ingress_hold_buffers {} {
+  set block [ord::get_db_block]
+  lassign [ingress_region] left bottom right top
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    if {$x < $left || $x > $right || $y < $bottom} continue
+    lappend padded [$inst getName]
+  }
+  set sites $::env(LANE_INGRESS_HOLD_PADDING)
+  if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left $sites -right $sites
+  }
+  puts "ingress region: [llength $padded] hold buffers padded by $sites sites"
+}
