@@ -387,10 +387,10 @@ report_corner_timing 5_cts_tree
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100 \
   -max_utilization $::env(TOP_MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) \
-  -max_utilization $::env(TOP_MAX_UTILIZATION) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+repair_top_hold $::env(TOP_HOLD_MARGIN)
 
 # DETAILED PLACEMENT
+pad_hold_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/5_cts_legality.rpt

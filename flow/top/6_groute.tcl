@@ -43,9 +43,9 @@ if {$::env(TOP_GROUTE_REPAIR)} {
   }
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns $::env(TOP_GROUTE_TNS_PERCENT) \
     -max_utilization $::env(TOP_MAX_UTILIZATION)
-  repair_timing -hold -hold_margin $::env(TOP_GROUTE_HOLD_MARGIN) \
-    -max_utilization $::env(TOP_MAX_UTILIZATION) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+  repair_top_hold $::env(TOP_GROUTE_HOLD_MARGIN)
   report_corner_timing 6_groute_repaired
+  pad_hold_buffers
   detailed_placement
   global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $reports/6_groute_congestion_repair.rpt

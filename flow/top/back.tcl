@@ -36,6 +36,37 @@ proc set_top_dont_use {} {
   set_dont_use [concat $dont_use_cells {*_ASAP7_75t_R}]
 }
 
+# HOLD REPAIR
+# The delay cells (HB1xp67 to HB4xp67), which the platform bars with every
+# other *xp* cell, are freed for hold repair alone, as in the lane. Each
+# gives two to three times a BUFx2's delay in about the same area.
+proc repair_top_hold {margin} {
+  unset_dont_use [get_lib_cells $::env(TOP_HOLD_DELAY_CELLS)]
+  repair_timing -hold -hold_margin $margin -max_utilization $::env(TOP_MAX_UTILIZATION) \
+    -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+  set_top_dont_use
+}
+
+# Hold buffers behind the ingress pins, within TOP_HOLD_PADDING_WIDTH um of
+# the west edge, get TOP_HOLD_BUFFER_PADDING sites a side before each
+# legalization, so that their chains spread out: there they packed the
+# cells to 88% (top back 06).
+proc pad_hold_buffers {} {
+  set block [ord::get_db_block]
+  set edge [expr {[[$block getDieArea] xMin] + round($::env(TOP_HOLD_PADDING_WIDTH) * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] && [lindex [$inst getLocation] 0] < $edge} {
+      lappend names [$inst getName]
+    }
+  }
+  set sites $::env(TOP_HOLD_BUFFER_PADDING)
+  if {[llength $names] && $sites > 0} {
+    set_placement_padding -instances [get_cells $names] -left $sites -right $sites
+  }
+  puts "[llength $names] hold buffers at the west edge padded by $sites sites"
+}
+
 # CONSTRAINTS
 # A name that matches nothing is only a warning in OpenSTA, so it is
 # turned into an error here. After the tree the SDC counts port budgets
