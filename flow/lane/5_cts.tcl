@@ -263,8 +263,14 @@ detailed_placement
 # arrivals gets delay buffers ahead of its clock input, one for each
 # LANE_CTS_BALANCE_STEP ps that it lies ahead. Two rounds, since a buffer's
 # delay depends on its load.
+# A driver that also feeds other clock buffers gets its delay buffers
+# between it and its own registers instead. Delayed at its input, it
+# delayed its leaves a second time, and one such branch reached 437 ps
+# against 373 ps elsewhere (lane run 17's first tree).
 proc leaf_arrivals {} {
   set groups [dict create]
+  set sinks [dict create]
+  set mixed [dict create]
   set all {}
   foreach pin [sta::all_registers -clock_pins] {
     set vertex [lindex [$pin vertices] 0]
@@ -277,10 +283,19 @@ proc leaf_arrivals {} {
       if {$clock ne "clk" || $scene ne "SS"} continue
       set time [sta::time_sta_ui $time]
       lappend all $time
-      dict lappend groups [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] $time
+      set name [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName]
+      dict lappend groups $name $time
+      dict lappend sinks $name $pin
+      if {![dict exists $mixed $name]} {
+        set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+        dict set mixed $name [llength $loads]
+      }
     }
   }
-  return [list [lsort -real $all] $groups]
+  dict for {name count} $mixed {
+    dict set mixed $name [expr {$count > [llength [dict get $sinks $name]]}]
+  }
+  return [list [lsort -real $all] $groups $sinks $mixed]
 }
 
 set delay_master $::env(LANE_CTS_BALANCE_BUFFER)
@@ -290,25 +305,38 @@ read_lane_timing 1
 estimate_parasitics -placement
 for {set round 1} {$round <= 2} {incr round} {
   report_corner_timing 5_cts_balance_$round
-  lassign [leaf_arrivals] all groups
+  lassign [leaf_arrivals] all groups sinks mixed
   set target [lindex $all [expr {int([llength $all] * $::env(LANE_CTS_BALANCE_PERCENTILE) / 100.0)}]]
   set added 0
+  set split 0
   dict for {name times} $groups {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set count [expr {min(4, int(($target - $mean) / $step + 0.5))}]
     if {$count < 1} continue
     set inst [$block findInst $name]
-    set clock_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     lassign [$inst getLocation] x y
+    set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    if {[dict get $mixed $name]} {
+      set buffer [insert_buffer -buffer_cell $delay_master -load_pins [dict get $sinks $name] \
+        -location $location -buffer_name clkdelay -net_name clknet_delay]
+      set inst [sta::sta_to_db_inst $buffer]
+      set name [$inst getName]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      incr count -1
+      incr added
+      incr split
+    }
+    set clock_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
     for {set i 0} {$i < $count} {incr i} {
-      set buffer [insert_buffer -buffer_cell $delay_master -load_pins [sta::find_pin $name/$clock_pin] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clkdelay -net_name clknet_delay]
+      insert_buffer -buffer_cell $delay_master -load_pins [sta::find_pin $name/$clock_pin] \
+        -location $location -buffer_name clkdelay -net_name clknet_delay
       [[$inst findITerm $clock_pin] getNet] setSigType CLOCK
       incr added
     }
   }
   puts "leaf balance round $round: target [format %.1f $target] ps, [llength $all] registers from\
-    [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps, $added delay buffers"
+    [format %.1f [lindex $all 0]] to [format %.1f [lindex $all end]] ps, $added delay buffers,\
+    $split of them between a branching driver and its registers"
   incr delays $added
   detailed_placement
   estimate_parasitics -placement
