@@ -44,10 +44,11 @@ TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 10
 TOP_HOLD_BUFFER_PERCENT := 35
 # Hold repair alone may use the delay cells, which the platform bars: the
-# ingress inputs' chains took 4,317 HB4xp67 at the tree where they took
-# 8,642 BUFx2 (top back 07). Hold buffers within TOP_HOLD_PADDING_WIDTH um
-# of the west edge, behind the ingress pins, are padded a site a side
-# before each legalization. Padded beside the lanes, the legalizer crashed.
+# tree's hold repair took 4,317 HB4xp67 where it took 10,108 BUFx2, most
+# of them behind the ingress pins, and the route then converged (top back
+# 07). Hold buffers within TOP_HOLD_PADDING_WIDTH um of the west edge are
+# padded a site a side before each legalization. Padded beside the lanes,
+# the legalizer crashed.
 TOP_HOLD_DELAY_CELLS := */HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L
 TOP_HOLD_BUFFER_PADDING := 1
 TOP_HOLD_PADDING_WIDTH := 40
