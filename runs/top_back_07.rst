@@ -195,8 +195,10 @@ Open
 - 1,282 slew pins at SS. Repair on the first global routes left 369 pins over the limit on
   the second, and the routed top has no slew repair of its own.
 - ``m_axis_tdata[395]_reg`` is clocked 48 ps after the mean at every corner, and sets the
-  flow's skew over both levels (100.0 ps at SS) and insertion (881.6 ps). Its leaf needs
-  its own padding or a move to an earlier tap.
+  flow's skew over both levels (100.0 ps at SS) and insertion (881.6 ps). It hangs on a
+  long leaf of the egress port gate's tree (``clkbuf_leaf_8_u_egress_merge.gated_clk``,
+  30 sinks, 42.6 fF), whose buffer takes 98.8 ps and its wire 33.2 ps more at SS, with
+  106 ps of slew at the pin. A smaller cluster diameter for that tree is the next step.
 - Clock-pin slew (152.3 ps at TT against 60 ps) stands as on back 05's tree.
 
 Not run: drc (hours on this machine), lvs (29 GB alone), ir, and every other sign-off
