@@ -84,19 +84,22 @@ LANE_ECO_HOLD_MARGIN := 5
 LANE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # Buffer for loads that the extracted wires take over the slew limit
 LANE_ECO_SLEW_BUFFER := BUFx12f_ASAP7_75t_L
-# The ECO runs on its own four threads, and its results repeat at four.
+# The ECO's repair runs on its own four threads, and its results repeat
+# at four. Its route is a whole route on the lane's eight.
 LANE_ECO_THREADS := 4
-# Around a pin that the ECO route leaves without an access point, and
-# around each marker that the lane's own route left, the nets of cells
-# within this many um are routed again, at most twice.
-LANE_ECO_NEIGHBOUR := 2
-LANE_ECO_ROUTE_RETRIES := 2
-# Passes after the eighth take under a minute when few markers are left,
-# and the lane's own route still gained on its ninth (171 to 66).
+# The lane's own route of run 17 reached no marker after its sixth pass.
 LANE_ECO_ROUTE_ITERATIONS := 20
 
+# Threshold-voltage round on the ECO's route. Routed again whole, the
+# ECO's lane read -37.1 ps of setup at SS against the repair's +3.2 ps
+# (lane run 17), so a last round swaps flavours only and keeps every wire,
+# as the top's round does. A gate slowed for hold keeps this much setup
+# slack (ps).
+LANE_ECO_VT_SETUP_KEEP := 30
+LANE_ECO_VT_ROUNDS := 4
+
 # FINAL
-LANE_ROUTED_SOURCE := 9_eco
+LANE_ROUTED_SOURCE := 9_eco_vt
 # One filler family for each threshold voltage, since the filler next to a
 # cell must carry its implant.
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
@@ -106,18 +109,19 @@ LANE_SIGNOFF_JOBS := 8
 
 export LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_ARGS LANE_CLOCK_SLEW_LIMIT LANE_CTS_CLOCK_GATE LANE_CTS_GATE_SINKS LANE_CTS_GATE_SPAN LANE_CTS_MAX_WIRE LANE_CTS_BALANCE_BUFFER LANE_CTS_BALANCE_STEP LANE_CTS_BALANCE_PERCENTILE LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_HOLD_BUFFER_PERCENT LANE_MAX_UTILIZATION LANE_HOLD_DELAY_CELLS LANE_INGRESS_HOLD_PADDING \
   LANE_GROUTE_TNS_PERCENT LANE_GROUTE_HOLD_MARGIN LANE_MIN_ROUTING_LAYER LANE_MIN_CLOCK_LAYER LANE_LAYER_ADJUSTMENT LANE_INGRESS_ROUTE_ADJUSTMENT LANE_ROUTE_ITERATIONS \
-  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ECO_SLEW_BUFFER LANE_ECO_NEIGHBOUR LANE_ECO_ROUTE_RETRIES LANE_ECO_ROUTE_ITERATIONS LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
+  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ECO_SLEW_BUFFER LANE_ECO_ROUTE_ITERATIONS LANE_ECO_VT_SETUP_KEEP LANE_ECO_VT_ROUNDS LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
 
 LANE_BACK_COMMON := $(LANE_COMMON) flow/lane/back.tcl $(LANE_SDC)
 LANE_BACK_OPENROAD := LANE_THREADS=$(LANE_BACK_THREADS) openroad -no_init -no_splash -threads $(LANE_BACK_THREADS) -exit
 LANE_ECO_OPENROAD := LANE_THREADS=$(LANE_ECO_THREADS) openroad -no_init -no_splash -threads $(LANE_ECO_THREADS) -exit
 
-.PHONY: lane-cts lane-groute lane-route lane-eco lane-final lane-final-views lane-signoff lane-picture
+.PHONY: lane-cts lane-groute lane-route lane-eco lane-eco-vt lane-final lane-final-views lane-signoff lane-picture
 
 lane-cts: $(LANE_BUILD)/5_cts.odb
 lane-groute: $(LANE_BUILD)/6_groute.odb
 lane-route: $(LANE_BUILD)/7_route.odb
 lane-eco: $(LANE_BUILD)/9_eco.odb
+lane-eco-vt: $(LANE_BUILD)/9_eco_vt.odb
 lane-final: $(LANE_FINAL)/$(LANE_TOP).gds
 
 # CLOCK TREE
@@ -163,13 +167,24 @@ $(LANE_BUILD)/9_eco_groute.odb: $(LANE_STAMPS)/eco.sum
 	@grep -E '^9_eco' $(LANE_LOGS)/9_eco.log
 
 $(LANE_STAMPS)/eco_route.sum: $(LANE_BUILD)/9_eco_groute.odb FORCE
-	$(call lane_stamp,eco_route,$< $(LANE_BUILD)/reports/7_route_drc.rpt flow/lane/9_eco_route.tcl $(LANE_COMMON),\
-	  $(LANE_ECO_THREADS) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) \
-	  $(LANE_ECO_NEIGHBOUR) $(LANE_ECO_ROUTE_RETRIES) $(LANE_ECO_ROUTE_ITERATIONS))
+	$(call lane_stamp,eco_route,$< flow/lane/9_eco_route.tcl $(LANE_COMMON),\
+	  $(LANE_BACK_THREADS) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) \
+	  $(LANE_ECO_ROUTE_ITERATIONS))
 
 $(LANE_BUILD)/9_eco.odb: $(LANE_STAMPS)/eco_route.sum
-	$(call lane_run,9_eco_route,$(LANE_ECO_OPENROAD) flow/lane/9_eco_route.tcl)
+	$(call lane_run,9_eco_route,$(LANE_BACK_OPENROAD) flow/lane/9_eco_route.tcl)
 	@grep -E '^9_eco_route|DRT-0199' $(LANE_LOGS)/9_eco_route.log | tail -4
+
+# THRESHOLD-VOLTAGE ROUND
+$(LANE_STAMPS)/eco_vt.sum: $(LANE_BUILD)/9_eco.odb FORCE
+	$(call lane_stamp,eco_vt,$< flow/lane/9_eco_vt_rc.tcl flow/lane/9_eco_vt.tcl flow/lane/ingress.tcl $(LANE_BACK_COMMON),\
+	  $(LANE_ECO_THREADS) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) $(LANE_LAYER_ADJUSTMENT) \
+	  $(LANE_INGRESS_ROUTE_ADJUSTMENT) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) $(LANE_ECO_VT_SETUP_KEEP) $(LANE_ECO_VT_ROUNDS))
+
+$(LANE_BUILD)/9_eco_vt.odb: $(LANE_STAMPS)/eco_vt.sum
+	$(call lane_run,9_eco_vt_rc,$(LANE_ECO_OPENROAD) flow/lane/9_eco_vt_rc.tcl)
+	$(call lane_run,9_eco_vt,$(LANE_ECO_OPENROAD) flow/lane/9_eco_vt.tcl)
+	@grep -E '^9_eco_vt' $(LANE_LOGS)/9_eco_vt.log
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(LANE_STAMPS)/final.sum: $(LANE_BUILD)/$(LANE_ROUTED_SOURCE).odb FORCE
