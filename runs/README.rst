@@ -480,3 +480,35 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 24 router markers, 5 shorts (wires of back 05); DRC and LVS not run
      - 69,237 instances, 1.68% SLVT
+   * - top back 07 (`delay cells for hold at the ingress pins <top_back_07.rst>`__)
+     - final stage and GDS on lane run 15's views; run 24's placement
+     - +1.1 ps (sign-off), -1.9 ps (flow)
+     - 0 (sign-off)
+     - -13.1 ps (FF, 76 endpoints)
+     - 0
+     - 0 router markers after 16 passes; deck not run
+     - 68,786 instances, 66% utilization
+   * - lane 17 (`a clean route below the ingress pins <lane_17_clean_route.rst>`__)
+     - floorplan to final views, ECO routed whole, threshold-voltage round
+     - -9.4 ps
+     - -0.138 ns
+     - +4.1 ps (FF)
+     - 0
+     - 0 router markers
+     - 20,096 um2 with macros, 56,741 cells
+   * - lane sign-off 06 (`whole run on lane run 17 <lane_signoff_06.rst>`__)
+     - whole sign-off of lane run 17
+     - -9.4 ps
+     - -0.144 ns
+     - +4.1 ps (FF)
+     - 0
+     - deck passes (258 rules), 0 routing or LVS shorts
+     - 10,167 um2 of cells
+   * - top sign-off 04 (`top back 07 on lane run 17's views <top_signoff_04.rst>`__)
+     - sign-off of back 07 with the ECO on lane run 17's views, every check but DRC, LVS and mutants
+     - +0.5 ps
+     - 0
+     - -13.1 ps (FF, 76 endpoints)
+     - 0
+     - 0 router markers, 0 shorts; DRC not run
+     - 11,649 um2 of cells, 68,815 cells at the top, 2.81% SLVT
