@@ -96,8 +96,12 @@ Flat timing disagrees with sign-off's setup at SS. Its worst paths run from the 
 buffer (``place55732``, 54.1 fF) to the input of the lane's HB4xp67 hold buffer
 (``g_lane[0].u_lane/hold12711``), which takes 271.9 ps at SS into its 7.8 fF load, so
 the lane's input path takes 493 ps where the lane's own budget leaves about 340 ps. The
-top's run on the lane's timing view passes these paths, and we have not found why the
-view hides them. The lane's hold repair at its inputs needs a faster delay cell than
-HB4xp67 there, or a slew limit on its inputs.
+lane's timing view gives this pin a scalar setup constraint (-106.4 ps rising at SS for
+``trie_data[70]``), written at the ideal input transition of an SDC without a driving
+cell, so the top's run on the view does not see how slowly the delay cell switches
+behind the top's slow edge. The top's slew misses feed these pins. The lane's flow
+should therefore repair and write its view at the input transition that the top
+delivers (set_input_transition in the lane's constraints), with a faster delay cell at
+its inputs, and the top must meet its slew limit at the lane pins.
 
 LVS_TO_COME

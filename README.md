@@ -112,13 +112,16 @@ Open (the next work):
   lane tree 349 ps against its 150 ps), clock-pin slew 152.3 ps at TT on 343 top pins,
   and one port register (`m_axis_tdata[395]`) 48.3 ps from the mean against 44.45 ps.
 - Flat timing over both levels fails at SS by 148.8 ps: the lane's HB4xp67 hold buffers
-  on its trie inputs take up to 272 ps at SS behind the top's slow edge at the lane pin,
-  which the lane's own budget run and the top's run on the lane's timing view do not see.
-  Hold repair at the lane's inputs needs a faster delay cell or a slew limit there.
+  on its trie inputs take up to 272 ps at SS behind the top's slow edge at the lane pin.
+  The lane's timing view gives those pins scalar setup constraints written at an ideal
+  input transition, so the top's sign-off on the view passes them. The lane must be
+  repaired and characterized at the transition that the top delivers, and the top must
+  meet its slew limit at the lane pins.
 - Top DRC and LVS were not run on the top of top sign-off 04 (the deck takes about eight
   hours on this machine; LVS needs about 29 GB alone).
-- `make signoff` has not been run from a clean checkout to its end (about ten hours on
-  this machine without the top's DRC).
+- `make signoff` has not been run from a clean checkout to its end. In this round's runs
+  the lane took about two and a half hours from its floorplan to its final views and the
+  top's back end about two and a half hours from its tree to its GDS, before sign-off.
 - The lane and the top are about twice their cell estimates (see the targets table).
 
 ## Using the repository
