@@ -505,10 +505,10 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - deck passes (258 rules), 0 routing or LVS shorts
      - 10,167 um2 of cells
    * - top sign-off 04 (`top back 07 on lane run 17's views <top_signoff_04.rst>`__)
-     - sign-off of back 07 with the ECO on lane run 17's views, every check but DRC, LVS and mutants
+     - sign-off of back 07 with the ECO on lane run 17's views, every check but DRC and mutants (LVS alone)
      - +0.5 ps
      - 0
      - -13.1 ps (FF, 76 endpoints)
      - 0
-     - 0 router markers, 0 shorts; DRC not run
+     - 0 router markers, 0 shorts, LVS clean; DRC not run
      - 11,649 um2 of cells, 68,815 cells at the top, 2.81% SLVT

@@ -104,4 +104,10 @@ should therefore repair and write its view at the input transition that the top
 delivers (set_input_transition in the lane's constraints), with a faster delay cell at
 its inputs, and the top must meet its slew limit at the lane pins.
 
-LVS_TO_COME
+LVS ran alone afterwards (part B, ``--only lock,lvs``, eight jobs, 12 minutes), since it
+took sign-off's process to 29 GB in top sign-off 03. It finds no short and no open among
+74,355 nets, every one of the 1,557 ports labelled, and the GDS equal to the database,
+with the lanes traced to their pins. It fails only on its pending row, which is removed.
+
+Not run: drc (about eight hours on this machine) and mutants (passed in top sign-off 02
+on the same RTL).

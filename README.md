@@ -19,9 +19,9 @@ and the spine's routing between the rows.
 
 **The design is not signed off.** Both levels are placed, clock-tree built, detail-routed,
 filled and streamed to GDS, and each has had a `signoff run` on that layout: the lane's
-whole run (lane sign-off 06) and the top's run of every check but DRC, LVS and the mutants
-(top sign-off 04). Neither gives SIGNOFF PASS, and every known failure stands in
-`signoff/pending` with its figure. The lane's layout is clean (no router marker, short or
+whole run (lane sign-off 06) and the top's run of every check but DRC and the mutants
+(top sign-off 04, with LVS in a run of its own). Neither gives SIGNOFF PASS, and every
+known failure stands in `signoff/pending` with its figure. The lane's layout is clean (no router marker, short or
 open, the DRC deck and LVS pass); it misses setup by 9.4 ps on 26 endpoints and the slew
 limit at FF on ten pins. The top that top sign-off 04 judged is top back 07's route
 (commit 088f070, routed on lane run 15's views) after its threshold-voltage ECO and final
@@ -50,7 +50,7 @@ layout) are estimates, and every timing and power figure here includes them.
 | routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the top's DRC deck not run | lane sign-off 06 (3d23914), top sign-off 04 (088f070) | met but for the top's DRC |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.71% on VDD and 1.99% on VSS (estimates, macros at 3.0 and 1.6 mW) | lane sign-off 06 (3d23914), top sign-off 04 (088f070 with 3d23914) | met |
 | cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis | lane sign-off 06 (3d23914), top sign-off 04 (088f070) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL on slack and electrical (routing and LVS fail only on pending rows that go); top: SIGNOFF FAIL on every check but DRC, LVS and mutants (mutants passed in top sign-off 02 on the same RTL); every failure in `signoff/pending` | lane sign-off 06 (3d23914), top sign-off 04 (088f070 with 3d23914) | open |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL on slack and electrical (routing and LVS fail only on pending rows that go); top: SIGNOFF FAIL on slack, clocks, electrical and levels, LVS passes, DRC not run (mutants passed in top sign-off 02 on the same RTL); every failure in `signoff/pending` | lane sign-off 06 (3d23914), top sign-off 04 (088f070 with 3d23914) | open |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
@@ -85,7 +85,8 @@ Closed:
   and the ECO routes the lane whole from its guides, then swaps threshold voltages only.
 - The top's route (top back 07): with delay cells for hold at the ingress pins the top
   routes to no router marker in 16 passes (back 05 stopped at 24 markers and 5 shorts).
-- On the top of top sign-off 04: setup, equivalence, RTL match, structure, crossings,
+- On the top of top sign-off 04: setup, routing (no marker, short or open), LVS (no
+  short or open among 74,355 nets), equivalence, RTL match, structure, crossings,
   placement, macros, grid, power, IR (estimates), corners, parasitics, SDC, constrained
   and exceptions pass.
 - The top's VSS drop: M3 jumpers from the spine's outermost VSS rails to the next rail,
@@ -117,8 +118,8 @@ Open (the next work):
   input transition, so the top's sign-off on the view passes them. The lane must be
   repaired and characterized at the transition that the top delivers, and the top must
   meet its slew limit at the lane pins.
-- Top DRC and LVS were not run on the top of top sign-off 04 (the deck takes about eight
-  hours on this machine; LVS needs about 29 GB alone).
+- Top DRC was not run on the top of top sign-off 04 (the deck takes about eight hours on
+  this machine).
 - `make signoff` has not been run from a clean checkout to its end. In this round's runs
   the lane took about two and a half hours from its floorplan to its final views and the
   top's back end about two and a half hours from its tree to its GDS, before sign-off.
