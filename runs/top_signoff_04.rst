@@ -94,8 +94,10 @@ Project checks on the same netlists and the flow's extraction (``build/run_check
 Flat timing disagrees with sign-off's setup at SS. Its worst paths run from the top's
 ``trie_data`` registers into the lanes' trie inputs: 213 ps of wire from the top's last
 buffer (``place55732``, 54.1 fF) to the input of the lane's HB4xp67 hold buffer
-(``g_lane[0].u_lane/hold12711``), which takes 271.9 ps at SS into its 7.8 fF load, so
-the lane's input path takes 493 ps where the lane's own budget leaves about 340 ps. The
+(``g_lane[0].u_lane/hold12711``), which arrives there with 639.9 ps of slew and takes
+271.9 ps at SS into its 7.8 fF load, so the lane's input path takes 493 ps where the
+lane's own budget leaves about 340 ps. Timed alone with the SDC's driving cell, the same
+buffer sees 70.8 ps of slew, takes 138.6 ps, and the path has 98.5 ps to spare. The
 lane's timing view gives this pin a scalar setup constraint (-106.4 ps rising at SS for
 ``trie_data[70]``), written at the ideal input transition of an SDC without a driving
 cell, so the top's run on the view does not see how slowly the delay cell switches

@@ -113,7 +113,8 @@ Open (the next work):
   lane tree 349 ps against its 150 ps), clock-pin slew 152.3 ps at TT on 343 top pins,
   and one port register (`m_axis_tdata[395]`) 48.3 ps from the mean against 44.45 ps.
 - Flat timing over both levels fails at SS by 148.8 ps: the lane's HB4xp67 hold buffers
-  on its trie inputs take up to 272 ps at SS behind the top's slow edge at the lane pin.
+  on its trie inputs take up to 272 ps at SS behind the top's edge at the lane pin, which
+  arrives with 640 ps of slew (139 ps with the 71 ps edge that the lane's own run sees).
   The lane's timing view gives those pins scalar setup constraints written at an ideal
   input transition, so the top's sign-off on the view passes them. The lane must be
   repaired and characterized at the transition that the top delivers, and the top must
