@@ -87,7 +87,11 @@ Project checks on the same netlists and the flow's extraction (``build/run_check
 
     FLAT func SS setup_wns -148.8 ps, setup_tns -13635.2 ps, hold_wns 8.1 ps, hold_tns 0.0 ps
     FLAT func FF setup_wns 150.8 ps, setup_tns 0.0 ps, hold_wns -13.1 ps, hold_tns -324.1 ps
+    FLAT shift SS setup_wns 236.6 ps, setup_tns 0.0 ps, hold_wns 8.1 ps, hold_tns 0.0 ps
+    FLAT shift FF setup_wns 441.8 ps, setup_tns 0.0 ps, hold_wns -13.1 ps, hold_tns -324.1 ps
     CLOCK func SS insertion 871.9 ps at m_axis_tdata[395]_reg/CLK (limit 595), skew 93.8 ps to u_egress_merge.entry[1543]_reg/CLK (limit 100), 135779 sinks
+    CLOCK func TT insertion 718.7 ps at m_axis_tdata[395]_reg/CLK (limit 595), skew 89.3 ps
+    CLOCK func FF insertion 637.7 ps at m_axis_tdata[395]_reg/CLK (limit 595), skew 88.3 ps
     SLVT frag_resolver: 1933 of 68815 standard cells, 2.81% (limit 28%)
     PASS channels: widest gap in a row 10.872 um
 

@@ -43,7 +43,7 @@ layout) are estimates, and every timing and power figure here includes them.
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
 | clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 871.9 ps at SS over both levels (project's check); the lane alone 349.1 ps at SS (flow's report) | top sign-off 04 (088f070 with 3d23914), lane run 17 (3d23914) | open |
-| clock skew over both levels | at most 100 ps (40 ps in a lane) | 93.8 ps at SS over both levels (project's check); the lane alone 45.0 ps at SS (flow's report) | top sign-off 04 (088f070 with 3d23914), lane run 17 (3d23914) | met over both levels, open in the lane |
+| clock skew over both levels | at most 100 ps (40 ps in a lane) | 93.8 ps at SS, 89.3 ps at TT and 88.3 ps at FF over both levels (project's check); the lane alone 45.0 ps at SS (flow's report) | top sign-off 04 (088f070 with 3d23914), lane run 17 (3d23914) | met over both levels, open in the lane |
 | SLVT share | at most 28% of cells at each level | lane 11.51%, top 2.8% (project's check on the final databases) | lane run 17 (3d23914), top sign-off 04 (088f070 with 3d23914) | met |
 | lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
 | plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top sign-off 04 (088f070) | met |
@@ -109,7 +109,7 @@ Open (the next work):
   threshold-voltage ECO cannot mend without buffers.
 - Top slew: 1,408 pins over 320 ps at SS (worst 583.4 ps), since the repair on global
   routes priced the first global route and the top was routed from a second one.
-- Clocks: insertion over both levels about 880 ps against 595 ps (trunk about 520 ps,
+- Clocks: insertion over both levels 871.9 ps at SS against 595 ps (trunk about 520 ps,
   lane tree 349 ps against its 150 ps), clock-pin slew 152.3 ps at TT on 343 top pins,
   and one port register (`m_axis_tdata[395]`) 48.3 ps from the mean against 44.45 ps.
 - Flat timing over both levels fails at SS by 148.8 ps: the lane's HB4xp67 hold buffers
