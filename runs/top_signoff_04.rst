@@ -94,6 +94,8 @@ Project checks on the same netlists and the flow's extraction (``build/run_check
     CLOCK func FF insertion 637.7 ps at m_axis_tdata[395]_reg/CLK (limit 595), skew 88.3 ps
     SLVT frag_resolver: 1933 of 68815 standard cells, 2.81% (limit 28%)
     PASS channels: widest gap in a row 10.872 um
+    SCAN frag_resolver: 72 chains, lengths 413 to 2323, 136100 of 136100 scan flops
+    PASS scan shift frag_resolver
 
 Flat timing disagrees with sign-off's setup at SS. Its worst paths run from the top's
 ``trie_data`` registers into the lanes' trie inputs: 213 ps of wire from the top's last

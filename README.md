@@ -93,9 +93,11 @@ Closed:
   added by the final stage on free tracks over fill (`runs/top_ir_vss.rst`).
 - Threshold-voltage ECO stages at both levels (`make top-eco-vt`, `make lane-eco-vt`) that
   change no wire and fail when a cell moves or a net loses its wires.
-- The project's scan shift passes on the lane of lane run 17 (8 chains, 14,929 flops);
-  SLVT share (lane 11.51%, top 2.8%), channels (10.872 um) and lane starting utilization
-  (53.87%) pass.
+- The project's scan shift passes at both levels on the netlists of lane sign-off 06 and
+  top sign-off 04: the lane's 8 chains (14,929 flops) and the top's 72 chains with the
+  lanes' (136,100 scan flops, lengths 413 to 2,323). SLVT share (lane 11.51%, top 2.81%),
+  clock skew over both levels (93.8 ps at SS), channels (10.872 um) and lane starting
+  utilization (53.87%) pass.
 
 Open (the next work):
 - Lane setup: -9.4 ps at SS on 26 endpoints, all from `pay_pair` to the enables of the
