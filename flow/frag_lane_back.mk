@@ -79,11 +79,23 @@ LANE_ROUTE_ITERATIONS := 9
 # own extraction leaves, and a buffer at every port that meets logic. The
 # port buffer is the RVT BUFx2 of the port budgets, which also keeps the
 # RVT implant layers that the placed lane's abstract lists.
-LANE_ECO_SETUP_MARGIN := 3
+# The route from the guides moved the worst paths by up to 40 ps against
+# the ECO's repair in lane run 17, whose new nets had no wires in its
+# timing, so setup is repaired with 15 ps to spare.
+LANE_ECO_SETUP_MARGIN := 15
 LANE_ECO_HOLD_MARGIN := 5
 LANE_ECO_PORT_BUFFER := BUFx2_ASAP7_75t_R
 # Buffer for loads that the extracted wires take over the slew limit
 LANE_ECO_SLEW_BUFFER := BUFx12f_ASAP7_75t_L
+# Slew is judged against 280 ps, 88% of the Liberty's 320 ps, at SS and
+# FF alike: routed again whole from the guides, a scan-enable net that
+# the ECO had met came out 10 ps over 320 ps at FF (lane run 17).
+LANE_ECO_MAX_SLEW := 280
+LANE_ECO_SIGNOFF_SLEW := 320
+# Nets that mostly feed clock-gate enables are split into drivers of at
+# most this many loads. The scan enable of the granule map's gate copies
+# had 69 loads on one BUFx24 over 35 fF of wire.
+LANE_ECO_ENABLE_FANOUT := 32
 # The ECO's repair runs on its own four threads, and its results repeat
 # at four. Its route is a whole route on the lane's eight.
 LANE_ECO_THREADS := 4
@@ -104,12 +116,18 @@ LANE_ROUTED_SOURCE := 9_eco_vt
 # cell must carry its implant.
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 LANE_FINAL := $(LANE_BUILD)/final
+# The slow view is written at this input transition (ps) on every input
+# but the clock: the top must deliver it at every lane input pin at SS.
+# Behind the top's 640 ps spine edge the lane's first cells ran twice as
+# slow as in a view written at an ideal transition.
+LANE_VIEW_INPUT_TRANSITION := 150
 LANE_SIGNOFF_OUT := build/signoff/$(LANE_TOP)
 LANE_SIGNOFF_JOBS := 8
 
 export LANE_CTS_ROOT_BUFFER LANE_CTS_BUFFERS LANE_CTS_ARGS LANE_CLOCK_SLEW_LIMIT LANE_CTS_CLOCK_GATE LANE_CTS_GATE_SINKS LANE_CTS_GATE_SPAN LANE_CTS_MAX_WIRE LANE_CTS_BALANCE_BUFFER LANE_CTS_BALANCE_STEP LANE_CTS_BALANCE_PERCENTILE LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_HOLD_BUFFER_PERCENT LANE_MAX_UTILIZATION LANE_HOLD_DELAY_CELLS LANE_INGRESS_HOLD_PADDING \
   LANE_GROUTE_TNS_PERCENT LANE_GROUTE_HOLD_MARGIN LANE_MIN_ROUTING_LAYER LANE_MIN_CLOCK_LAYER LANE_LAYER_ADJUSTMENT LANE_INGRESS_ROUTE_ADJUSTMENT LANE_ROUTE_ITERATIONS \
-  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ECO_SLEW_BUFFER LANE_ECO_ROUTE_ITERATIONS LANE_ECO_VT_SETUP_KEEP LANE_ECO_VT_ROUNDS LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL
+  LANE_ECO_SETUP_MARGIN LANE_ECO_HOLD_MARGIN LANE_ECO_PORT_BUFFER LANE_ECO_SLEW_BUFFER LANE_ECO_MAX_SLEW LANE_ECO_SIGNOFF_SLEW \
+  LANE_ECO_ENABLE_FANOUT LANE_ECO_ROUTE_ITERATIONS LANE_ECO_VT_SETUP_KEEP LANE_ECO_VT_ROUNDS LANE_ROUTED_SOURCE LANE_FILL_CELLS LANE_FINAL LANE_VIEW_INPUT_TRANSITION
 
 LANE_BACK_COMMON := $(LANE_COMMON) flow/lane/back.tcl $(LANE_SDC)
 LANE_BACK_OPENROAD := LANE_THREADS=$(LANE_BACK_THREADS) openroad -no_init -no_splash -threads $(LANE_BACK_THREADS) -exit
@@ -159,7 +177,8 @@ $(LANE_STAMPS)/eco.sum: $(LANE_BUILD)/7_route.odb FORCE
 	$(call lane_stamp,eco,$< flow/lane/9_eco_rc.tcl flow/lane/9_eco.tcl flow/lane/ingress.tcl \
 	  $(LANE_BACK_COMMON),$(LANE_ECO_THREADS) $(LANE_MIN_ROUTING_LAYER) $(LANE_MIN_CLOCK_LAYER) $(LANE_MAX_ROUTING_LAYER) \
 	  $(LANE_LAYER_ADJUSTMENT) $(LANE_INGRESS_ROUTE_ADJUSTMENT) $(LANE_ECO_SETUP_MARGIN) $(LANE_ECO_HOLD_MARGIN) \
-	  $(LANE_ECO_PORT_BUFFER) $(LANE_ECO_SLEW_BUFFER) $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION) $(LANE_HOLD_DELAY_CELLS))
+	  $(LANE_ECO_PORT_BUFFER) $(LANE_ECO_SLEW_BUFFER) $(LANE_ECO_MAX_SLEW) $(LANE_ECO_SIGNOFF_SLEW) $(LANE_ECO_ENABLE_FANOUT) \
+	  $(LANE_HOLD_BUFFER_PERCENT) $(LANE_MAX_UTILIZATION) $(LANE_HOLD_DELAY_CELLS))
 
 $(LANE_BUILD)/9_eco_groute.odb: $(LANE_STAMPS)/eco.sum
 	$(call lane_run,9_eco_rc,$(LANE_ECO_OPENROAD) flow/lane/9_eco_rc.tcl)
@@ -219,7 +238,10 @@ LANE_FINAL_VIEWS := $(LANE_FINAL)/$(LANE_TOP).lef \
   $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_FINAL)/$(LANE_TOP)_$(corner).lib)
 
 lane-final-views: $(LANE_STAMPS)/final_views.done
-$(LANE_STAMPS)/final_views.done: $(LANE_FINAL)/$(LANE_TOP).odb flow/lane/8_views.tcl
+$(LANE_STAMPS)/final_views.sum: $(LANE_FINAL)/$(LANE_TOP).odb FORCE
+	$(call lane_stamp,final_views,$< flow/lane/8_views.tcl $(LANE_BACK_COMMON),$(LANE_VIEW_CORNERS) $(LANE_VIEW_INPUT_TRANSITION))
+
+$(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sum
 	$(call lane_run,8_views_SS,LANE_VIEW_CORNER=SS $(LANE_BACK_OPENROAD) flow/lane/8_views.tcl)
 	$(call lane_run,8_views_TT,LANE_VIEW_CORNER=TT $(LANE_BACK_OPENROAD) flow/lane/8_views.tcl)
 	$(call lane_run,8_views_FF,LANE_VIEW_CORNER=FF $(LANE_BACK_OPENROAD) flow/lane/8_views.tcl)

@@ -15,6 +15,21 @@ set ::clock_tree_built 1
 read_lane_sdc func
 read_spef $final/$::env(LANE_TOP).spef
 
+# INPUT TRANSITION
+# The slow view is timed at the transition that the top must deliver at
+# every input pin but the clock, so that its setup constraints hold behind
+# the top's real edges. The typical and fast views stay at an ideal
+# transition, which makes their hold constraints pessimistic.
+if {$corner eq "SS"} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set_input_transition $::env(LANE_VIEW_INPUT_TRANSITION) $inputs
+}
+
 write_timing_model -library_name $::env(LANE_TOP)_$corner -cell_name $::env(LANE_TOP) \
   $final/$::env(LANE_TOP)_$corner.lib
 if {$corner eq "SS"} {
