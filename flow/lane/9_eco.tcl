@@ -226,7 +226,9 @@ puts "9_eco: [llength $enable_nets] enable nets over $enable_limit loads, split 
 # nets of the input buffer's gate copies, whose extracted wires alone take
 # the far loads to 408 ps. A net whose driver is over the limit gets a
 # buffer at the driver. Otherwise the loads over the limit get a buffer of
-# their own at their centre.
+# their own, halfway between the driver and their centre: at their centre,
+# one such buffer on a scan-enable net kept 127 um of wire on its input,
+# which read 346 ps at FF after the whole route.
 set slew_master $::env(LANE_ECO_SLEW_BUFFER)
 set slew_buffers 0
 dict for {net pin} $slew_drivers {
@@ -236,7 +238,14 @@ dict for {net pin} $slew_drivers {
 }
 dict for {net pins} $slew_loads {
   if {[dict exists $slew_drivers $net]} continue
-  insert_buffer -buffer_cell $slew_master -load_pins $pins -location [centre $pins] \
+  lassign [centre $pins] x y
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+  if {$driver ne ""} {
+    lassign [pin_location $driver] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  insert_buffer -buffer_cell $slew_master -load_pins $pins -location [list $x $y] \
     -buffer_name slew_buffer_$slew_buffers
   incr slew_buffers
 }
