@@ -83,14 +83,35 @@ TOP_ROUTE_ITERATIONS := 20
 TOP_ROUTE_THREADS := 8
 
 # ECO
-# One round of setup and hold repair on the routed top with its extracted
-# parasitics, then an incremental route. TOP_ROUTED_SOURCE is the database
-# that the final stage takes: 7_eco_vt, 7_eco, or 7_route without a round.
+# One round on the extracted routed top: split clock leaves, buffers at
+# the lane inputs, slew repair on the routed wires, setup and hold repair,
+# and a new global route. The top is then routed again whole from the
+# ECO's guides. TOP_ROUTED_SOURCE is the database that the final
+# stage takes: 7_eco_vt, 7_eco, or 7_route without a round.
 TOP_ECO_HOLD_MARGIN := 5
-TOP_ECO_ROUTE_ATTEMPTS := 6
+# A clock leaf whose worst register clock pin is over this slew at SS (ps)
+# is split in two. Sign-off holds clock pins to 60 ps at TT, and the SS slew
+# of the top's leaves is 1.03 to 1.15 times the TT slew, so 55 ps at SS
+# takes in every leaf that fails at TT with some margin.
+TOP_ECO_CLOCK_SLEW := 55
+# The lane's view is written at 150 ps of input transition at SS, so the
+# top must deliver no more at a lane pin. A pin over this (ps) gets a buffer
+# of its own beside it: the margin covers the route from the ECO's guides.
+# The buffer has about the input capacitance of a BUFx2 (0.53 fF).
+TOP_ECO_LANE_SLEW := 120
+TOP_ECO_LANE_BUFFER := BUFx4_ASAP7_75t_L
+# Slew on the routed wires is judged against this limit (ps) instead of
+# the specification's 320 ps, and repair_design works to it too. The
+# flow's extraction and sign-off's agree (1,415 and 1,408 pins over 320 ps
+# at SS on back 07), but the top is routed again from the ECO's guides,
+# and every net that the ECO touches gets a new route.
+TOP_ECO_SLEW_LIMIT := 280
+TOP_ECO_SLEW_BUFFER := BUFx12f_ASAP7_75t_L
 # A round that only changes threshold voltages keeps every wire: faster
 # cells on failing setup paths, slower ones on failing hold paths where a
-# cell keeps TOP_ECO_VT_SETUP_KEEP ps of setup slack.
+# cell keeps TOP_ECO_VT_SETUP_KEEP ps of setup slack. It starts from
+# TOP_ECO_VT_SOURCE.
+TOP_ECO_VT_SOURCE := 7_eco
 TOP_ECO_VT_SETUP_KEEP := 30
 TOP_ECO_VT_ROUNDS := 4
 TOP_ROUTED_SOURCE := 7_eco_vt
@@ -110,7 +131,8 @@ export TOP_BACK_BUILD TOP_BACK_PLACED TOP_BACK_LANE_VIEWS TOP_BACK_THREADS \
   TOP_TRUNK_BUFFER TOP_TRUNK_SPACING TOP_TRUNK_WIDTH TOP_REGISTER_TAP_SPLIT TOP_LANE_TAP_BUFFER TOP_CTS_CLOCK_GATE TOP_CTS_GATE_SINKS TOP_CTS_ROOT_BUFFER TOP_CTS_BUFFERS \
   TOP_CTS_ARGS TOP_CTS_DELAY_BUFFER TOP_CTS_DELAY_STAGE_PS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_HOLD_DELAY_CELLS TOP_HOLD_BUFFER_PADDING TOP_HOLD_PADDING_WIDTH \
   TOP_MAX_UTILIZATION TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LAYER_ADJUSTMENT TOP_GROUTE_ITERATIONS TOP_GROUTE_REPAIR TOP_GROUTE_REPAIR_DESIGN \
-  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_HOLD_MARGIN TOP_ECO_ROUTE_ATTEMPTS TOP_ECO_VT_SETUP_KEEP TOP_ECO_VT_ROUNDS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
+  TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_SLEW TOP_ECO_LANE_SLEW TOP_ECO_LANE_BUFFER TOP_ECO_SLEW_LIMIT TOP_ECO_SLEW_BUFFER \
+  TOP_ECO_VT_SOURCE TOP_ECO_VT_SETUP_KEEP TOP_ECO_VT_ROUNDS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
 
 TOP_BACK_STAMPS := $(TOP_BACK_BUILD)/stamps
 TOP_BACK_LOGS := $(TOP_BACK_BUILD)/logs
@@ -179,31 +201,43 @@ $(TOP_BACK_BUILD)/7_route.odb: $(TOP_BACK_STAMPS)/route.sum
 	@grep -E 'DRT-0199|violations' $(TOP_BACK_LOGS)/7_route.log | tail -2
 
 # ECO
+# Repair and the global route, then the detailed route in a stage of its
+# own. Each extraction runs in a session of its own.
 $(TOP_BACK_STAMPS)/eco.sum: $(TOP_BACK_BUILD)/7_route.odb FORCE
-	$(call top_back_stamp,eco,$< flow/top/7_eco_rc.tcl flow/top/7_eco.tcl flow/top/7_eco_route.tcl $(TOP_BACK_COMMON),\
+	$(call top_back_stamp,eco,$< flow/top/7_eco_rc.tcl flow/top/7_eco.tcl $(TOP_BACK_COMMON),\
 	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_LAYER_ADJUSTMENT) $(TOP_SETUP_MARGIN) \
-	  $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_MAX_UTILIZATION) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) \
-	  $(TOP_ECO_ROUTE_ATTEMPTS))
+	  $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_LANE_SLEW) $(TOP_ECO_LANE_BUFFER) $(TOP_ECO_SLEW_LIMIT) \
+	  $(TOP_ECO_SLEW_BUFFER) $(TOP_GROUTE_ITERATIONS) $(TOP_HOLD_BUFFER_PERCENT) $(TOP_MAX_UTILIZATION) $(TOP_HOLD_DELAY_CELLS))
 
-$(TOP_BACK_BUILD)/7_eco.odb: $(TOP_BACK_STAMPS)/eco.sum
-	$(call top_back_run,7_eco_rc,$(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
+$(TOP_BACK_BUILD)/7_eco_groute.odb: $(TOP_BACK_STAMPS)/eco.sum
+	$(call top_back_run,7_eco_rc,TOP_RC_SOURCE=7_route $(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
 	$(call top_back_run,7_eco,$(TOP_BACK_OPENROAD) flow/top/7_eco.tcl)
-	$(call top_back_run,7_eco_route,$(TOP_BACK_OPENROAD) flow/top/7_eco_route.tcl)
-	@grep -E '^7_eco' $(TOP_BACK_LOGS)/7_eco.log; grep -E 'DRT-0199' $(TOP_BACK_LOGS)/7_eco_route.log | tail -1
+	@grep -E '^7_eco' $(TOP_BACK_LOGS)/7_eco.log
 
+$(TOP_BACK_STAMPS)/eco_route.sum: $(TOP_BACK_BUILD)/7_eco_groute.odb FORCE
+	$(call top_back_stamp,eco_route,$< flow/top/7_eco_route.tcl flow/top/back.tcl flow/common/platform.tcl,\
+	  $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS))
+
+$(TOP_BACK_BUILD)/7_eco.odb: $(TOP_BACK_STAMPS)/eco_route.sum
+	$(call top_back_run,7_eco_route,$(TOP_BACK_OPENROAD) flow/top/7_eco_route.tcl)
+	@grep -E '^7_eco_route|DRT-0199' $(TOP_BACK_LOGS)/7_eco_route.log | tail -4
+
+# THRESHOLD-VOLTAGE ROUND
 top-eco-vt: $(TOP_BACK_BUILD)/7_eco_vt.odb
-$(TOP_BACK_STAMPS)/eco_vt.sum: $(TOP_BACK_BUILD)/7_route.odb FORCE
+$(TOP_BACK_STAMPS)/eco_vt.sum: $(TOP_BACK_BUILD)/$(TOP_ECO_VT_SOURCE).odb FORCE
 	$(call top_back_stamp,eco_vt,$< flow/top/7_eco_rc.tcl flow/top/7_eco_vt.tcl $(TOP_BACK_COMMON),\
+	  $(TOP_ECO_VT_SOURCE) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_LAYER_ADJUSTMENT) \
 	  $(TOP_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_VT_SETUP_KEEP) $(TOP_ECO_VT_ROUNDS))
 
 $(TOP_BACK_BUILD)/7_eco_vt.odb: $(TOP_BACK_STAMPS)/eco_vt.sum
-	$(call top_back_run,7_eco_rc,$(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
+	$(call top_back_run,7_eco_vt_rc,TOP_RC_SOURCE=$(TOP_ECO_VT_SOURCE) $(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
 	$(call top_back_run,7_eco_vt,$(TOP_BACK_OPENROAD) flow/top/7_eco_vt.tcl)
 	@grep -E '^7_eco_vt' $(TOP_BACK_LOGS)/7_eco_vt.log
 
 # FINAL DATABASE, NETLIST AND PARASITICS
 $(TOP_BACK_STAMPS)/final.sum: $(TOP_BACK_BUILD)/$(TOP_ROUTED_SOURCE).odb FORCE
-	$(call top_back_stamp,final,$< flow/top/8_final.tcl flow/top/pdn_patch.tcl $(TOP_BACK_COMMON),$(TOP_FILL_CELLS) $(TOP_ROUTED_SOURCE))
+	$(call top_back_stamp,final,$< flow/top/8_final.tcl flow/top/pdn_patch.tcl $(TOP_BACK_COMMON),$(TOP_FILL_CELLS) $(TOP_ROUTED_SOURCE) \
+	  $(TOP_ECO_CLOCK_SLEW) $(TOP_ECO_LANE_SLEW))
 
 $(TOP_FINAL)/frag_resolver.odb: $(TOP_BACK_STAMPS)/final.sum
 	$(call top_back_run,8_final,$(TOP_BACK_OPENROAD) flow/top/8_final.tcl)

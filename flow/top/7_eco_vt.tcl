@@ -1,13 +1,13 @@
 source flow/top/back.tcl
 
-read_db $build/7_route.odb
+read_db $build/$::env(TOP_ECO_VT_SOURCE).odb
 set block [ord::get_db_block]
 
 read_top_corners
 set_top_dont_use
 read_top_timing 1
 foreach corner $top_corners {
-  read_spef -corner $corner $build/7_eco_routed.spef
+  read_spef -corner $corner $build/$::env(TOP_ECO_VT_SOURCE).spef
 }
 report_corner_timing 7_eco_vt_routed
 

@@ -40,6 +40,10 @@ foreach corner $top_corners {
 }
 report_corner_timing 8_final
 report_top_clock 8_final
+report_clock_leaves 8_final $::env(TOP_ECO_CLOCK_SLEW)
+report_lane_inputs 8_final $::env(TOP_ECO_LANE_SLEW)
+report_port_registers 8_final
 hold_scan_enable
+report_slew_pins 8_final
 report_top_timing 8_final
 report_top_area 8_final

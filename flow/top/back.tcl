@@ -271,3 +271,231 @@ proc check_supply_pins {} {
     error "$open supply pins are unconnected"
   }
 }
+
+# ECO FIGURES
+# Pins over the slew limit as it stands, with the count over each of the
+# extra limits given (ps), at the worst corner.
+proc report_slew_pins {stage args} {
+  global reports
+  report_check_types -max_slew -violators > $reports/${stage}_slew.rpt
+  set counts [dict create]
+  set handle [open $reports/${stage}_slew.rpt]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> limit slew]} continue
+    dict incr counts limit
+    foreach extra $args {
+      if {$slew > $extra} {
+        dict incr counts $extra
+      }
+    }
+  }
+  close $handle
+  set line "$stage: [expr {[dict exists $counts limit] ? [dict get $counts limit] : 0}] pins over the slew limit"
+  foreach extra $args {
+    append line ", [expr {[dict exists $counts $extra] ? [dict get $counts $extra] : 0}] over $extra ps"
+  }
+  puts $line
+}
+
+# A clock leaf is a net of the tree whose every load is a register. Its
+# worst load slew is taken at the slow corner, the largest of all.
+proc clock_leaves {} {
+  set leaves [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $loads]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set worst ""
+        break
+      }
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst ne ""} {
+      dict set leaves [$net getName] [list $net $worst [llength $loads]]
+    }
+  }
+  return $leaves
+}
+
+proc report_clock_leaves {stage limit} {
+  global reports
+  set handle [open $reports/${stage}_clock_leaves.rpt w]
+  set over 0
+  set worst_pin 0.0
+  dict for {name leaf} [clock_leaves] {
+    lassign $leaf net worst sinks
+    puts $handle "$name [format %.1f $worst] ps, $sinks sinks"
+    if {$worst > $limit} {
+      incr over
+    }
+    set worst_pin [expr {max($worst_pin, $worst)}]
+  }
+  close $handle
+  puts "$stage: $over clock leaves over $limit ps at a register, worst [format %.1f $worst_pin] ps"
+}
+
+# Lane inputs and their transition, worst corner
+proc lane_inputs {} {
+  set pins [dict create]
+  set lane [[ord::get_db] findMaster frag_lane]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne $lane} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      dict set pins [$iterm getName] [list $iterm [get_property [get_pins [$iterm getName]] slew_max]]
+    }
+  }
+  return $pins
+}
+
+proc report_lane_inputs {stage limit} {
+  global reports
+  set handle [open $reports/${stage}_lane_inputs.rpt w]
+  set over 0
+  set worst 0.0
+  set worst_name ""
+  dict for {name pin} [lane_inputs] {
+    set slew [lindex $pin 1]
+    puts $handle "$name [format %.1f $slew]"
+    if {$slew > $limit} {
+      incr over
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_name $name
+    }
+  }
+  close $handle
+  puts "$stage: $over lane inputs over $limit ps, worst [format %.1f $worst] ps at $worst_name"
+}
+
+# Registers on port paths against the mean arrival of the top's clk
+# registers at the slow corner, in the window of 5% of the period. A port
+# register is found from its pin through buffers, inverters and delay
+# cells. The resets and the test controls have none.
+proc report_port_registers {stage} {
+  global reports
+  update_clock_arrivals
+  set lane [[ord::get_db] findMaster frag_lane]
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] eq $lane} continue
+    set time [clock_arrival $pin SS]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set window [expr {0.05 * [get_property [get_clocks clk] period]}]
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in {clk pclk rst_n presetn scan_en test_mode} || [$bterm getNet] eq "NULL"} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$bterm getIoType] eq "INPUT" ? [$iterm isOutputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[[$inst getMaster] isBlock]} continue
+          if {[[$inst getMaster] isSequential]} {
+            dict set registers [$inst getName] $inst
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach other [$inst getITerms] {
+              if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  set handle [open $reports/${stage}_port_registers.rpt w]
+  set over 0
+  set worst 0.0
+  set worst_name ""
+  dict for {name inst} $registers {
+    set clock_pin ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock_pin [get_pins [$iterm getName]]
+      }
+    }
+    if {$clock_pin eq ""} continue
+    set time [clock_arrival $clock_pin SS]
+    if {$time eq ""} continue
+    set offset [expr {$time - $mean}]
+    puts $handle "$name [format %+.1f $offset]"
+    if {abs($offset) > $window} {
+      incr over
+    }
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  close $handle
+  puts "$stage SS: [dict size $registers] port registers, [format %+.1f $worst] ps from the mean of\
+    [format %.1f $mean] ps at $worst_name, $over outside [format %.2f $window] ps"
+}
+
+# REPAIR ON GLOBAL ROUTES
+# The global routes' parasitics are written out and read back as fixed
+# SPEF, since repair on live global-route parasitics reroutes each net
+# that it changes. Placed cells are locked while the new and resized ones
+# are legalized, and the top is then routed globally again.
+proc repair_on_global_routes {stage hold_margin} {
+  global build top_corners reports
+  set block [ord::get_db_block]
+  estimate_parasitics -global_routing -spef_file $build/${stage}_estimate.spef
+  foreach corner $top_corners {
+    read_spef -corner $corner $build/${stage}_estimate_$corner.spef
+  }
+  report_corner_timing ${stage}_estimate
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_design
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -max_utilization $::env(TOP_MAX_UTILIZATION)
+  repair_top_hold $hold_margin
+  report_corner_timing ${stage}_repaired
+
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]] &&
+        [dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose -report_file_name $reports/${stage}_legality.rpt
+  global_connect
+  check_supply_pins
+  global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
+    -congestion_report_file $reports/${stage}_congestion.rpt
+}
