@@ -118,7 +118,8 @@ Three figures moved the wrong way:
   earlier (lane pins 39.1 ps apart, 21.7 ps before).
 - 17 egress port registers now lie 44.5 to 51.6 ps ahead of the flow's mean (sign-off
   counts 4 of 1,348, up to 47.1 ps at SS), where one lay 53.0 ps behind it. Each half of a
-  split leaf drives half the load, so its registers come earlier: ``m_axis_tdata[118]``, ``[477]``, ``[142]``, ``[15]`` and ``m_axis_tid[0]`` sit on
+  split leaf drives half the load, so its registers come earlier. ``m_axis_tdata[118]``,
+  ``[477]``, ``[142]``, ``[15]`` and ``m_axis_tid[0]`` sit on
   ``clknet_leaf_18_u_egress_merge.gated_clk`` (split although its worst pin read only 66.1
   ps), ``m_axis_tdata[370]`` and ``m_axis_tuser[20]`` on the copy of leaf 12.
   ``m_axis_tdata[395]``, the late register of back 07, is back inside the window.
