@@ -152,8 +152,8 @@ and the LEF that the top was placed with (``build/signoff/frag_resolver_08e``):
     fail port_skew/func/TT/clk: 0.047157 ns, 4 over     port_skew/func/FF/clk: 0.046542 ns, 2 over
 
 The second slew line and the port lines are the clocks check. The shift mode fails alike.
-Routing passes all six items (33 minutes). The run took 34 minutes and ended ``SIGNOFF PARTIAL`` (slack, clocks and
-electrical open).
+Routing passes all six items (33 minutes). The run took 34 minutes and ended
+``SIGNOFF PARTIAL`` (slack, clocks and electrical open).
 
 .. code-block:: text
 
