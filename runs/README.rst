@@ -512,3 +512,27 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 router markers, 0 shorts, LVS clean; DRC not run
      - 11,649 um2 of cells, 68,815 cells at the top, 2.81% SLVT
+   * - lane 18 (`port buffers ahead of the delay cells <lane_18_eco_port_buffers.rst>`__)
+     - ECO on run 17's route, routed whole, threshold-voltage round, final views (run 18b)
+     - -0.7 ps (sign-off 08)
+     - -0.001 ns
+     - +5.0 ps (FF)
+     - 0
+     - 0 router markers, deck passes
+     - 20,155 um2 with macros, 57,364 cells
+   * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
+     - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
+     - -87.7 ps
+     - -0.169 ns
+     - -13.5 ps (FF, 7 endpoints)
+     - 0
+     - 0 router markers after 14 passes; deck not run
+     - 74,454 cells at the top, 3.6% SLVT
+   * - top sign-off 05 (`top back 08 on lane run 18's views <top_signoff_05.rst>`__)
+     - sign-off of back 08's route with the threshold-voltage round and final stage on lane run 18's views, every check but DRC and mutants (LVS alone)
+     - -157.8 ps
+     - -3.808 ns
+     - -13.5 ps (FF, 7 endpoints)
+     - 0
+     - 0 router markers, 0 shorts, LVS clean; DRC run separately
+     - 12,639 um2 of cells, 74,454 cells at the top, 5.17% SLVT
