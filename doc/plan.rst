@@ -631,6 +631,12 @@ spine, within about half the die (some 470 um) of every lane. The events and
 ``out_avail`` meet shared registers that the placer puts where it likes. These long spine
 wires are the tightest uses of the 489 ps. The lane's constraints carry these budgets.
 
+The top must also deliver an edge of at most 150 ps at every lane input pin at SS. The
+lane's slow timing view is written with that input transition on every input but ``clk``,
+so the top's timing on the view sees the lane's input path as flat timing does. The typical
+and fast views are written at an ideal input transition, which makes their hold
+constraints pessimistic.
+
 Clock insertion and skew
 ------------------------
 
