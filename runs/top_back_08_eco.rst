@@ -218,3 +218,6 @@ Open
 Not run: drc, lvs, ir and every other sign-off check, the project's own checks (flat timing,
 scan shift) and the routed picture. The stage's incremental global route of the first
 attempt and the first fresh global route (without the second repair) are not in the flow.
+The session of this run cleared the wires of the touched nets first and then every signal
+wire before the fresh global route. The committed stage clears every signal wire at once,
+which leaves the same database, and its content stamp also takes TOP_GROUTE_ITERATIONS.
