@@ -534,5 +534,5 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - -3.808 ns
      - -13.5 ps (FF, 7 endpoints)
      - 0
-     - 0 router markers, 0 shorts, LVS clean; DRC run separately
+     - 0 router markers, 0 shorts, LVS clean, DRC deck passes (runs of their own)
      - 12,639 um2 of cells, 74,454 cells at the top, 5.17% SLVT

@@ -83,6 +83,17 @@ alone afterwards (part B, seven jobs). Part A:
 LVS alone (part B, ``--only lock,lvs``, 12 minutes) passes: no short and no open among
 80,023 nets, every one of the 1,557 ports labelled, and the GDS equal to the database.
 
+DRC alone (part C, ``--only lock,drc``, twelve jobs, 47 minutes) passes: the deck's 258
+rules ran on 748 of the die's 3,737 windows, and its 512,269 markers all lie in 18 rules
+that stock blocks break too. The GDS holds every wire, via, pin and cell of the database.
+This is the first DRC run to cover a routed top.
+
+.. code-block:: text
+
+    signoff run signoff/frag_resolver.toml -D top_build=build/flow_top_s05 \
+      -D lane_views=build/lane_final_18 -D lane_lef=build/lane_views_place/frag_lane.lef \
+      -D lane_gds=build/lane_final_18/frag_lane.gds -j 12 --only lock,drc
+
 Setup at the lane inputs
 ------------------------
 
@@ -130,8 +141,8 @@ when this record was written.
 Not run
 -------
 
-drc (about eight hours on this machine), the mutants (passed in top sign-off 02 on the same
-RTL), the scan shift simulation on these netlists. A diagnosis run of the platform's KLayout
-deck on three clipped regions of top sign-off 04's GDS (the west edge at x 0 to 22 um, the
+The mutants (passed in top sign-off 02 on the same RTL) and the scan shift simulation on
+these netlists were not run. Before part C, a diagnosis run of the platform's KLayout deck
+on three clipped regions of top sign-off 04's GDS (the west edge at x 0 to 22 um, the
 spine at x 515 to 545 um and x 400 to 425 um) found no marker inside them outside the rules
 that stock blocks also break; that is not a sign-off of either GDS.

@@ -20,7 +20,7 @@ and the spine's routing between the rows.
 **The design is not signed off.** Both levels are placed, clock-tree built, detail-routed,
 filled and streamed to GDS, and each has had a `signoff run` on that layout: the lane's
 whole run (lane sign-off 08) and the top's run of every check but DRC and the mutants
-(top sign-off 05, with LVS in a run of its own). Neither gives SIGNOFF PASS, and every
+(top sign-off 05, with LVS and DRC in runs of their own). Neither gives SIGNOFF PASS, and every
 known failure stands in `signoff/pending` with its figure. The lane passes every check but
 setup, which it misses by 0.7 ps on one scan-input path (lane run 18, commit f457afe). The
 top that top sign-off 05 judged is top back 08's ECO route (commit e2ee362, routed on lane
@@ -47,10 +47,10 @@ layout) are estimates, and every timing and power figure here includes them.
 | SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 5.17% (project's check on the final database) | lane run 18 (f457afe), top sign-off 05 (e2ee362 with f457afe) | met |
 | lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
 | plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top sign-off 04 (088f070) | met |
-| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the top's DRC deck not run | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362) | met but for the top's DRC |
+| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open, and the DRC deck passes at both levels (sign-off) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362) | met |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.716% on VDD and 2.001% on VSS (estimates, macros at 3.0 and 1.6 mW) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open on the top's VSS |
 | cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 74,454 placed with buffers and the tree) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL on slack (-0.7 ps), every other check passes but the record, which takes only a passing run; top: SIGNOFF FAIL on slack, clocks, electrical, IR and levels, LVS passes, DRC not run (mutants passed in top sign-off 02 on the same RTL); every failure in `signoff/pending` | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL on slack (-0.7 ps), every other check passes but the record, which takes only a passing run; top: SIGNOFF FAIL on slack, clocks, electrical, IR and levels, LVS and DRC pass in runs of their own (mutants passed in top sign-off 02 on the same RTL); every failure in `signoff/pending` | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
@@ -96,7 +96,8 @@ Closed:
   60 ps from 343 to 35, the hold misses from 76 endpoints to 7 and the lane inputs over
   150 ps from 855 to 2.
 - On the top of top sign-off 05: routing (no marker, short or open among 80,021 nets),
-  LVS (no short or open among 80,023 nets), equivalence, RTL match, structure, crossings, placement, macros, grid, power,
+  LVS (no short or open among 80,023 nets), DRC (258 rules on 748 of 3,737 windows, no
+  marker outside the rules that stock blocks break), equivalence, RTL match, structure, crossings, placement, macros, grid, power,
   corners, parasitics, SDC, constrained and exceptions pass.
 - The top's VSS drop: M3 jumpers from the spine's outermost VSS rails to the next rail,
   added by the final stage on free tracks over fill (`runs/top_ir_vss.rst`).
@@ -129,7 +130,6 @@ Open (the next work):
   39.1 ps apart, 21.7 ps before); clock-pin slew 83.3 ps at TT on 35 top pins; four egress
   port registers up to 47.1 ps early against 44.45 ps, on leaves that the ECO split.
 - Top IR: the VSS drop reads 2.001% against 2% at the east end (lane 3), with 571.2 mW.
-- Top DRC was not run on the top of top sign-off 05.
 - `make signoff` has not been run from a clean checkout to its end. In this round's runs
   the lane's ECO and final stages took about an hour and a half and the top's ECO, whole
   route and final stages about two and a half hours, before sign-off.
