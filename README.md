@@ -19,10 +19,11 @@ and the spine's routing between the rows.
 
 **The design is not signed off.** Both levels are placed, clock-tree built, detail-routed,
 filled and streamed to GDS, and each has had a `signoff run` on that layout: the lane's
-whole run (lane sign-off 08) and the top's run of every check but DRC and the mutants
-(top sign-off 05, with LVS and DRC in runs of their own). Neither gives SIGNOFF PASS, and every
+whole run (lane sign-off 08) and the top's run of every check but the mutants (top
+sign-off 05, with LVS and DRC in runs of their own). Neither gives SIGNOFF PASS, and every
 known failure stands in `signoff/pending` with its figure. The lane passes every check but
-setup, which it misses by 0.7 ps on one scan-input path (lane run 18, commit f457afe). The
+setup, which it misses by 0.7 ps on one scan-input path (lane run 18, commit f457afe), and
+the record, which only a passing run writes. The
 top that top sign-off 05 judged is top back 08's ECO route (commit e2ee362, routed on lane
 run 17's views) after its threshold-voltage round and final stage on the views of lane run
 18. Its setup misses by 157.8 ps at the end lanes' inputs, which the lane's views now show
