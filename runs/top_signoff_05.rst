@@ -130,19 +130,20 @@ and the lane of run 18):
     CLOCK func SS insertion 869.1 ps at u_egress_merge.stage_beat[0][998]_reg/CLK (limit 595),
       skew 106.0 ps to u_egress_merge.entry[960]_reg/CLK (limit 100), 135779 sinks
     CLOCK func TT insertion 712.8 ps (limit 595), skew 97.5 ps (limit 100)
+    CLOCK func FF insertion 634.6 ps (limit 595), skew 100.1 ps to m_axis_tdata[118]_reg/CLK
     SLVT frag_resolver: 3853 of 74483 standard cells, 5.17% (limit 28%)
 
 Flat timing and the top's sign-off on the lane's view now agree at SS (-156.1 and
 -157.8 ps), where they differed by 149 ps in top sign-off 04. Skew over both levels rose
 from 93.8 to 106.0 ps at SS: the whole route moved the trunk, and the lane clock pins now
-lie 39.1 ps apart (21.7 ps in top sign-off 04). The clock check's FF corner had not ended
-when this record was written.
+lie 39.1 ps apart (21.7 ps in top sign-off 04).
 
 Not run
 -------
 
-The mutants (passed in top sign-off 02 on the same RTL) and the scan shift simulation on
-these netlists were not run. Before part C, a diagnosis run of the platform's KLayout deck
+The mutants were not run (they passed in top sign-off 02 on the same RTL). The lane's scan
+shift passes on lane run 18's netlist (8 chains, 14,929 scan flops); the top's scan shift on
+these netlists had not ended when this record was written. Before part C, a diagnosis run of the platform's KLayout deck
 on three clipped regions of top sign-off 04's GDS (the west edge at x 0 to 22 um, the
 spine at x 515 to 545 um and x 400 to 425 um) found no marker inside them outside the rules
 that stock blocks also break; that is not a sign-off of either GDS.

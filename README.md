@@ -44,7 +44,7 @@ layout) are estimates, and every timing and power figure here includes them.
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
 | clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 869.1 ps at SS over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 05 (e2ee362 with f457afe), lane run 18 (f457afe) | open |
-| clock skew over both levels | at most 100 ps (40 ps in a lane) | 106.0 ps at SS and 97.5 ps at TT over both levels (project's check); the lane alone 44.4 ps at SS (flow's report) | top sign-off 05 (e2ee362 with f457afe), lane run 18 (f457afe) | open |
+| clock skew over both levels | at most 100 ps (40 ps in a lane) | 106.0 ps at SS, 97.5 ps at TT and 100.1 ps at FF over both levels (project's check); the lane alone 44.4 ps at SS (flow's report) | top sign-off 05 (e2ee362 with f457afe), lane run 18 (f457afe) | open |
 | SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 5.17% (project's check on the final database) | lane run 18 (f457afe), top sign-off 05 (e2ee362 with f457afe) | met |
 | lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
 | plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top sign-off 04 (088f070) | met |
@@ -106,8 +106,9 @@ Closed:
   change no wire and fail when a cell moves or a net loses its wires.
 - The project's scan shift passes at both levels on the netlists of lane sign-off 06 and
   top sign-off 04: the lane's 8 chains (14,929 flops) and the top's 72 chains with the
-  lanes' (136,100 scan flops, lengths 413 to 2,323). It was not run on the netlists of
-  lane run 18 and top sign-off 05. SLVT share (top 5.17% on top sign-off 05), channels
+  lanes' (136,100 scan flops, lengths 413 to 2,323). On lane run 18's netlist the lane's
+  8 chains pass again; the top's run on the netlists of top sign-off 05 had not ended at
+  this commit. SLVT share (top 5.17% on top sign-off 05), channels
   (10.872 um) and lane starting utilization (53.87%) pass.
 
 Open (the next work):
