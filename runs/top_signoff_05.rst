@@ -133,6 +133,11 @@ and the lane of run 18):
     CLOCK func FF insertion 634.6 ps (limit 595), skew 100.1 ps to m_axis_tdata[118]_reg/CLK
     SLVT frag_resolver: 3853 of 74483 standard cells, 5.17% (limit 28%)
 
+The clock check also reports the worst slew on the tree (208.1 ps at SS, at the input of
+``clkbuf_leaf_10_u_egress_merge.gated_clk``, 215.7 ps at FF), which it does not judge
+because the SDC sets no clock-path slew limit. It reads the same 208.1 ps at TT as at SS,
+which was not traced.
+
 Flat timing and the top's sign-off on the lane's view now agree at SS (-156.1 and
 -157.8 ps), where they differed by 149 ps in top sign-off 04. Skew over both levels rose
 from 93.8 to 106.0 ps at SS: the whole route moved the trunk, and the lane clock pins now
