@@ -147,9 +147,9 @@ Not run
 -------
 
 The mutants were not run (they passed in top sign-off 02 on the same RTL). The lane's scan
-shift passes on lane run 18's netlist (8 chains, 14,929 scan flops); the top's scan shift
-on these netlists had not ended when this record was written. Before part C, a diagnosis
-run of the platform's KLayout deck on three clipped regions of top sign-off 04's GDS (the
-west edge at x 0 to 22 um, the spine at x 515 to 545 um and x 400 to 425 um) found no
-marker inside them outside the rules that stock blocks also break; that is not a sign-off
-of either GDS.
+shift passes on lane run 18's netlist (8 chains, 14,929 scan flops), and the top's on
+these netlists (72 chains, lengths 413 to 2,323, 136,100 scan flops, 64 bits each, 0
+wrong). Before part C, a diagnosis run of the platform's KLayout deck on three clipped
+regions of top sign-off 04's GDS (the west edge at x 0 to 22 um, the spine at x 515 to 545
+um and x 400 to 425 um) found no marker inside them outside the rules that stock blocks
+also break; that is not a sign-off of either GDS.

@@ -106,9 +106,8 @@ Closed:
   change no wire and fail when a cell moves or a net loses its wires.
 - The project's scan shift passes at both levels on the netlists of lane sign-off 06 and
   top sign-off 04: the lane's 8 chains (14,929 flops) and the top's 72 chains with the
-  lanes' (136,100 scan flops, lengths 413 to 2,323). On lane run 18's netlist the lane's
-  8 chains pass again; the top's run on the netlists of top sign-off 05 had not ended at
-  this commit. SLVT share (top 5.17% on top sign-off 05), channels
+  lanes' (136,100 scan flops, lengths 413 to 2,323). On the netlists of lane run 18 and
+  top sign-off 05 both pass again (the same 8 and 72 chains). SLVT share (top 5.17% on top sign-off 05), channels
   (10.872 um) and lane starting utilization (53.87%) pass.
 
 Open (the next work):
