@@ -38,6 +38,10 @@ global_route -start_incremental
 # Each gate on a failing setup path takes the next faster flavour, round by
 # round, as in the top's round. Hold buffers and the RVT port buffers keep
 # theirs: the port buffers carry the RVT implant that the abstract lists.
+# A hold delay cell on a failing setup path takes a faster flavour only
+# where its worst hold slack is at least LANE_ECO_VT_DELAY_HOLD_KEEP (ps):
+# lane sign-off 08 missed setup by 0.7 ps behind the HB4xp67 on scan_in[0],
+# whose path had 83.1 ps of hold slack at FF.
 proc faster_master {name} {
   foreach {from to} {_75t_R _75t_L _75t_L _75t_SL} {
     if {[string match *$from $name]} {
@@ -57,10 +61,21 @@ for {set round 1} {$round <= $::env(LANE_ECO_VT_ROUNDS)} {incr round} {
         if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
         set inst [get_cells -of_objects $pin]
         set master [get_property $inst ref_name]
-        if {[faster_master $master] eq "" || [regexp {^(S?DFF|SDF|DHL|DLL|ICG|HB)} $master]
+        if {[faster_master $master] eq "" || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master]
             || [string match port_buffer_* [get_full_name $inst]]} continue
-        dict set picks [get_full_name $inst] $inst
+        dict set picks [get_full_name $inst] [list $inst $pin]
       }
+    }
+  }
+  # Hold slacks are read only once every path has been read, since reading
+  # them invalidates the paths found.
+  foreach {name pick} $picks {
+    lassign $pick inst pin
+    if {[string match HB* [get_property $inst ref_name]] &&
+        [get_property $pin slack_min] < $::env(LANE_ECO_VT_DELAY_HOLD_KEEP)} {
+      dict unset picks $name
+    } else {
+      dict set picks $name $inst
     }
   }
   foreach inst [dict values $picks] {
