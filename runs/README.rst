@@ -520,6 +520,14 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 router markers, deck passes
      - 20,155 um2 with macros, 57,364 cells
+   * - lane 19 (`a faster delay cell where hold allows it <lane_19_delay_cell_flavour.rst>`__)
+     - threshold-voltage round, final views and sign-off again on run 18b's route (sign-offs 09 and 10)
+     - +15.2 ps
+     - 0
+     - +5.0 ps (FF)
+     - 0
+     - 0 router markers, deck passes; SIGNOFF PASS (sign-off 10)
+     - 20,155 um2 with macros, 57,364 cells
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps

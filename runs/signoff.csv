@@ -1,0 +1,17 @@
+name,figure,value
+frag_lane,bench_cycles,3174
+frag_lane,bench_edge_load_beats_per_cycle,0.6326
+frag_lane,bench_lane_beats_per_cycle,0.8318
+frag_lane,cell_area_um2,10226.4
+frag_lane,core_area_um2,27792.6
+frag_lane,die_area_um2,28552.5
+frag_lane,excepted_endpoints,8
+frag_lane,exceptions,8
+frag_lane,hold_slack_ns,0.005001
+frag_lane,max_delays_ns,0.444
+frag_lane,period_ns,0.889
+frag_lane,power_mw,64.8691
+frag_lane,setup_slack_ns,0.0152
+frag_lane,synth_cells,48189
+frag_lane,timed_endpoints,65342
+frag_lane,wire_length_um,590703
