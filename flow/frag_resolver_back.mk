@@ -107,11 +107,39 @@ TOP_ECO_LANE_BUFFER := BUFx4_ASAP7_75t_L
 # and every net that the ECO touches gets a new route.
 TOP_ECO_SLEW_LIMIT := 280
 TOP_ECO_SLEW_BUFFER := BUFx12f_ASAP7_75t_L
+# PATCH
+# Rounds of repair on the extraction of the routed top, each keeping the
+# guides of every net that it does not touch: clock leaves over
+# TOP_PATCH_CLOCK_SLEW (ps at SS) are split once more, leaves whose port
+# registers come earlier than TOP_PATCH_PORT_EARLY (ps) from the mean take
+# a slower buffer flavour, slew is repaired to the round's limit, setup
+# with the round's margin to spare for the new nets' routes, and hold with
+# TOP_ECO_HOLD_MARGIN. Sign-off holds clock pins to 60 ps at TT, and the
+# leaves over 60 ps at SS hold every pin that failed it in top sign-off 05
+# (35 pins, worst 83.3 ps); it holds port registers to 44.45 ps from the
+# mean, which leaves 9 ps for the flows' difference.
+TOP_PATCH_CLOCK_SLEW := 60
+TOP_PATCH_PORT_EARLY := 35
+# The rounds, and each round's slew limit and setup margin (ps). The first
+# round's route read the worst path 86 ps worse than its repair had left it,
+# on long nets from the spine to lane buffers that had routed past their
+# estimates, so the second round works to a tighter limit with more margin.
+TOP_PATCH_ROUNDS := 1 2
+TOP_PATCH_SLEW_LIMITS := 280 250
+TOP_PATCH_SETUP_MARGINS := 15 25
+# Rules that later rounds added, a word of 0 or 1 for each round. The first
+# round split leaves that clock port registers too, which took some of
+# them 50 ps earlier; the second round adds a buffer halfway to the loads
+# over the slew limit on the extracted wires, and its route clears the
+# wires of the nets with a non-default rule (TOP_PATCH_ROUTE_NDR).
+TOP_PATCH_SPLIT_PORT_LEAVES := 1 0
+TOP_PATCH_HALFWAY_BUFFERS := 0 1
+TOP_PATCH_ROUTE_NDR := 0 1
 # A round that only changes threshold voltages keeps every wire: faster
 # cells on failing setup paths, slower ones on failing hold paths where a
 # cell keeps TOP_ECO_VT_SETUP_KEEP ps of setup slack. It starts from
 # TOP_ECO_VT_SOURCE.
-TOP_ECO_VT_SOURCE := 7_eco
+TOP_ECO_VT_SOURCE := 7_patch2
 TOP_ECO_VT_SETUP_KEEP := 30
 TOP_ECO_VT_ROUNDS := 4
 TOP_ROUTED_SOURCE := 7_eco_vt
@@ -132,7 +160,7 @@ export TOP_BACK_BUILD TOP_BACK_PLACED TOP_BACK_LANE_VIEWS TOP_BACK_THREADS \
   TOP_CTS_ARGS TOP_CTS_DELAY_BUFFER TOP_CTS_DELAY_STAGE_PS TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_HOLD_BUFFER_PERCENT TOP_HOLD_DELAY_CELLS TOP_HOLD_BUFFER_PADDING TOP_HOLD_PADDING_WIDTH \
   TOP_MAX_UTILIZATION TOP_MIN_ROUTING_LAYER TOP_MAX_ROUTING_LAYER TOP_MIN_CLOCK_LAYER TOP_LAYER_ADJUSTMENT TOP_GROUTE_ITERATIONS TOP_GROUTE_REPAIR TOP_GROUTE_REPAIR_DESIGN \
   TOP_GROUTE_TNS_PERCENT TOP_GROUTE_HOLD_MARGIN TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS TOP_ECO_HOLD_MARGIN TOP_ECO_CLOCK_SLEW TOP_ECO_LANE_SLEW TOP_ECO_LANE_BUFFER TOP_ECO_SLEW_LIMIT TOP_ECO_SLEW_BUFFER \
-  TOP_ECO_VT_SOURCE TOP_ECO_VT_SETUP_KEEP TOP_ECO_VT_ROUNDS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
+  TOP_PATCH_CLOCK_SLEW TOP_PATCH_PORT_EARLY TOP_PATCH_SLEW_LIMITS TOP_PATCH_SETUP_MARGINS TOP_PATCH_SPLIT_PORT_LEAVES TOP_PATCH_HALFWAY_BUFFERS TOP_PATCH_ROUTE_NDR TOP_ECO_VT_SOURCE TOP_ECO_VT_SETUP_KEEP TOP_ECO_VT_ROUNDS TOP_ROUTED_SOURCE TOP_FILL_CELLS TOP_FINAL
 
 TOP_BACK_STAMPS := $(TOP_BACK_BUILD)/stamps
 TOP_BACK_LOGS := $(TOP_BACK_BUILD)/logs
@@ -162,7 +190,7 @@ define top_back_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BACK_BUILD)/reports/run_times.txt
 endef
 
-.PHONY: top-cts top-groute top-route top-eco top-eco-vt top-final top-signoff top-routed-picture
+.PHONY: top-cts top-groute top-route top-eco top-patch top-eco-vt top-final top-signoff top-routed-picture
 
 top-cts: $(TOP_BACK_BUILD)/5_cts.odb
 top-groute: $(TOP_BACK_BUILD)/6_groute.odb
@@ -221,6 +249,44 @@ $(TOP_BACK_STAMPS)/eco_route.sum: $(TOP_BACK_BUILD)/7_eco_groute.odb FORCE
 $(TOP_BACK_BUILD)/7_eco.odb: $(TOP_BACK_STAMPS)/eco_route.sum
 	$(call top_back_run,7_eco_route,$(TOP_BACK_OPENROAD) flow/top/7_eco_route.tcl)
 	@grep -E '^7_eco_route|DRT-0199' $(TOP_BACK_LOGS)/7_eco_route.log | tail -4
+
+# PATCH
+# Repair on the extraction of the route before, the global route of the
+# touched nets, then the detailed route, in TOP_PATCH_ROUNDS rounds. A
+# route that stops on a pin without an access point (DRT-1231) is run
+# again with that pin's net cleared too, up to TOP_PATCH_ROUTE_ATTEMPTS
+# times (flow/top/route_attempts.sh).
+TOP_PATCH_ROUTE_ATTEMPTS := 6
+TOP_PATCH_SETTINGS = $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) $(TOP_LAYER_ADJUSTMENT) \
+  $(TOP_GROUTE_ITERATIONS) $(TOP_PATCH_CLOCK_SLEW) $(TOP_PATCH_PORT_EARLY) $(TOP_CTS_BUFFERS) $(TOP_PATCH_SLEW_LIMITS) \
+  $(TOP_PATCH_SETUP_MARGINS) $(TOP_PATCH_SPLIT_PORT_LEAVES) $(TOP_PATCH_HALFWAY_BUFFERS) $(TOP_ECO_LANE_SLEW) $(TOP_ECO_HOLD_MARGIN) $(TOP_HOLD_BUFFER_PERCENT) \
+  $(TOP_MAX_UTILIZATION) $(TOP_HOLD_DELAY_CELLS) $(TOP_HOLD_BUFFER_PADDING) $(TOP_HOLD_PADDING_WIDTH)
+TOP_PATCH_ROUTE_SETTINGS = $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) \
+  $(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_THREADS) $(TOP_PATCH_ROUTE_NDR)
+top-patch: $(TOP_BACK_BUILD)/7_patch$(lastword $(TOP_PATCH_ROUNDS)).odb
+
+# $(call top_patch_round,N,source): the rules of round N
+define top_patch_round
+$$(TOP_BACK_STAMPS)/patch$(1).sum: $$(TOP_BACK_BUILD)/$(2).odb FORCE
+	$$(call top_back_stamp,patch$(1),$$< flow/top/7_eco_rc.tcl flow/top/7_patch.tcl $$(TOP_BACK_COMMON),$(1) $(2) $$(TOP_PATCH_SETTINGS))
+
+$$(TOP_BACK_BUILD)/7_patch$(1)_groute.odb: $$(TOP_BACK_STAMPS)/patch$(1).sum
+	$$(call top_back_run,7_patch$(1)_rc,TOP_RC_SOURCE=$(2) $$(TOP_BACK_OPENROAD) flow/top/7_eco_rc.tcl)
+	$$(call top_back_run,7_patch$(1),TOP_PATCH_ROUND=$(1) TOP_PATCH_SOURCE=$(2) $$(TOP_BACK_OPENROAD) flow/top/7_patch.tcl)
+	@grep -E '^7_patch$(1)' $$(TOP_BACK_LOGS)/7_patch$(1).log
+
+$$(TOP_BACK_STAMPS)/patch$(1)_route.sum: $$(TOP_BACK_BUILD)/7_patch$(1)_groute.odb FORCE
+	$$(call top_back_stamp,patch$(1)_route,$$< flow/top/7_patch_route.tcl flow/top/route_attempts.sh flow/top/back.tcl flow/common/platform.tcl,\
+	  $(1) $$(TOP_PATCH_ROUTE_SETTINGS) $$(TOP_PATCH_ROUTE_ATTEMPTS))
+
+$$(TOP_BACK_BUILD)/7_patch$(1).odb: $$(TOP_BACK_STAMPS)/patch$(1)_route.sum
+	$$(call top_back_run,7_patch$(1)_route,flow/top/route_attempts.sh $$(TOP_PATCH_ROUTE_ATTEMPTS) \
+	  $$(TOP_BACK_LOGS)/7_patch$(1)_route_attempt.log $$(TOP_BACK_BUILD)/7_patch$(1)_route_access.txt \
+	  env TOP_PATCH_ROUND=$(1) $$(TOP_BACK_OPENROAD) flow/top/7_patch_route.tcl)
+	@grep -E '^7_patch$(1)_route|DRT-0199' $$(TOP_BACK_LOGS)/7_patch$(1)_route_attempt.log | tail -4
+endef
+$(eval $(call top_patch_round,1,7_eco))
+$(eval $(call top_patch_round,2,7_patch1))
 
 # THRESHOLD-VOLTAGE ROUND
 top-eco-vt: $(TOP_BACK_BUILD)/7_eco_vt.odb

@@ -71,12 +71,19 @@ report_corner_timing 7_eco_vt_setup
 # Each failing hold path takes a slower flavour of the one gate on it with
 # the most setup slack, round by round, as long as that gate keeps
 # TOP_ECO_VT_SETUP_KEEP ps of setup slack. Registers keep theirs, since a
-# slower flop also needs more hold time at its own inputs.
+# slower flop also needs more hold time at its own inputs. Only buffers,
+# inverters and delay cells go on to RVT, as in the lane: the platform's
+# fast RVT Liberty of the other gates is of another release than the slow
+# one and lacks some of their arcs (STA-1111). In top back 09's first
+# round twelve hold swaps, OA222x2, OA22x2 and OA211x2 gates among them
+# going to RVT, took the round's own setup from -105.1 to -1552.2 ps,
+# where a new session on the same database read -105.1 ps.
 proc slower_master {name} {
-  foreach {from to} {_75t_SL _75t_L _75t_L _75t_R} {
-    if {[string match *$from $name]} {
-      return [string range $name 0 end-[string length $from]]$to
-    }
+  if {[string match *_75t_SL $name]} {
+    return [string range $name 0 end-2]L
+  }
+  if {[string match *_75t_L $name] && [regexp {^(BUF|INV|HB)} $name]} {
+    return [string range $name 0 end-1]R
   }
   return ""
 }
