@@ -544,3 +544,19 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 router markers, 0 shorts, LVS clean, DRC deck passes (runs of their own)
      - 12,639 um2 of cells, 74,454 cells at the top, 5.17% SLVT
+   * - top back 09 (`patch rounds on the routed top <top_back_09_patch.rst>`__)
+     - two patch rounds on back 08's route (repair on the extraction, route again from the kept guides), threshold-voltage round, final stage and GDS on lane run 19's views
+     - -52.7 ps (flow, SS)
+     - -1.658 ns
+     - +0.3 ps (FF, flow)
+     - 0
+     - 0 router markers after each round
+     - 77,031 cells at the top, 5.7% SLVT
+   * - top sign-off 06 (`top back 09, round 2, on lane run 19's views <top_back_09_patch.rst>`__)
+     - sign-off of back 09's second patch round with the threshold-voltage round and final stage, every check but DRC and mutants (LVS and DRC alone)
+     - -52.7 ps
+     - -1.657 ns
+     - -13.2 ps (FF, 74 endpoints)
+     - 0
+     - 0 routing violations, shorts or opens, LVS clean, DRC deck passes (runs of their own)
+     - 13,113 um2 of cells, 77,031 cells at the top, 5.66% SLVT

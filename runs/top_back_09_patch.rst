@@ -253,8 +253,15 @@ LVS alone (part B, six jobs, 12 minutes) passes. The flow's 8_final read hold at
 project's flat timing reads -7.7 ps there.
 
 The first DRC run (part C, twelve jobs) filled the disk of the build cache with its window
-layouts after 571 seconds and stopped (``No space left on device``). Older sign-off
-folders were removed and the DRC run was started again.
+layouts after 571 seconds and stopped (``No space left on device``); the scan-shift run
+beside it stopped too. Older sign-off folders were removed and both were started again.
+DRC alone (``--only lock,drc``, twelve jobs on cores 0 to 11, 51 minutes) passes:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 3079 s
+            note: the deck ran on 748 of the die's 3737 windows; --seed draws others
+            note: 519181 markers lie in 18 rules that stock blocks break too, and are not judged
 
 Input hold at FF
 ----------------
