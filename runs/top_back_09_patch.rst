@@ -296,4 +296,6 @@ checks-*`` with the final netlists and SPEF of both):
 
 Flat timing fails where the top's sign-off does (setup on the ``trie_data`` paths, hold at
 the ingress inputs, the worst at ``s_axis_tuser[0]``). The skew over both levels meets its
-limit at every corner for the first time; the insertion does not.
+limit at every corner for the first time; the insertion does not. The scan shift passes on
+these netlists (``make checks-scan-top``, 72 chains, lengths 413 to 2,323, 136,100 of
+136,100 scan flops, 86 minutes in Icarus).

@@ -13,21 +13,22 @@ register file and the counters.
 
 ![Routed top: eight lanes in two rows, the spine between them](doc/frag_resolver_routed.png)
 
-The picture shows the routed top of top sign-off 05 (top back 08's route, die 1004.8 x
-364.0 um) on M4 to M7: the lanes' M6 straps and routing, the top's M7 straps over them,
-and the spine's routing between the rows.
+The picture shows the routed top of top sign-off 06 (top back 09's second patch round,
+die 1004.8 x 364.0 um) on M4 to M7: the lanes' M6 straps and routing, the top's M7 straps
+over them, and the spine's routing between the rows.
 
-**The design is not signed off.** Both levels are placed, clock-tree built, detail-routed,
-filled and streamed to GDS, and each has had a `signoff run` on that layout: the lane's
-whole run (lane sign-off 08) and the top's run of every check but the mutants (top
-sign-off 05, with LVS and DRC in runs of their own). Neither gives SIGNOFF PASS, and every
-known failure stands in `signoff/pending` with its figure. The lane passes every check but
-setup, which it misses by 0.7 ps on one scan-input path (lane run 18, commit f457afe), and
-the record, which only a passing run writes. The
-top that top sign-off 05 judged is top back 08's ECO route (commit e2ee362, routed on lane
-run 17's views) after its threshold-voltage round and final stage on the views of lane run
-18. Its setup misses by 157.8 ps at the end lanes' inputs, which the lane's views now show
-as flat timing does. `make` from this commit builds the top on the lane's own final views.
+**The lane is signed off; the top is not.** Both levels are placed, clock-tree built,
+detail-routed, filled and streamed to GDS. The lane's whole `signoff run` gives SIGNOFF
+PASS (lane sign-off 10, lane run 19, commit c4fb341), and its figures are recorded in
+`runs/signoff.csv`. The top's run of every check but DRC and the mutants (top sign-off 06,
+with LVS and DRC in runs of their own) judged top back 09: top back 08's ECO route taken
+through two patch rounds that repair on the extraction and route again from the kept
+guides (commit 1cc8216), then the threshold-voltage round and the final stage on lane run
+19's views. It misses setup by 52.7 ps on the spine's paths from the top's `trie_data`
+registers into the lanes, hold by 13.2 ps at the ingress inputs, and fails slew on 6
+pins, clock-pin slew on 3 and the VSS drop by 0.001%; every failure stands in
+`signoff/pending` with its figure. `make` from this commit builds the top on the lane's
+own final views.
 
 ## Targets and results
 
@@ -37,21 +38,21 @@ layout) are estimates, and every timing and power figure here includes them.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane -0.7 ps (sign-off, 1 endpoint, `scan_in[0]` in func); top -157.8 ps (sign-off, 131 endpoints, every one a lane input of the end lanes); over both levels -156.1 ps (project's flat timing, the same paths) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open |
-| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top -13.5 ps at FF (7 endpoints), SS and TT pass; flat timing -13.5 ps at FF | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top -52.7 ps (sign-off, 88 endpoints, `trie_data` registers to the lanes' `trie_data` inputs); over both levels -55.2 ps (project's flat timing, the same paths) | lane sign-off 10 (c4fb341), top sign-off 06 (1cc8216 with c4fb341) | met in the lane, open at the top |
+| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top -13.2 ps at FF (74 endpoints at the ingress inputs), SS and TT pass; flat timing -7.7 ps at FF in func, -3.9 ps in shift | lane sign-off 10 (c4fb341), top sign-off 06 (1cc8216 with c4fb341) | met in the lane, open at the top |
 | ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top sign-off 02 (c0a8ea0) | met |
-| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane sign-off 08 (f457afe) | met |
+| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane sign-off 10 (c4fb341) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
-| clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 869.1 ps at SS over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 05 (e2ee362 with f457afe), lane run 18 (f457afe) | open |
-| clock skew over both levels | at most 100 ps (40 ps in a lane) | 106.0 ps at SS, 97.5 ps at TT and 100.1 ps at FF over both levels (project's check); the lane alone 44.4 ps at SS (flow's report) | top sign-off 05 (e2ee362 with f457afe), lane run 18 (f457afe) | open |
-| SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 5.17% (project's check on the final database) | lane run 18 (f457afe), top sign-off 05 (e2ee362 with f457afe) | met |
+| clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 908.2 ps at SS, 755.5 ps at TT and 675.4 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 06 (1cc8216 with c4fb341), lane run 19 (c4fb341) | open |
+| clock skew over both levels | at most 100 ps (40 ps in a lane) | 99.4 ps at SS, 96.3 ps at TT and 97.2 ps at FF over both levels (project's check); the lane alone 44.4 ps at SS (flow's report) | top sign-off 06 (1cc8216 with c4fb341), lane run 19 (c4fb341) | met over both levels, open in the lane |
+| SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 5.66% (project's check on the final database) | lane run 19 (c4fb341), top sign-off 06 (1cc8216 with c4fb341) | met |
 | lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
-| plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top sign-off 04 (088f070) | met |
-| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open, and the DRC deck passes at both levels (sign-off) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362) | met |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.716% on VDD and 2.001% on VSS (estimates, macros at 3.0 and 1.6 mW) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open on the top's VSS |
-| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 74,454 placed with buffers and the tree) | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF FAIL on slack (-0.7 ps), every other check passes but the record, which takes only a passing run; top: SIGNOFF FAIL on slack, clocks, electrical, IR and levels, LVS and DRC pass in runs of their own (mutants passed in top sign-off 02 on the same RTL); every failure in `signoff/pending` | lane sign-off 08 (f457afe), top sign-off 05 (e2ee362 with f457afe) | open |
+| plain channels between lanes | at most 12 um | 10.728 to 10.872 um (project's check) | top sign-off 06 (1cc8216) | met |
+| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 06 (1cc8216 with c4fb341) | met |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.716% on VDD and 2.001% on VSS (estimates, macros at 3.0 and 1.6 mW) | lane sign-off 10 (c4fb341), top sign-off 06 (1cc8216 with c4fb341) | open on the top's VSS |
+| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 77,031 placed with buffers and the tree) | lane sign-off 10 (c4fb341), top sign-off 06 (1cc8216) | see below |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: open on slack, clocks, electrical and IR, LVS and DRC pass in runs of their own (mutants passed in top sign-off 02 on the same RTL), every failure in `signoff/pending` | lane sign-off 10 (c4fb341), top sign-off 06 (1cc8216 with c4fb341) | met in the lane, open at the top |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
@@ -77,15 +78,17 @@ Closed:
   from the dispatch queue at the link's peak pauses one cycle in 11, which the four-lane
   workload does not feel (0.9972 beats per cycle). Any later RTL change needs a reason from
   a report, a review or a failing test.
-- The lane's layout (lane run 18, lane sign-off 08): no router marker, short or open, the
-  DRC deck passes (258 rules), LVS finds no short or open, hold passes (+5.0 ps at FF),
+- The lane signs off (lane run 19, lane sign-off 10, SIGNOFF PASS): setup +15.2 ps at SS,
+  hold +5.0 ps at FF in both modes, no router marker, short or open, the DRC deck passes
+  (258 rules), LVS finds no short or open,
   no pin is over the slew limit at any corner, clocks pass (clock-pin slew 33.0 ps at TT,
   port registers within 13.5 ps), IR 0.56% and 0.58%. The floorplan keeps a gap in the
   ownership stack, hold repair uses the HB delay cells, the tree's leaf balance delays no
   branch twice, and the ECO puts a port buffer ahead of every input that met a delay cell
   first (549 ports), splits clock-gate enable nets to 32 loads, repairs with placement
   estimates on its new nets, routes the lane whole from its guides and then swaps
-  threshold voltages only.
+  threshold voltages only, a hold delay cell on a failing setup path among them where it
+  keeps 40 ps of hold slack.
 - The lane's slow timing view is written at a 150 ps input transition on every input but
   the clock, the edge that the top must deliver at each lane pin. The top's sign-off on
   the view and the project's flat timing now agree at SS (-157.8 and -156.1 ps on the same
@@ -96,10 +99,17 @@ Closed:
   Against top sign-off 04 it cut the slew pins from 1,408 to 491 at SS, the clock pins over
   60 ps from 343 to 35, the hold misses from 76 endpoints to 7 and the lane inputs over
   150 ps from 855 to 2.
-- On the top of top sign-off 05: routing (no marker, short or open among 80,021 nets),
-  LVS (no short or open among 80,023 nets), DRC (258 rules on 748 of 3,737 windows, no
-  marker outside the rules that stock blocks break), equivalence, RTL match, structure, crossings, placement, macros, grid, power,
-  corners, parasitics, SDC, constrained and exceptions pass.
+- The top's patch rounds (top back 09, `make top-patch`): repair on the extraction of the
+  routed top, legalization with every routed cell locked, a global route of the touched
+  nets only and a detailed route from the kept guides that retries past pins without an
+  access point. Against top sign-off 05 they took setup from -157.8 to -52.7 ps, the slew
+  pins at SS from 491 to 6, the clock pins over 60 ps from 35 to 3 and the early port
+  registers from 4 to none.
+- On the top of top sign-off 06: routing (no violation, short or open among 82,598 signal
+  nets), LVS, levels (the lane's passing run), equivalence, RTL match, structure,
+  crossings, placement, macros, grid, power, corners, parasitics, SDC, constrained and
+  exceptions pass; DRC passes alone (258 rules on 748 of 3,737 windows, 51 minutes, every
+  marker in the 18 rules that stock blocks break).
 - The top's VSS drop: M3 jumpers from the spine's outermost VSS rails to the next rail,
   added by the final stage on free tracks over fill (`runs/top_ir_vss.rst`).
 - Threshold-voltage ECO stages at both levels (`make top-eco-vt`, `make lane-eco-vt`) that
@@ -107,33 +117,35 @@ Closed:
 - The project's scan shift passes at both levels on the netlists of lane sign-off 06 and
   top sign-off 04: the lane's 8 chains (14,929 flops) and the top's 72 chains with the
   lanes' (136,100 scan flops, lengths 413 to 2,323). On the netlists of lane run 18 and
-  top sign-off 05 both pass again (the same 8 and 72 chains). SLVT share (top 5.17% on top sign-off 05), channels
-  (10.872 um) and lane starting utilization (53.87%) pass.
+  top sign-off 05 both pass again (the same 8 and 72 chains), and the lane's on lane run
+  19's, and the top's on top sign-off 06's with lane run 19's (72 chains, 136,100 scan
+  flops). SLVT share (top 5.66% on top sign-off 06), channels (at most 10.872 um) and
+  lane starting utilization (53.87%) pass, and the clock skew over both levels meets 100
+  ps at every corner (99.4, 96.3 and 97.2 ps) on top sign-off 06.
 
 Open (the next work):
-- Top setup: -157.8 ps at SS on 131 endpoints, every one a lane input of the end lanes
-  (`trie_data`, `cfg_timeout`, `trie_addr`, `trie_sel`). The last spine buffer of each
-  path drives the input buffers of a lane in each row over about 50 fF and delivers over
-  430 ps of slew, where the ECO had priced those nets under 280 ps on the route before its
-  whole route. Behind the lane pin the lane's port buffer and hold delay cells follow. The
-  spine's broadcast nets need a buffer per lane near the spine, repaired on the final
-  route, and the lane's input hold budget needs a second look.
-- Lane setup: -0.7 ps at SS on one path (`scan_in[0]` to its first scan flop's SI in func,
-  through the port buffer and an HB4xp67 that hold repair placed for shift). The previous
-  whole route of the same ECO had +12.4 ps there.
-- Top hold: -13.5 ps at FF on 7 endpoints (`u_clk_control.word_data` to `trie_data`).
-- Top slew: 491 pins over 320 ps at SS (worst 677.2 ps, at the input of one of the ECO's
-  own load buffers). The ECO repairs on the route before its whole route, and the new
-  route moves what it priced, so a last slew repair on the final route is needed.
-- Clocks: insertion over both levels 869.1 ps at SS against 595 ps (trunk about 510 to 550
-  ps to the lane pins, the lane's tree 349 ps against its 150 ps); skew over both levels
-  106.0 ps at SS against 100 ps, since the whole route moved the trunk (lane clock pins
-  39.1 ps apart, 21.7 ps before); clock-pin slew 83.3 ps at TT on 35 top pins; four egress
-  port registers up to 47.1 ps early against 44.45 ps, on leaves that the ECO split.
-- Top IR: the VSS drop reads 2.001% against 2% at the east end (lane 3), with 571.2 mW.
-- `make signoff` has not been run from a clean checkout to its end. In this round's runs
-  the lane's ECO and final stages took about an hour and a half and the top's ECO, whole
-  route and final stages about two and a half hours, before sign-off.
+- Top setup: -52.7 ps at SS on 88 endpoints, the paths from the top's `trie_data`
+  registers into the lanes' `trie_data` inputs. The tree clocks those registers with the
+  top's others, some 370 ps after the lane clock pins, and the data take about 525 ps
+  across the spine through eight buffers with 36 to 50 ps of wire each. Earlier clocks for
+  the registers that only feed the lanes, or stronger repeaters on upper layers, are the
+  next steps.
+- Top hold: -13.2 ps at FF on 74 ingress inputs (`s_axis_tuser[0]` to `beat_user[0]_reg`),
+  which the flow's two-corner session reads at +0.3 ps. The input delays count from a
+  register clock pin, whose arrival at FF that session puts 8.7 ps later than a session of
+  FF alone (570.2 against 561.5 ps on `beat_user[0]_reg`'s path, which then reads +5.8
+  against -2.9 ps), so hold at the inputs needs repair in a session of one corner.
+- Top slew: 6 pins over 320 ps at SS (worst 406.1 ps, the input of one of the second
+  patch round's halfway buffers); clock-pin slew 76.9 ps at TT on 3 pins, on a tree net
+  that drives registers beside leaf buffers.
+- Clocks: insertion over both levels 908.2 ps at SS against 595 ps (the trunk about 500 ps
+  to the lane pins, the lane's tree 349 ps against its 150 ps); the second patch round's
+  route of the trunk added 39 ps. The lane's own skew is 44.4 ps against 40 ps (flow).
+- Top IR: the VSS drop reads 2.001% against 2% at the east end (lane 3), with 572.0 mW.
+- Each patch round's detailed route runs every net again from its guides, so each round
+  moves nets that it did not touch (round 1: -19.0 ps repaired, -105.1 ps routed).
+- `make signoff` has not been run from a clean checkout to its end; at this round's run
+  times it does not fit in one working session.
 - The lane and the top are about twice their cell estimates (see the targets table).
 
 ## Using the repository
@@ -157,6 +169,7 @@ its early sign-off check, and the top's synthesis with its early check.
 | `make lane-eco` | one round of timing repair on the routed lane with its extraction, then a whole route from the guides |
 | `make lane-eco-vt` | threshold-voltage swaps on the ECO's route, no wire changed (the lane's final stage takes it) |
 | `make top-eco` | one round on the routed top with its extraction (clock leaves split, lane-input buffers, slew, setup and hold repair, a fresh global route), then a whole route from the guides (the threshold-voltage round takes it) |
+| `make top-patch` | two patch rounds on the ECO's route: repair on its extraction, a global route of the touched nets and a detailed route from the kept guides (the threshold-voltage round takes the last) |
 | `make top-eco-vt` | threshold-voltage swaps for setup and hold on the routed top, no wire changed (the top's final stage takes it) |
 | `make top-signoff` | the whole `signoff run` of the top |
 | `make signoff` | both levels from a clean checkout to GDS on the lane's final views, `signoff` at both levels and the project's own checks; fails unless both levels give SIGNOFF PASS and every check passes (hours: run it with `nohup`) |
