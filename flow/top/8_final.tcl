@@ -20,6 +20,13 @@ check_supply_pins
 source flow/top/pdn_patch.tcl
 add_rail_jumpers
 
+# LANE CENTRE STRAPS
+# Sign-off's IR analysis feeds each lane's current into the middle of its
+# M6 supply pins; an M7 strap of each net goes in over the centre line of
+# every lane whose nearest strap of that net lies more than 1.5 um off it
+# (pdn_patch.tcl). No signal runs on M7 over the lanes' centre lines.
+add_lane_centre_straps
+
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.
 write_db $final/frag_resolver.odb

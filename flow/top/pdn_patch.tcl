@@ -169,6 +169,213 @@ proc add_rail_jumpers {} {
   return $added
 }
 
+# LANE CENTRE STRAPS
+# Sign-off's IR analysis feeds a hardened lane's supply current into the
+# middle of each of its M6 supply pins, and the current then runs along the
+# pin (0.288 um of M6) to the nearest top M7 strap of its net. Where that
+# strap lies far from the lane's centre line, this stretch of pin carries the
+# largest part of the drop (lane 3's VSS: 2.9 um to the strap at x 888.68,
+# about half of its 14.0 mV in top sign-off 08). A strap of the net goes in
+# over the centre line of each such lane, as wide as the grid's M7 straps,
+# with a V6 array on every crossed M6 pin of its net and a V7 array under
+# every M8 strap of its net, the grid's own vias. It takes the free M7
+# column nearest the centre line that keeps the grid's strap spacing to
+# every other M7 shape over the lane.
+proc add_lane_centre_straps {{far 1.5}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set m8 [$tech findLayer M8]
+  set far [ord::microns_to_dbu $far]
+  set step [ord::microns_to_dbu 0.004]
+  set reach [ord::microns_to_dbu 4.0]
+  set bin 1000
+
+  # THE GRID'S M7 STRAPS AND VIAS
+  array unset straps
+  array unset via_for
+  array unset m8_straps
+  set strap_width 0
+  set gap 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps($net_name) {}
+    set m8_straps($net_name) {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} continue
+          set key [[$via getBottomLayer] getName]/[expr {[$box xMax] - [$box xMin]}]x[expr {[$box yMax] - [$box yMin]}]
+          set via_for($net_name,$key) $via
+        } elseif {[$box getTechLayer] eq $m7} {
+          lappend straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          set strap_width [expr {[$box xMax] - [$box xMin]}]
+        } elseif {[$box getTechLayer] eq $m8} {
+          lappend m8_straps($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  # The spacing between a VDD and a VSS strap of one pair
+  set pair {}
+  foreach box $straps(VDD) { lappend pair [lindex $box 0] }
+  set pair [lsort -integer -unique $pair]
+  foreach box $straps(VSS) {
+    foreach x $pair {
+      set d [expr {abs([lindex $box 0] - $x) - $strap_width}]
+      if {$d > 0 && ($gap == 0 || $d < $gap)} { set gap $d }
+    }
+  }
+  if {$strap_width == 0 || $gap == 0} { error "lane centre straps: no M7 strap pair in the grid" }
+  puts "lane centre straps: M7 straps [ord::dbu_to_microns $strap_width] um wide, [ord::dbu_to_microns $gap] um apart in a pair"
+
+  # EVERY M7 SHAPE, binned by x
+  array unset obstacles
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[$via getBottomLayer] ne $m7 && [$via getTopLayer] ne $m7} continue
+          } elseif {[$box getTechLayer] ne $m7} continue
+          add_obstacle obstacles M7 [$box xMin] [$box yMin] [$box xMax] [$box yMax] $bin
+        }
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lassign [$shape getViaXY] via_x via_y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne $m7} continue
+            add_obstacle obstacles M7 [expr {[$box xMin] + $via_x}] [expr {[$box yMin] + $via_y}] \
+              [expr {[$box xMax] + $via_x}] [expr {[$box yMax] + $via_y}] $bin
+          }
+        } elseif {[$shape getTechLayer] eq $m7} {
+          add_obstacle obstacles M7 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $bin
+        }
+      }
+    }
+  }
+
+  # STRAPS
+  set added 0
+  set missed 0
+  array unset swires
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "frag_lane"} continue
+    set bbox [$inst getBBox]
+    set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+    foreach net_name {VSS VDD} {
+      # The lane's M6 pins of the net, in top coordinates
+      set pins {}
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] ne $net_name} continue
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $m6} continue
+            if {[$box xMax] - [$box xMin] < [$box yMax] - [$box yMin]} continue
+            lappend pins [placed_box $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      if {![llength $pins]} { error "lane centre straps: [$inst getName] has no M6 pin of $net_name" }
+      set low [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+      set high [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 3 }]]
+
+      # Distance from the centre line to the net's nearest strap over the lane
+      set nearest [expr {2 * $reach}]
+      foreach box $straps($net_name) {
+        lassign $box x_min y_min x_max y_max
+        if {$y_max < $high || $y_min > $low} continue
+        set nearest [expr {min($nearest, abs(($x_min + $x_max) / 2 - $centre))}]
+      }
+      if {$nearest <= $far} continue
+
+      # The free column nearest the centre line
+      set half [expr {$strap_width / 2}]
+      set placed 0
+      for {set offset 0} {$offset <= $reach && !$placed} {incr offset $step} {
+        foreach x [list [expr {$centre + $offset}] [expr {$centre - $offset}]] {
+          set box [list [expr {$x - $half}] $low [expr {$x + $half}] $high]
+          if {[blocked obstacles M7 $box $gap $gap $bin]} continue
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        puts "lane centre straps: [$inst getName] $net_name: no free column within [ord::dbu_to_microns $reach] um of x [ord::dbu_to_microns $centre]"
+        incr missed
+        continue
+      }
+
+      set net [$block findNet $net_name]
+      if {![info exists swires($net_name)]} { set swires($net_name) [odb::dbSWire_create $net ROUTED] }
+      set swire $swires($net_name)
+      odb::dbSBox_create $swire $m7 {*}$box STRIPE
+      add_obstacle obstacles M7 {*}$box $bin
+      set v6 0
+      foreach pin $pins {
+        lassign $pin pin_x_min pin_y_min pin_x_max pin_y_max
+        set key M6/${strap_width}x[expr {$pin_y_max - $pin_y_min}]
+        if {![info exists via_for($net_name,$key)]} { error "lane centre straps: the grid has no $key via on $net_name" }
+        odb::dbSBox_create $swire $via_for($net_name,$key) $x [expr {($pin_y_min + $pin_y_max) / 2}] STRIPE
+        incr v6
+      }
+      set v7 0
+      foreach m8 $m8_straps($net_name) {
+        lassign $m8 m8_x_min m8_y_min m8_x_max m8_y_max
+        if {$m8_y_min < $low || $m8_y_max > $high || $m8_x_min > $x - $half || $m8_x_max < $x + $half} continue
+        set key M7/${strap_width}x[expr {$m8_y_max - $m8_y_min}]
+        if {![info exists via_for($net_name,$key)]} { error "lane centre straps: the grid has no $key via on $net_name" }
+        odb::dbSBox_create $swire $via_for($net_name,$key) $x [expr {($m8_y_min + $m8_y_max) / 2}] STRIPE
+        incr v7
+      }
+      if {!$v7} { error "lane centre straps: the $net_name strap over [$inst getName] meets no M8 strap" }
+      puts [format "lane centre straps: %s %s at x %.3f (nearest strap %.3f um away), %d V6 and %d V7 arrays" \
+        [$inst getName] $net_name [ord::dbu_to_microns $x] [ord::dbu_to_microns $nearest] $v6 $v7]
+      incr added
+    }
+  }
+  puts "lane centre straps: $added added, $missed without a free column"
+  if {$missed} { error "lane centre straps: $missed lanes found no free M7 column" }
+  return $added
+}
+
+# A box of an instance's master in the top's coordinates, for the
+# orientations that rows and macros take here
+proc placed_box {inst x_min y_min x_max y_max} {
+  set bbox [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { set xs [list [expr {[$bbox xMin] + $x_min}] [expr {[$bbox xMin] + $x_max}]]
+         set ys [list [expr {[$bbox yMin] + $y_min}] [expr {[$bbox yMin] + $y_max}]] }
+    MX { set xs [list [expr {[$bbox xMin] + $x_min}] [expr {[$bbox xMin] + $x_max}]]
+         set ys [list [expr {[$bbox yMax] - $y_max}] [expr {[$bbox yMax] - $y_min}]] }
+    MY { set xs [list [expr {[$bbox xMax] - $x_max}] [expr {[$bbox xMax] - $x_min}]]
+         set ys [list [expr {[$bbox yMin] + $y_min}] [expr {[$bbox yMin] + $y_max}]] }
+    R180 { set xs [list [expr {[$bbox xMax] - $x_max}] [expr {[$bbox xMax] - $x_min}]]
+           set ys [list [expr {[$bbox yMax] - $y_max}] [expr {[$bbox yMax] - $y_min}]] }
+    default { error "placed_box: [$inst getName] has orientation [$inst getOrient]" }
+  }
+  lassign [lsort -integer $xs] x0 x1
+  lassign [lsort -integer $ys] y0 y1
+  return [list $x0 $y0 $x1 $y1]
+}
+
 # Distance from x to the closest via of the rail at y, looked up in bins of
 # one pitch
 proc nearest {name y x pitch} {
@@ -212,6 +419,7 @@ proc blocked {name layer box side_gap end_gap bin} {
 if {[info exists ::env(PATCH_ODB_IN)]} {
   read_db $::env(PATCH_ODB_IN)
   add_rail_jumpers
+  add_lane_centre_straps
   write_db $::env(PATCH_ODB_OUT)
   if {[info exists ::env(PATCH_DEF_OUT)]} {
     write_def $::env(PATCH_DEF_OUT)
