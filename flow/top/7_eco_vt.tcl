@@ -219,21 +219,171 @@ if {$::env(TOP_ECO_VT_CLOCKS)} {
       incr clock_swaps
     }
   }
+  # Skew floor: the top's registers that come more than
+  # TOP_ECO_VT_SKEW_LIMIT less TOP_ECO_VT_SKEW_GUARD ps ahead of the latest
+  # sink of both levels, at SS or at FF. A lane's latest register is its
+  # clock pin plus its view's latest clock path at the SDC's late derate of
+  # 5%, which the view leaves out: on top sign-off 08 the project's flat
+  # check read lane 0's latest register 328.1 ps after its pin at SS,
+  # where the view gives 306.0 ps (321.3 ps derated). The remaining 6.8 ps
+  # (the view's clock pin has an ideal edge) is what the guard covers,
+  # with a margin. The register's leaf buffer takes a slower flavour, and
+  # the buffer ahead of it once the leaf is at RVT; a swap is undone when a
+  # register below the cell then has less than TOP_SETUP_MARGIN ps of setup
+  # slack from its output or less than TOP_ECO_HOLD_MARGIN ps of hold slack
+  # at its data or scan input (the scan enable is free in this session).
+  # The egress entries behind clock gates were the earliest sinks of top
+  # sign-off 08 (803.4 ps at SS, 117.9 ps of skew), with hundreds of ps of
+  # setup slack on both sides.
+  set skew_limit $::env(TOP_ECO_VT_SKEW_LIMIT)
+  set skew_guard $::env(TOP_ECO_VT_SKEW_GUARD)
+  proc registers_below {cell} {
+    set found {}
+    set queue [list $cell]
+    while {[llength $queue]} {
+      set queue [lassign $queue inst]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set other [$load getInst]
+          set master [[$other getMaster] getName]
+          if {[regexp {^(S?DFF|SDF|DHL|DLL)} $master]} {
+            lappend found $other
+          } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            lappend queue $other
+          }
+        }
+      }
+    }
+    return $found
+  }
+  proc registers_keep_bounds {cell} {
+    set setup 1e9
+    set hold 1e9
+    foreach reg [registers_below $cell] {
+      foreach pin [get_pins -of_objects [sta::find_instance [$reg getName]]] {
+        set lib_name [get_property $pin lib_pin_name]
+        set direction [get_property $pin direction]
+        if {$direction eq "output"} {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} { set setup [expr {min($setup, $slack)}] }
+        } elseif {$lib_name in {D SI}} {
+          set slack [get_property $pin slack_min]
+          if {[string is double -strict $slack]} { set hold [expr {min($hold, $slack)}] }
+        }
+      }
+    }
+    return [list [expr {$setup >= $::env(TOP_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN)}] $setup $hold]
+  }
+  proc below_skew_floor {limit guard} {
+    global top_corners
+    update_clock_arrivals
+    set low [dict create]
+    foreach corner $top_corners {
+      lassign [lane_insertion $corner] lane_early lane_late
+      set lane_late [expr {$lane_late * 1.05}]
+      set latest ""
+      set top {}
+      foreach sink [clock_sinks $corner] {
+        lassign $sink time kind name
+        if {$kind eq "lane"} {
+          set time [expr {$time + $lane_late}]
+        } elseif {$kind eq "top"} {
+          lappend top [list $time $name]
+        }
+        if {$latest eq "" || $time > $latest} {
+          set latest $time
+        }
+      }
+      set floor [expr {$latest - $limit + $guard}]
+      set count 0
+      foreach item $top {
+        lassign $item time name
+        if {$time >= $floor} continue
+        set leaf [net_driver [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet]]
+        if {$leaf ne ""} {
+          dict set low [$leaf getName] $leaf
+        }
+        incr count
+      }
+      puts "7_eco_vt: skew floor at $corner [format %.1f $floor] ps (latest sink [format %.1f $latest] ps), $count registers below it"
+    }
+    return $low
+  }
+  set skew_done [dict create]
+  for {set step 0} {$step < 8} {incr step} {
+    set low [below_skew_floor $skew_limit $skew_guard]
+    set swaps {}
+    set picked [dict create]
+    dict for {name leaf} $low {
+      set parent [net_driver [[$leaf findITerm A] getNet]]
+      foreach cell [list $leaf $parent] {
+        if {$cell eq "" || [dict exists $skew_done [$cell getName]]} continue
+        if {![regexp {^BUF} [[$cell getMaster] getName]] || [string match clk_lane_tap* [$cell getName]] \
+            || [string match clk_trunk* [$cell getName]]} break
+        set slower [slower_clock_master [[$cell getMaster] getName]]
+        if {$slower eq ""} continue
+        if {![dict exists $picked [$cell getName]]} {
+          dict set picked [$cell getName] 1
+          lappend swaps [list $cell [[$cell getMaster] getName] $slower]
+        }
+        break
+      }
+    }
+    if {![llength $swaps]} break
+    foreach swap $swaps {
+      lassign $swap cell old_master slower
+      replace_cell [sta::find_instance [$cell getName]] $slower
+    }
+    update_clock_arrivals
+    set kept 0
+    foreach swap $swaps {
+      lassign $swap cell old_master slower
+      lassign [registers_keep_bounds $cell] ok setup hold
+      if {$ok} {
+        incr kept
+        incr clock_swaps
+        puts "7_eco_vt: [$cell getName] to $slower for the skew floor"
+        continue
+      }
+      replace_cell [sta::find_instance [$cell getName]] $old_master
+      dict set skew_done [$cell getName] 1
+      puts "7_eco_vt: [$cell getName] kept at $old_master for the skew floor (setup [format %.1f $setup] ps,\
+        hold [format %.1f $hold] ps below it)"
+    }
+    if {!$kept} break
+  }
+  below_skew_floor $skew_limit $skew_guard
 }
 puts "7_eco_vt: $clock_swaps clock buffers slower"
 
+# Paths from the data inputs keep TOP_ECO_VT_INPUT_SETUP_MARGIN ps: the
+# project's flat timing counts the inputs' budgets from the register at the
+# mean arrival over both levels, a lane register, which lay 14.7 ps after
+# the top's own (u_dispatcher.pending_beat[69]_reg) on top sign-off 08,
+# where the ingress inputs read -12.9 ps flat and +1.7 ps at sign-off.
+# Their hold at FF had 40 ps to spare: three HB4 delay cells on the path
+# of s_axis_tuser[82] take 256 ps at SS.
+set data_inputs [all_inputs -no_clocks]
 for {set round 1} {$round <= $::env(TOP_ECO_VT_ROUNDS)} {incr round} {
   set picks [dict create]
+  # Each search's paths are read before the next search, which frees them.
   foreach corner $top_corners {
-    foreach path [find_timing_paths -path_delay max -corner $corner -slack_max $::env(TOP_SETUP_MARGIN) \
-        -group_path_count 5000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-        set inst [get_cells -of_objects $pin]
-        set master [get_property $inst ref_name]
-        if {[faster_master $master] eq "" || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master]} continue
-        dict set picks [get_full_name $inst] $inst
+    foreach search [list [list -slack_max $::env(TOP_SETUP_MARGIN)] \
+        [list -from $data_inputs -slack_max $::env(TOP_ECO_VT_INPUT_SETUP_MARGIN)]] {
+      foreach path [find_timing_paths -path_delay max -corner $corner {*}$search \
+          -group_path_count 5000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+          set inst [get_cells -of_objects $pin]
+          set master [get_property $inst ref_name]
+          if {[faster_master $master] eq "" || [regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master]} continue
+          dict set picks [get_full_name $inst] $inst
+        }
       }
     }
   }
