@@ -57,8 +57,11 @@ proc faster_master {name} {
 #   37 ps ahead of its prediction (u_egress_merge.read_slot[7]_reg).
 # - a lane's clock tap and the delay buffers ahead of it, where the lane's
 #   inputs miss setup, as long as its outputs keep their setup margin, its
-#   inputs their hold margin and its latest register stays
-#   TOP_ECO_VT_CLOCK_GUARD ps ahead of the latest other sink.
+#   inputs their hold margin and its latest register comes no more than
+#   TOP_ECO_VT_CLOCK_LANE_ALLOWANCE less TOP_ECO_VT_CLOCK_GUARD ps after
+#   the latest other sink. With the allowance, lane 0's clock comes later
+#   than the latest top register, which the skew over both levels pays for
+#   (top back 20).
 proc slower_clock_master {name} {
   if {[string match *_75t_SL $name]} {
     return [string range $name 0 end-2]L
@@ -207,7 +210,8 @@ if {$::env(TOP_ECO_VT_CLOCKS)} {
       if {$swapped eq ""} break
       lassign $swapped cell old_master
       lassign [lane_state $lane_inst $lane] new_setup new_hold new_out new_own new_latest
-      if {$new_out < $::env(TOP_SETUP_MARGIN) || $new_hold < $::env(TOP_ECO_HOLD_MARGIN) || $new_own > $new_latest - $guard} {
+      if {$new_out < $::env(TOP_SETUP_MARGIN) || $new_hold < $::env(TOP_ECO_HOLD_MARGIN) \
+          || $new_own > $new_latest + $::env(TOP_ECO_VT_CLOCK_LANE_ALLOWANCE) - $guard} {
         replace_cell [sta::find_instance [$cell getName]] $old_master
         puts "7_eco_vt: [$lane getName] inputs [format %.1f $in_setup] ps, [$cell getName] kept at $old_master\
           (outputs [format %.1f $new_out] ps, input hold [format %.1f $new_hold] ps, latest register\
@@ -360,6 +364,11 @@ if {$::env(TOP_ECO_VT_CLOCKS)} {
 }
 puts "7_eco_vt: $clock_swaps clock buffers slower"
 
+# Gates on paths with less than TOP_ECO_VT_SETUP_MARGIN ps of setup slack
+# take faster flavours. The project's flat timing read the configuration
+# path from trie_data[41]_reg into lane 0 6.7 ps worse than the top's view
+# of the lane (top back 18: -5.6 ps flat, +1.1 ps on the view), with four
+# LVT buffers on it that a margin of 0 left alone.
 # Paths from the data inputs keep TOP_ECO_VT_INPUT_SETUP_MARGIN ps: the
 # project's flat timing counts the inputs' budgets from the register at the
 # mean arrival over both levels, a lane register, which lay 14.7 ps after
@@ -372,7 +381,7 @@ for {set round 1} {$round <= $::env(TOP_ECO_VT_ROUNDS)} {incr round} {
   set picks [dict create]
   # Each search's paths are read before the next search, which frees them.
   foreach corner $top_corners {
-    foreach search [list [list -slack_max $::env(TOP_SETUP_MARGIN)] \
+    foreach search [list [list -slack_max $::env(TOP_ECO_VT_SETUP_MARGIN)] \
         [list -from $data_inputs -slack_max $::env(TOP_ECO_VT_INPUT_SETUP_MARGIN)]] {
       foreach path [find_timing_paths -path_delay max -corner $corner {*}$search \
           -group_path_count 5000 -endpoint_path_count 1] {
