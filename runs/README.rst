@@ -617,3 +617,59 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 routing violations, shorts or opens, LVS clean, DRC deck passes (runs of their own)
      - 13,173 um2 of cells, 77,565 cells at the top, 6.57% SLVT
+   * - top back 16 (`lane centre straps <top_back_16_20_ir_skew_flat.rst>`__)
+     - back 15's threshold-voltage round with the final stage's M7 supply straps over the lanes' centre lines, GDS
+     - +0.1 ps (flow, SS)
+     - 0
+     - +5.0 ps (FF, flow)
+     - 0
+     - no signal wire changed
+     - 77,565 cells at the top, 6.6% SLVT
+   * - top sign-off 09 (`top back 16 <top_back_16_20_ir_skew_flat.rst>`__)
+     - sign-off of back 16, every check but DRC, LVS and mutants (LVS alone)
+     - +0.7 ps
+     - 0
+     - +5.0 ps (FF)
+     - 0
+     - 0 routing violations, shorts or opens, LVS clean, DRC not run; IR 1.56% on VSS and 1.47% on VDD
+     - 13,173 um2 of cells, 77,565 cells at the top
+   * - top back 17 (`skew floor <top_back_16_20_ir_skew_flat.rst>`__)
+     - back 15's fifth round with the threshold-voltage round's skew floor, final stage with the straps
+     - -0.8 ps (flow, SS)
+     - -0.002 ns
+     - +5.0 ps (FF, flow)
+     - 0
+     - as back 16
+     - 77,565 cells at the top, 6.5% SLVT
+   * - top back 18 (`input setup margin <top_back_16_20_ir_skew_flat.rst>`__)
+     - back 17 with 20 ps of setup margin on the data inputs' paths
+     - +0.7 ps (flow, SS)
+     - 0
+     - +5.0 ps (FF, flow)
+     - 0
+     - as back 16
+     - 77,565 cells at the top, 6.9% SLVT
+   * - top back 19 (`lanes held to the skew, not taken <top_back_16_20_ir_skew_flat.rst>`__)
+     - back 18 with the lane clock steps held to the skew over both levels and a 10 ps setup margin
+     - -4.9 ps (flow, SS)
+     - -0.006 ns
+     - +5.0 ps (FF, flow)
+     - 0
+     - as back 16
+     - 77,565 cells at the top, 7.0% SLVT
+   * - top back 20 (`setup margin and later lane clocks <top_back_16_20_ir_skew_flat.rst>`__)
+     - back 18 with a 10 ps setup margin and lane clocks allowed 10 ps past the latest other sink
+     - +10.6 ps (flow, SS)
+     - 0
+     - +5.0 ps (FF, flow)
+     - 0
+     - as back 16
+     - 77,565 cells at the top, 6.9% SLVT
+   * - top sign-off 12 (`whole run on top back 20 <top_back_16_20_ir_skew_flat.rst>`__)
+     - the whole signoff run of back 20 on lane run 19's views: SIGNOFF PASS, 29 checks
+     - +10.6 ps
+     - 0
+     - +5.0 ps (FF)
+     - 0
+     - 0 routing violations, shorts or opens, LVS clean, DRC deck passes (0 violations)
+     - 13,173 um2 of cells, 77,565 cells at the top, 6.89% SLVT

@@ -13,22 +13,21 @@ register file and the counters.
 
 ![Routed top: eight lanes in two rows, the spine between them](doc/frag_resolver_routed.png)
 
-The picture shows the routed top of top sign-off 08 (top back 15: five patch rounds on
-the routed top and the threshold-voltage round, die 1004.8 x 364.0 um) on M4 to M7: the
-lanes' M6 straps and routing, the top's M7 straps over them, and the spine's routing
-between the rows.
+The picture shows the routed top of top sign-off 12 (top back 20: five patch rounds on
+the routed top, the threshold-voltage round and the final stage, die 1004.8 x 364.0 um)
+on M4 to M7: the lanes' M6 straps and routing, the top's M7 straps over them, and the
+spine's routing between the rows.
 
-**The lane is signed off; the top is not.** Both levels are placed, clock-tree built,
-detail-routed, filled and streamed to GDS. The lane's whole `signoff run` gives SIGNOFF
-PASS (lane sign-off 10, lane run 19, commit c4fb341), and its figures are recorded in
-`runs/signoff.csv`. The top's run of every check but DRC, LVS and the mutants (top
-sign-off 08, with LVS and DRC in runs of their own) judged top back 15: five patch rounds
-on the routed top and the threshold-voltage round on lane run 19's views (commit
-af2b3f7). Setup (+0.7 ps at SS), hold (+5.0 ps at FF), slew, clocks, routing and 20 more
-checks pass, and LVS and DRC pass; the VSS drop misses its 2% by 0.001% (2.001%), so the
-run is not recorded. Both stand in `signoff/pending`, with the project's own checks that
-fail: flat setup on the ingress inputs and the clock skew over both levels (see below). `make` from this
-commit builds the top on the lane's own final views.
+**Both levels pass sign-off.** Both levels are placed, clock-tree built, detail-routed,
+filled and streamed to GDS. The lane's whole `signoff run` gives SIGNOFF PASS (lane
+sign-off 10, lane run 19, commit c4fb341). The top's whole `signoff run` gives SIGNOFF
+PASS on top back 20 (top sign-off 12, commit 47c6829, on lane run 19's views): setup
++10.6 ps at SS, hold +5.0 ps at FF, the IR drop 1.56% on VSS and 1.47% on VDD, LVS and
+DRC among its 29 checks. Both levels' figures are recorded in `runs/signoff.csv`. The
+project's own checks on the same top pass the flat timing in both modes, the SLVT share,
+the channels and the lane utilization; the clock insertion and the skew over both levels
+stay open (see below) and stand in `signoff/pending`. `make` from this commit builds the
+top on the lane's own final views.
 
 ## Targets and results
 
@@ -38,21 +37,21 @@ layout) are estimates, and every timing and power figure here includes them.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +0.7 ps (sign-off, `trie_data[101]_reg` into lane 4); over both levels -12.9 ps (project's flat timing, ingress inputs: its port delays count from a lane register at the flat mean, 14.7 ps later than sign-off's reference) | lane sign-off 10 (c4fb341), top sign-off 08 (af2b3f7 with c4fb341) | met in the lane and at the top by sign-off; open in the project's flat timing |
-| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +14.6 ps at TT, +18.4 ps at SS in both modes; flat timing +5.0 ps at FF in func and in shift, +18.4 ps at SS in both | lane sign-off 10 (c4fb341), top sign-off 08 (af2b3f7 with c4fb341) | met |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +10.6 ps (sign-off); over both levels +0.5 ps (project's flat timing, a configuration path into lane 0) | lane sign-off 10 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | met |
+| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +11.8 ps at TT, +18.4 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.4 ps at SS in both | lane sign-off 10 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | met |
 | ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top sign-off 02 (c0a8ea0) | met |
 | lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane sign-off 10 (c4fb341) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
-| clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 08 (af2b3f7 with c4fb341), lane run 19 (c4fb341) | open |
-| clock skew over both levels | at most 100 ps (40 ps in a lane) | 117.9 ps at SS, 105.3 ps at TT and 101.5 ps at FF over both levels (project's check; 99.4, 96.3 and 97.2 ps on top sign-off 06 before the useful skew); the lane alone 44.4 ps at SS (flow's report) | top sign-off 08 (af2b3f7 with c4fb341), lane run 19 (c4fb341) | open |
-| SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 6.57% (project's check on the final database) | lane run 19 (c4fb341), top sign-off 08 (af2b3f7) | met |
+| clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 931.5 ps at SS, 765.6 ps at TT and 678.9 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 12 (47c6829 with c4fb341), lane run 19 (c4fb341) | open |
+| clock skew over both levels | at most 100 ps (40 ps in a lane) | 116.6 ps at SS, 101.5 ps at TT and 101.7 ps at FF over both levels (project's check; 106.4, 94.5 and 97.3 ps on top back 18, whose flat setup missed by 5.6 ps); the lane alone 44.4 ps at SS (flow's report) | top sign-off 12 (47c6829 with c4fb341), top back 18 (46e1524), lane run 19 (c4fb341) | open |
+| SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 6.89% (project's check on the final database) | lane run 19 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | met |
 | lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
-| plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 08 (af2b3f7) | met |
-| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 08 (af2b3f7 with c4fb341) | met |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.72% on VDD and 2.001% on VSS (estimates, macros at 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 08 (af2b3f7 with c4fb341) | open on the top's VSS |
-| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 77,565 placed with buffers and the tree) | lane sign-off 10 (c4fb341), top sign-off 08 (af2b3f7) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: 25 checks pass, open on IR (VSS 2.001%) and so on the record, LVS and DRC pass in runs of their own (mutants passed in top sign-off 02 on the same RTL) | lane sign-off 10 (c4fb341), top sign-off 08 (af2b3f7 with c4fb341) | met in the lane, open at the top |
+| plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 12 (47c6829 with c4fb341) | met |
+| routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | met |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at 3.0 and 1.6 mW, 572.4 mW in all) | lane sign-off 10 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | met |
+| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 77,565 placed with buffers and the tree) | lane sign-off 10 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | see below |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 12 (47c6829 with c4fb341) | met |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
@@ -119,11 +118,26 @@ Closed:
   that), and ingress hold is repaired with 10 ps more margin. Top sign-off 08: setup
   +0.7 ps at SS (from -52.7 ps), hold +5.0 ps at FF (from -13.2 ps), no slew pin, clocks
   pass (clock-pin slew and port registers).
-- On the top of top sign-off 08: slack, electrical, clocks, routing (no violation, short
-  or open), levels (the lane's passing run), goals, equivalence, RTL match, structure,
-  crossings, placement, macros, grid, power, corners, parasitics, SDC, constrained and
-  exceptions pass; LVS passes alone, and DRC alone (258 rules on 748 of 3,737 windows, 79
-  minutes, every marker in the 18 rules that stock blocks break).
+- Top sign-off 12, the top's whole `signoff run` on top back 20: SIGNOFF PASS, 29 checks
+  passed (frozen, antenna, rebuilt, faults and record not applicable as the command
+  reports them): setup +10.6 ps at SS, hold +5.0 ps at FF, the
+  IR drop 1.56% on VSS and 1.47% on VDD, routing with no violation, short or open, LVS,
+  DRC (258 rules on 748 of the die's 3,737 windows, 80 minutes, every marker in the 18
+  rules that stock blocks break), clocks, electrical, equivalence, RTL match, crossings,
+  mutants (93.3%) and the lane's passing run; its 15 figures are recorded in
+  `runs/signoff.csv`.
+- Top back 16 to 20 (`runs/top_back_16_20_ir_skew_flat.rst`), on top back 15's routed
+  database with no signal wire changed: the final stage puts an M7 supply strap over the
+  centre line of each lane whose nearest strap of a net lies more than 1.5 um off it
+  (sign-off's IR check feeds a lane's current into the middle of its M6 pins; lane 3's VSS
+  from 2.001% to 1.56%); the threshold-voltage round raises the top's registers that come
+  more than 90 ps ahead of the latest sink by slower leaf buffers (the egress entries
+  behind clock gates), counts a lane's latest register at the SDC's late derate, keeps 20
+  ps of setup slack on the data inputs' paths (the flat timing counts their budgets from a
+  register 14.7 ps later than sign-off's) and 10 ps on every path, and lets lanes 0 and 4
+  take their clocks up to 10 ps past the latest other sink. The project's flat timing
+  passes in both modes at SS and FF (setup +0.5 ps at SS, hold +5.0 ps at FF), where top
+  sign-off 08's top missed setup on the ingress inputs by 12.9 ps.
 - The top's VSS drop: M3 jumpers from the spine's outermost VSS rails to the next rail,
   added by the final stage on free tracks over fill (`runs/top_ir_vss.rst`).
 - Threshold-voltage ECO stages at both levels (`make top-eco-vt`, `make lane-eco-vt`) that
@@ -133,36 +147,33 @@ Closed:
   lanes' (136,100 scan flops, lengths 413 to 2,323). On the netlists of lane run 18 and
   top sign-off 05 both pass again (the same 8 and 72 chains), and the lane's on lane run
   19's, and the top's on top sign-off 06's with lane run 19's (72 chains, 136,100 scan
-  flops). The scan shift was not run again on top sign-off 08's netlist (86 minutes);
-  its chains are those of top sign-off 06: the patch rounds since add clock, delay, hold
-  and slew buffers and swap flavours, and by their code reconnect no scan pin. SLVT
-  share (top 6.57%), channels (at most 10.872 um), lane starting utilization (53.87%) and
-  the flat timing in shift mode pass on top sign-off 08.
+  flops). The scan shift was not run again on the netlists of top sign-offs 08 and 12
+  (86 minutes); their chains are those of top sign-off 06: the patch rounds since add
+  clock, delay, hold and slew buffers and swap flavours, top backs 16 to 20 add supply
+  shapes and swap flavours only, and by their code none reconnects a scan pin. SLVT share
+  (top 6.89%), channels (at most 10.872 um) and lane starting utilization (53.87%) pass
+  on top sign-off 12.
 
 Open (the next work):
-- The top's setup margin is thin: +0.7 ps at SS on the configuration registers' paths
-  into lanes 4 and 0 and +1.7 ps on the ingress inputs, whose hold repair with 10 ps more
-  margin took setup there. Each patch round's detailed route runs every net again from its
-  guides and moved the worst path by up to 50 ps between a round's estimate and its
-  route; a placement estimate replaces the extracted wires of every net whose driver a
-  repair resizes (top back 10: one M6/M7 net read 122.6 ps of wire estimated against
-  about 50 ps extracted).
-- Clock skew over both levels: 117.9 ps at SS, 105.3 ps at TT and 101.5 ps at FF against
-  100 ps (project's check), where top sign-off 06 met it (99.4, 96.3 and 97.2 ps). The useful skew judged each lane's registers from its
-  clock pin and the range of the lane's view, which put lane 0's latest register at 909.0
-  ps (603.0 plus 306.0 ps) where the flat check finds 921.3 ps, and the flow's two-corner
-  session put the top's earliest register, behind a clock gate, at 813.1 ps where the
-  flat check, one corner a session, finds 803.4 ps (`u_egress_merge.entry[960]_reg`). The
-  rules need the flat arrivals, or a margin for both differences, before the next round.
-- Clock insertion over both levels 921.3 ps at SS against 595 ps (the trunk about 500 ps
-  to the lane pins, the lane's tree 349 ps against its 150 ps). The lane's own skew is
-  44.4 ps against 40 ps (flow).
-- The project's flat timing fails setup at SS by 12.9 ps on the ingress inputs, which
-  sign-off passes by 1.7 ps: over both levels the SDC's mean-arrival register is a lane
-  register, 14.7 ps later than sign-off's (`u_dispatcher.pending_beat[69]_reg`), so the
-  inputs' budget starts later. Flat hold passes in both modes, and flat setup in shift.
-- Top IR: the VSS drop reads 2.001% against 2% at lane 3's node (east end), with
-  572.5 mW; no round changed the grid.
+- Clock skew over both levels: 116.6 ps at SS, 101.5 ps at TT and 101.7 ps at FF against
+  100 ps (project's check on top sign-off 12). The configuration paths from the
+  `trie_data` registers into lanes 0 and 4 bind it: their registers launch from early
+  taps and the lanes' clocks come late, and with the two 100 ps apart these paths miss
+  setup by about 5 ps on the top's view of the lane and 12 ps flat (top back 19, not
+  taken). Top back 18 kept the lanes' clocks earlier (skew 106.4 ps at SS) and missed
+  flat setup by 5.6 ps; top back 20 meets timing on both readings and leaves the skew.
+  Those paths need to run faster (wider drivers or buffers on their 380 um run, or fewer
+  of the lane's own input delay cells: inside lane 0 the path of `trie_data[41]` crosses
+  a BUFx2 and an HB4 delay cell, 190 ps at SS) before the lanes' clocks can come earlier.
+- Clock insertion over both levels 931.5 ps at SS against 595 ps (the trunk about 500 ps
+  to the lane pins, the lane's tree 328 ps at SS against its 150 ps). The lane's own skew
+  is 44.4 ps against 40 ps (flow).
+- The threshold-voltage round's own corner report read -1916 ps after its setup rounds on
+  top back 20 (and -927 ps on top back 19), where the timing report of the same session
+  and a new session read the true slack; the round's choices come from its path search,
+  but its corner lines after the setup rounds cannot be trusted.
+- The scan shift simulation has not been run on the netlist of top sign-off 12 (see
+  above).
 - `make signoff` has not been run from a clean checkout to its end; at this round's run
   times it does not fit in one working session.
 - The lane and the top are about twice their cell estimates (see the targets table).
@@ -184,12 +195,12 @@ its early sign-off check, and the top's synthesis with its early check.
 | `make lane-cts`, `lane-route`, `lane-final`, `lane-final-views` | lane clock tree, routing, GDS and hand-off views |
 | `make lane-signoff` | the whole `signoff run` of the lane |
 | `make top-place` | top synthesis, floorplan, power grid and placement with the lanes' views |
-| `make top-cts`, `top-groute`, `top-route`, `top-final`, `top-routed-picture` | top clock trunk and trees, routing, fill, GDS with the lanes merged, routed picture |
+| `make top-cts`, `top-groute`, `top-route`, `top-final`, `top-routed-picture` | top clock trunk and trees, routing, fill and the final stage's supply patches (edge-rail jumpers, straps over the lanes' centre lines), GDS with the lanes merged, routed picture |
 | `make lane-eco` | one round of timing repair on the routed lane with its extraction, then a whole route from the guides |
 | `make lane-eco-vt` | threshold-voltage swaps on the ECO's route, no wire changed (the lane's final stage takes it) |
 | `make top-eco` | one round on the routed top with its extraction (clock leaves split, lane-input buffers, slew, setup and hold repair, a fresh global route), then a whole route from the guides (the threshold-voltage round takes it) |
 | `make top-patch` | five patch rounds on the ECO's route: repair on its extraction (rounds 1 and 2), useful skew with hold and slew repair only (rounds 3 to 5), each with a global route of the touched nets and a detailed route from the kept guides (the threshold-voltage round, with its clock flavours, takes the last) |
-| `make top-eco-vt` | threshold-voltage swaps on the routed top, no wire changed: clock buffers slower first where the skew or a lane's inputs call for it, then data cells faster for setup and slower for hold (the top's final stage takes it) |
+| `make top-eco-vt` | threshold-voltage swaps on the routed top, no wire changed: clock buffers slower first where a lane's inputs or the skew floor call for it, then data cells faster for setup (10 ps of margin, 20 ps on the data inputs' paths) and slower for hold (the top's final stage takes it) |
 | `make top-signoff` | the whole `signoff run` of the top |
 | `make signoff` | both levels from a clean checkout to GDS on the lane's final views, `signoff` at both levels and the project's own checks; fails unless both levels give SIGNOFF PASS and every check passes (hours: run it with `nohup`) |
 | `make model` | both Murphi models (outside CI) |
