@@ -264,7 +264,9 @@ pass; clock skew 106.4, 94.5 and 97.3 ps at SS, TT and FF; SLVT 6.90%.
 Not run
 -------
 
-The scan shift simulation was not run on top back 16 to 20 (86 minutes a run): their
-threshold-voltage rounds and final stages swap flavours and add supply shapes and
-reconnect no scan pin. The flat checks of top back 17 and 19 ran only where quoted. The
+The scan shift simulation was not run on top back 16 to 19 (86 minutes a run); on top
+back 20 it was started after top sign-off 12 and stopped unfinished after 97 minutes, at
+the end of the working session, so it has no result. Their threshold-voltage rounds and
+final stages swap flavours and add supply shapes and, by their code, reconnect no scan
+pin. The flat checks of top back 17 and 19 ran only where quoted. The
 code of top back 19 was not kept.

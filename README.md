@@ -172,8 +172,9 @@ Open (the next work):
   top back 20 (and -927 ps on top back 19), where the timing report of the same session
   and a new session read the true slack; the round's choices come from its path search,
   but its corner lines after the setup rounds cannot be trusted.
-- The scan shift simulation has not been run on the netlist of top sign-off 12 (see
-  above).
+- The scan shift simulation on top sign-off 12's netlist was started and stopped
+  unfinished after 97 minutes, at the end of the working session; it has not passed on
+  that netlist (see above).
 - `make signoff` has not been run from a clean checkout to its end; at this round's run
   times it does not fit in one working session.
 - The lane and the top are about twice their cell estimates (see the targets table).
