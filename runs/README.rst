@@ -697,3 +697,11 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 routing violations, shorts or opens, LVS clean, DRC deck passes (0 violations)
      - 13,180 um2 of cells, 77,565 cells at the top, 6.83% SLVT
+   * - lane CTS 03 (`fewer wire repeaters, not taken <clock_insertion_lane_cts_03.rst>`__)
+     - clock tree up to its tree report, before its repair, placed lane of c78fb82, wire limit 60 and 80 um
+     - -471.6 and -470.1 ps before repair (-485.7 ps at 40 um)
+     - -308.1 and -309.4 ns before repair
+     - -42.9 and -41.4 ps (FF) before repair
+     - not run
+     - not run
+     - insertion 300.5 and 284.7 ps at SS (349.2 ps at 40 um), 57 and 61 tree pins over 60 ps of slew

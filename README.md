@@ -171,11 +171,17 @@ Closed:
 
 Open (the next work):
 - Clock insertion over both levels: 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF
-  against 595 ps (project's check on top back 22). The trunk takes about 520 ps to the
-  lane pins at SS against its 420 ps share, and the lane's own tree 328 ps against its
-  150 ps (most lane registers sit behind a clock gate copy and several buffer levels,
-  lane clock trees 01 and 02). The lane's own skew is 44.4 ps against its 40 ps share;
-  the skew over both levels meets its 100 ps.
+  against 595 ps (project's check on top back 22). The trunk reaches the lane pins at
+  567.3 to 603.0 ps at SS against its 420 ps share, and the lane's own tree takes 304 to
+  349 ps against its 150 ps: eleven stages, five of them repeaters on long clock wires
+  (`runs/clock_insertion_lane_cts_03.rst`). Raising the lane's wire limit from 40 to 60
+  or 80 um took its tree to 300.5 and 284.7 ps at SS and broke the 60 ps clock-pin slew
+  on 57 and 61 tree pins (lane clock tree 03, not taken). By the stage delays, a trunk
+  with shorter stages would reach about 450 ps and the tree builder's lane tree about
+  285 ps, about 735 ps in all (estimates); 595 ps takes a lane tree at its wire bound
+  (238 um from the pin to the farthest sink), which the flow does not build. The lane's
+  own skew is 44.4 ps against its 40 ps share; the skew over both levels meets its
+  100 ps.
 - The threshold-voltage round's own corner report read -1916 ps after its setup rounds on
   top back 20 (and -927 ps on top back 19), where the timing report of the same session
   and a new session read the true slack; on top back 22 it agreed with the new session.
