@@ -54,8 +54,11 @@ verdict frag_resolver
 
 # PROJECT CHECKS
 # Flat timing, clock insertion and skew, SLVT share, channels and lane
-# utilization, scan shift and the four-state reset run.
-step checks make -k checks-all
+# utilization, scan shift and the four-state reset run, CHECKS_JOBS at a
+# time: each flat timing session holds about 11 GB and takes about 8
+# minutes, the top's scan shift about 6 GB and 90 minutes, so three side
+# by side take about 100 minutes where one at a time took about three hours.
+step checks make -k -j "${CHECKS_JOBS:-3}" checks-all
 
 echo "signoff summary in $summary"
 [ "$failed" -eq 0 ] && echo "make signoff: every level SIGNOFF PASS and every check passed" \
