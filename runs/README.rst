@@ -705,3 +705,11 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - not run
      - not run
      - insertion 300.5 and 284.7 ps at SS (349.2 ps at 40 um), 57 and 61 tree pins over 60 ps of slew
+   * - top trunk trials (`trunk spacing and buffer, not taken <clock_insertion_lane_cts_03.rst>`__)
+     - top clock tree up to its lane pin report, placed top of c78fb82, trunk at 90 and 240 um and with BUFx24
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - lane clock pins at 558.6 to 565.8, 520.9 to 556.1 and 546.6 to 555.2 ps at SS against 517.9 to 525.7 ps with the flow's trunk

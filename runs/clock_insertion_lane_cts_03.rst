@@ -50,9 +50,43 @@ them at single width (12 ohm per um on M6, see the trunk's settings in the top's
 so the width buys nothing in the figures. At about 0.33 ps per um, the
 1,130 um to the farthest tap alone take about 375 ps; with the corner pin, the tap and
 its balance buffer the trunk cannot come much below 430 ps in this extraction, against
-its 420 ps share. Shorter east stages and a buffer of its own for each direction at the
-branch points (an estimate from the stage delays above, not run) would take the trunk
-from about 570 to about 450 ps at the lane pins.
+its 420 ps share.
+
+Top clock trunk trials (not taken)
+----------------------------------
+
+The top's clock-tree stage of commit c78fb82, run up to its report of the lanes' clock
+pins (placement parasitics, clock wires at M6's resistance and capacitance, before the
+taps are padded), on the placed top of ``make signoff``'s clean build, three threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - trunk buffer, ``TOP_TRUNK_SPACING``
+     - trunk nets
+     - lane clock pins at SS
+   * - the flow's trunk
+     - BUFx16f, 160 um
+     - 15
+     - 517.9 to 525.7 ps (the same as the clean build's own tree stage)
+   * - shorter stages
+     - BUFx16f, 90 um
+     - 24
+     - 558.6 to 565.8 ps
+   * - longer stages
+     - BUFx16f, 240 um
+     - 11
+     - 520.9 to 556.1 ps
+   * - stronger buffer
+     - BUFx24, 160 um
+     - 15
+     - 546.6 to 555.2 ps
+
+Each other trunk is later: at 90 um the buffers' own delay outweighs the shorter
+wires, at 240 um the west columns' branches fall behind, and the BUFx24's larger input
+loads each stage before it. The flow's trunk is the best of the four, about 100 ps over
+its share at placement and 147 to 183 ps over it routed.
 
 Where the time goes: the lane's tree
 ------------------------------------
@@ -142,11 +176,13 @@ Outcome
   300 to 350 ps inside the lane (150 ps planned). The top's registers are balanced to the
   lane registers' arrival, as the plan asks (mean 871.4 ps against the lane registers'
   862.9 ps at SS in the flow's final report), so they follow the lanes' insertion.
-- The estimates above bound what the present structure can reach: about 450 ps for a
-  trunk with shorter stages and split branch points, and about 285 to 300 ps for the
-  tree builder's lane tree with fewer repeaters before its slew repair, about 735 ps in
-  all. Reaching 595 ps takes a lane tree at its wire bound (a spine or mesh driving the
-  gate copies directly), which the project's flow does not build; it was not attempted.
+- The trials bound what the present structure reaches: the flow's trunk is the best of
+  the four tried (about 520 ps at placement, 567 to 603 ps routed), and the tree
+  builder's lane tree with fewer repeaters reaches 285 to 300 ps before a slew repair,
+  about 850 ps in all. Reaching 595 ps takes a lane tree at its wire bound (a spine or
+  mesh driving the gate copies directly) and a trunk within its 420 ps share, which
+  neither the project's flow nor these trials reach; a custom lane tree was not
+  attempted.
 - Figures: top back 22's final database and lane run 19's (one SS timing session each),
-  and trials 03a to 03c (the lane's tree stage with the overrides above). The trials
-  change no committed setting.
+  lane trials 03a to 03c (the lane's tree stage with the overrides above) and the four
+  trunk trials. The trials change no committed setting.

@@ -176,10 +176,11 @@ Open (the next work):
   349 ps against its 150 ps: eleven stages, five of them repeaters on long clock wires
   (`runs/clock_insertion_lane_cts_03.rst`). Raising the lane's wire limit from 40 to 60
   or 80 um took its tree to 300.5 and 284.7 ps at SS and broke the 60 ps clock-pin slew
-  on 57 and 61 tree pins (lane clock tree 03, not taken). By the stage delays, a trunk
-  with shorter stages would reach about 450 ps and the tree builder's lane tree about
-  285 ps, about 735 ps in all (estimates); 595 ps takes a lane tree at its wire bound
-  (238 um from the pin to the farthest sink), which the flow does not build. The lane's
+  on 57 and 61 tree pins (lane clock tree 03, not taken). Trunks with 90 or 240 um
+  stages or BUFx24 buffers reached the lane pins later than the flow's (558.6 to 565.8,
+  520.9 to 556.1 and 546.6 to 555.2 ps against 517.9 to 525.7 ps at placement). 595 ps
+  takes a lane tree at its wire bound (238 um from the pin to the farthest sink) and a
+  trunk within its share, which neither the flow nor these trials reach. The lane's
   own skew is 44.4 ps against its 40 ps share; the skew over both levels meets its
   100 ps.
 - The threshold-voltage round's own corner report read -1916 ps after its setup rounds on
