@@ -1,12 +1,12 @@
-Clock insertion over both levels, and lane clock tree 03 (wire repeaters)
-========================================================================
+Clock insertion over both levels: lane clock tree 03 and the top's trunk trials
+==============================================================================
 
 The project's clock check reads 921.3 ps of insertion at SS from the corner pin on top
 back 22 with lane run 19's views (759.2 ps at TT, 674.5 ps at FF), against the
 specification's 595 ps, which the plan shares as 420 ps from the corner pin to the
 farthest lane pin, 150 ps inside a lane and 25 ps of margin. This record reads where the
-time goes at both levels and tries the one setting of the lane's tree that its path
-points at. Timing inside the lanes rests on the abstract SRAM models and is an estimate.
+time goes at both levels, tries the one setting of the lane's tree that its path points
+at, and tries the trunk's stage spacing and buffer. Timing inside the lanes rests on the abstract SRAM models and is an estimate.
 
 Where the time goes: the trunk
 ------------------------------
