@@ -5,6 +5,50 @@ read_top_corners
 set_top_dont_use
 read_top_timing 1
 
+# TEST-MODE DRIVER
+# The port buffer of test_mode drives that pin on all eight lanes, whose
+# pins lie on the lanes' edges at the spine. On the clean build of commit
+# c78fb82 the placer left it beside its port above the spine (1.5, 237.1
+# um), the first pass ran its net along the top row's edge through 1,368
+# gcells that the lanes' obstructions leave without a horizontal track, 29
+# congestion iterations did not clear the overflow, and the router crashed
+# in its second round (GRT-0183, heap underflow in its 3D maze routing, on
+# another net). With the buffer moved into the spine to
+# TOP_TEST_MODE_DRIVER_Y um and legalized, the same route converged with no
+# overflow. The crash is the router's own; the move takes its trigger away
+# on this top, it does not explain it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_master [[ord::get_db] findMaster frag_lane]
+set lane_bottoms {}
+set test_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $lane_master} continue
+  lappend lane_bottoms [[$inst getBBox] yMin]
+  dict set lane_tops [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  dict set test_nets [[[$inst findITerm test_mode] getNet] getName] 1
+}
+set lane_bottoms [lsort -integer -unique $lane_bottoms]
+if {[llength $lane_bottoms] != 2 || [dict size $test_nets] != 1} {
+  error "6_groute: expected two lane rows and one test_mode net, found [llength $lane_bottoms] and [dict size $test_nets]"
+}
+set spine_bottom [dict get $lane_tops [lindex $lane_bottoms 0]]
+set spine_top [lindex $lane_bottoms 1]
+set driver [[[$block findNet [lindex [dict keys $test_nets] 0]] getFirstOutput] getInst]
+set height [[$driver getMaster] getHeight]
+lassign [$driver getLocation] x y
+if {$y < $spine_bottom || $y + $height > $spine_top} {
+  set target [expr {round($::env(TOP_TEST_MODE_DRIVER_Y) * $dbu)}]
+  if {$target < $spine_bottom || $target + $height > $spine_top} {
+    error "6_groute: TOP_TEST_MODE_DRIVER_Y lies outside the spine"
+  }
+  $driver setLocation $x $target
+  detailed_placement
+  lassign [$driver getLocation] new_x new_y
+  puts "6_groute: test_mode driver [$driver getName] moved from ([expr {$x / double($dbu)}],\
+    [expr {$y / double($dbu)}]) to ([expr {$new_x / double($dbu)}], [expr {$new_y / double($dbu)}]) um"
+}
+
 # ROUTING LAYERS
 # Signals route M2 to M7, the clock's inner nets M6 and M7 only. The
 # lanes' obstructions leave M7 alone over them.
