@@ -33,22 +33,44 @@ step() {
 # $1 level: the verdict is the last SIGNOFF line of its log
 verdict() {
   local verdict
-  verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$out/signoff_$1.log" | tail -1)
+  verdict=$(grep -oE '^SIGNOFF [A-Z]+' "$out/signoff_$1.log" 2>/dev/null | tail -1)
   echo "$1: ${verdict:-no verdict}" | tee -a "$summary"
   [ "$verdict" = "SIGNOFF PASS" ] || failed=1
 }
 
-# LANE
-step lane_build make lane-final lane-final-views lane-picture
-step signoff_frag_lane make lane-signoff LANE_SIGNOFF_JOBS="$jobs" &
-lane_signoff=$!
+# $1 name, $2 reason: a step that does not run fails the run
+skip() {
+  echo "$1: not run, $2" | tee -a "$summary"
+  failed=1
+}
 
-# TOP, placed and routed on the lane's final views
+# A level whose build fails is not signed off, since its sign-off would ask
+# for the same stages again: the top's global route failed twice that way,
+# an hour each, in the first run from a clean checkout.
+# LANE
+lane_signoff=""
+top_signed=0
 views=build/flow_lane/final
-step top_build make top-final top-routed-picture TOP_LANE_VIEWS=$views TOP_BACK_LANE_VIEWS=$views
-step signoff_frag_resolver make top-signoff TOP_LANE_VIEWS=$views TOP_BACK_LANE_VIEWS=$views \
-  TOP_SIGNOFF_JOBS="$jobs"
-wait "$lane_signoff"
+if step lane_build make lane-final lane-final-views lane-picture; then
+  step signoff_frag_lane make lane-signoff LANE_SIGNOFF_JOBS="$jobs" &
+  lane_signoff=$!
+
+  # TOP, placed and routed on the lane's final views
+  if step top_build make top-final top-routed-picture TOP_LANE_VIEWS=$views TOP_BACK_LANE_VIEWS=$views; then
+    step signoff_frag_resolver make top-signoff TOP_LANE_VIEWS=$views TOP_BACK_LANE_VIEWS=$views \
+      TOP_SIGNOFF_JOBS="$jobs"
+    top_signed=1
+  else
+    skip signoff_frag_resolver "the top's build failed"
+  fi
+else
+  skip signoff_frag_lane "the lane's build failed"
+  skip top_build "the lane's build failed"
+  skip signoff_frag_resolver "the lane's build failed"
+fi
+if [ -n "$lane_signoff" ]; then
+  wait "$lane_signoff"
+fi
 verdict frag_lane
 verdict frag_resolver
 
@@ -58,7 +80,12 @@ verdict frag_resolver
 # time: each flat timing session holds about 11 GB and takes about 8
 # minutes, the top's scan shift about 6 GB and 90 minutes, so three side
 # by side take about 100 minutes where one at a time took about three hours.
-step checks make -k -j "${CHECKS_JOBS:-3}" checks-all
+# They read both levels' sign-off outputs.
+if [ "$top_signed" -eq 1 ]; then
+  step checks make -k -j "${CHECKS_JOBS:-3}" checks-all
+else
+  skip checks "the top's sign-off did not run"
+fi
 
 echo "signoff summary in $summary"
 [ "$failed" -eq 0 ] && echo "make signoff: every level SIGNOFF PASS and every check passed" \
