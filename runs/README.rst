@@ -713,3 +713,19 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - not run
      - not run
      - lane clock pins at 558.6 to 565.8, 520.9 to 556.1 and 546.6 to 555.2 ps at SS against 517.9 to 525.7 ps with the flow's trunk
+   * - make signoff 01 (`clean checkout of c78fb82 <make_signoff_01.rst>`__)
+     - lane to GDS and SIGNOFF PASS (byte for byte lane run 19); top to its tree, global route stopped by the router's crash (GRT-0183)
+     - lane +15.2 ps; top -56.9 ps (tree stage)
+     - lane 0; top -458.1 ps (tree stage)
+     - lane +5.0 ps (FF); top -0.9 ps (FF, tree stage)
+     - 5,278 after the first pass, not cleared in 29 iterations
+     - not run
+     - top at its tree: 65,608 cells, 1.5% SLVT
+   * - make signoff 01, second attempt (`0c9f981, test_mode buffer in the spine <make_signoff_01.rst>`__)
+     - lane kept (its sign-off again SIGNOFF PASS); top's first global route converged, the route after its repair stopped by the router's crash (GRT-0183)
+     - top -88.5 ps (first global route)
+     - top -1,593.9 ps (first global route)
+     - top -21.8 ps (FF, first global route)
+     - 0 after the first route's second round
+     - not run
+     - 1,157 buffers added by the repair on global routes

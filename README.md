@@ -28,8 +28,13 @@ run 19's views): setup +11.5 ps at SS, hold +5.0 ps at FF, the IR drop 1.56% on 
 `runs/signoff.csv`. The project's own checks on the same top pass the flat timing in both
 modes, the skew over both levels at SS, TT and FF, the SLVT share, the channels, the lane
 utilization and the scan shift; the clock insertion from the corner pin stays open (see
-below) and stands in `signoff/pending`, and `make signoff` has not run from a clean
-checkout. `make` from this commit builds the top on the lane's own final views.
+below) and stands in `signoff/pending`. Top back 22 descends from top run 24's placement
+through stage runs on later lane views. `make signoff` from a clean checkout
+(`runs/make_signoff_01.rst`) rebuilds the lane byte for byte and signs it off, but its
+new top stops in the global router (GRT-0183, a crash of the router) before the
+detailed route, so the run from a clean checkout has not reached GDS and the design is
+not signed off from it. `make` from this commit builds the top on the lane's own final
+views.
 
 ## Targets and results
 
@@ -187,8 +192,16 @@ Open (the next work):
   top back 20 (and -927 ps on top back 19), where the timing report of the same session
   and a new session read the true slack; on top back 22 it agreed with the new session.
   The cause is not known, so its corner lines after the setup rounds are not relied on.
-- `make signoff` has not been run from a clean checkout to its end; at this round's run
-  times it does not fit in one working session.
+- `make signoff` from a clean checkout (`runs/make_signoff_01.rst`): the lane's build
+  repeats lane run 19 byte for byte (its GDS up to the header dates) and gives SIGNOFF
+  PASS. The top, placed anew on the lane's final views, stops in its global route: the
+  router crashed (GRT-0183, heap underflow in its 3D maze routing) in the second round of
+  its congestion iterations, first in the route before the repair and, with the
+  `test_mode` buffer moved into the spine (commit 0c9f981), in the route after it. The
+  top's build, its sign-off and the project's checks from a clean checkout are therefore
+  open. By the stages' run times the whole run takes longer than one working session (the
+  lane about 1.5 h, the top's back end some 7 h, sign-off and checks about 3 h), so it
+  has to resume from the stages that it saved.
 - The lane and the top are about twice their cell estimates (see the targets table).
 
 ## Using the repository
