@@ -107,14 +107,39 @@ build. The sign-off step asked for the stage again, which overwrote the stage's 
 before the second crash's lines could be kept, and the run was ended by hand.
 ``flow/signoff.sh`` no longer signs off a level whose build failed (commit 648d6f1).
 
-Both crashes come in a second round of the router's congestion iterations, after it
-took the non-default rule off a trunk net at its 29th iteration. A trial of the first
-route with the 15 trunk nets' rule taken off before the route (and put back after it)
-is reported below.
+Global routes at the default rule
+---------------------------------
+
+The crash of the first attempt came in a second round of the router's congestion
+iterations, which the router starts after taking the non-default rule off a net whose
+overflow its first round could not clear: here a trunk net (three times the width,
+twice the spacing on M6 and M7), at the 29th iteration, in both attempts' first route.
+A trial of the whole global route stage at commit 0c9f981 on the clean build's tree
+stage, with the non-default rules of all 15 nets that carry one (the trunk's) taken off
+before each of its two global routes and put back after each, ran to its end in about
+35 minutes:
+
+.. code-block:: text
+
+    Total         24383649       5105077           20.94%             0 /  0 /  0     (first route, 10 iterations, 6 min 7 s)
+    6_groute_repaired SS: worst setup slack 0.1 ps, TNS 0.0 ps, worst hold slack 11.3 ps
+    6_groute_repaired FF: worst setup slack 181.5 ps, TNS 0.0 ps, worst hold slack 5.0 ps
+    Total         24383648       5101198           20.92%             0 /  0 /  0     (second route, 11 iterations, 3 min 23 s)
+    6_groute SS: worst setup slack -82.0 ps, TNS -774.1 ps, worst hold slack 19.4 ps
+    6_groute FF: worst setup slack 168.8 ps, TNS 0.0 ps, worst hold slack -10.8 ps
+    6_groute SS: clock insertion 790.0 ps, skew 107.5 ps over both levels
+
+Neither route needed a second round. The flow's stage does the same from commit
+4b3c0a1 on (``global_route_without_ndr`` in ``flow/top/6_groute.tcl``); the detailed
+route then draws the trunk at its rule within the guides. The trial's figures are the
+stage's own on the global routes' estimates; the later stages of the top (ECO, patch
+rounds, launch registers and the threshold-voltage round) repair from there.
 
 State
 -----
 
-``make signoff`` has not reached the top's detailed route from a clean checkout. The
-lane is rebuilt exactly and signs off; the top's global route is open, and with it
-everything after it in the run: the top's build, its sign-off and the project's checks.
+``make signoff`` from a clean checkout has reached the top's global route and not yet
+its detailed route. The lane is rebuilt exactly and signs off; the top's build after its
+global route, its sign-off and the project's checks are open. The other stages of the
+top that run a whole global route (the ECO round) have not been run on this top, and
+whether the router needs the same change there is not known.

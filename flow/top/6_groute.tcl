@@ -49,6 +49,34 @@ if {$y < $spine_bottom || $y + $height > $spine_top} {
     [expr {$y / double($dbu)}]) to ([expr {$new_x / double($dbu)}], [expr {$new_y / double($dbu)}]) um"
 }
 
+# GLOBAL ROUTES WITHOUT THE NON-DEFAULT RULE
+# The router takes a net's non-default rule off when its congestion
+# iterations cannot clear the overflow, and starts a second round. On the
+# clean build of commit 0c9f981 the rule of a trunk net (three times the
+# width, twice the spacing on M6 and M7) held the last overflow until the
+# 29th iteration of the stage's first route; the router crashed in the
+# second round before the test_mode buffer's move, and in the stage's second
+# route after it (GRT-0183). The global route therefore plans every net at
+# the default rule, and the rules are put back before anything else reads
+# the routes: the same first route then converged after 10 iterations in 6
+# minutes, with no second round. The detailed router routes the trunk at its
+# rule within the guides.
+proc global_route_without_ndr {args} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "6_groute: [expr {[llength $rules] / 2}] nets routed globally at the default rule"
+  global_route {*}$args
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # ROUTING LAYERS
 # Signals route M2 to M7, the clock's inner nets M6 and M7 only. The
 # lanes' obstructions leave M7 alone over them.
@@ -62,7 +90,7 @@ foreach {layer adjustment} $::env(TOP_LAYER_ADJUSTMENT) {
 # The stage goes on with what overflow is left after the set number of
 # iterations, so that the route can be judged; the log's overflow lines
 # say whether it is clean.
-global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
+global_route_without_ndr -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $reports/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing 6_groute_first
@@ -91,7 +119,7 @@ if {$::env(TOP_GROUTE_REPAIR)} {
   report_corner_timing 6_groute_repaired
   pad_hold_buffers
   detailed_placement
-  global_route -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
+  global_route_without_ndr -congestion_iterations $::env(TOP_GROUTE_ITERATIONS) -allow_congestion -verbose \
     -congestion_report_file $reports/6_groute_congestion_repair.rpt
 }
 check_placement -verbose -report_file_name $reports/6_groute_legality.rpt
