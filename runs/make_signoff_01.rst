@@ -130,7 +130,7 @@ before each of its two global routes and put back after each, ran to its end in 
     6_groute SS: clock insertion 790.0 ps, skew 107.5 ps over both levels
 
 Neither route needed a second round. The flow's stage does the same from commit
-4b3c0a1 on (``global_route_without_ndr`` in ``flow/top/6_groute.tcl``); the detailed
+8414fab on (``global_route_without_ndr`` in ``flow/top/6_groute.tcl``); the detailed
 route then draws the trunk at its rule within the guides. The trial's figures are the
 stage's own on the global routes' estimates; the later stages of the top (ECO, patch
 rounds, launch registers and the threshold-voltage round) repair from there.

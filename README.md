@@ -30,10 +30,11 @@ modes, the skew over both levels at SS, TT and FF, the SLVT share, the channels,
 utilization and the scan shift; the clock insertion from the corner pin stays open (see
 below) and stands in `signoff/pending`. Top back 22 descends from top run 24's placement
 through stage runs on later lane views. `make signoff` from a clean checkout
-(`runs/make_signoff_01.rst`) rebuilds the lane byte for byte and signs it off, but its
-new top stops in the global router (GRT-0183, a crash of the router) before the
-detailed route, so the run from a clean checkout has not reached GDS and the design is
-not signed off from it. `make` from this commit builds the top on the lane's own final
+(`runs/make_signoff_01.rst`) rebuilds the lane byte for byte and signs it off; its new
+top stopped twice in the global router (GRT-0183, a crash of the router), and with the
+trunk's non-default rule off during the global routes (commit 8414fab) the stage runs
+to its end, but the run from a clean checkout has not yet reached the top's detailed
+route, its GDS or its sign-off, so the design is not signed off from it. `make` from this commit builds the top on the lane's own final
 views.
 
 ## Targets and results
@@ -197,9 +198,12 @@ Open (the next work):
   PASS. The top, placed anew on the lane's final views, stops in its global route: the
   router crashed (GRT-0183, heap underflow in its 3D maze routing) in the second round of
   its congestion iterations, first in the route before the repair and, with the
-  `test_mode` buffer moved into the spine (commit 0c9f981), in the route after it. The
-  top's build, its sign-off and the project's checks from a clean checkout are therefore
-  open. By the stages' run times the whole run takes longer than one working session (the
+  `test_mode` buffer moved into the spine (commit 0c9f981), in the route after it. With
+  the trunk's non-default rule taken off for the global routes and put back after them
+  (commit 8414fab) the stage ran to its end on the same tree (no overflow, no second
+  round). The top's build after its global route, its sign-off and the project's checks
+  from a clean checkout are open, and whether the ECO round's whole global route needs
+  the same change is not known. By the stages' run times the whole run takes longer than one working session (the
   lane about 1.5 h, the top's back end some 7 h, sign-off and checks about 3 h), so it
   has to resume from the stages that it saved.
 - The lane and the top are about twice their cell estimates (see the targets table).
