@@ -729,3 +729,11 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 after the first route's second round
      - not run
      - 1,157 buffers added by the repair on global routes
+   * - top global route at the default rule (`trial on make signoff 01's tree <make_signoff_01.rst>`__)
+     - the whole global route stage of 0c9f981 with the trunk's non-default rule off for each global route, on the clean build's tree
+     - -82.0 ps (after the second global route; +0.1 ps after the repair)
+     - -774.1 ps
+     - -10.8 ps (FF)
+     - 0 after 10 and 11 iterations
+     - not run
+     - 66,932 cells, 1.5% SLVT
