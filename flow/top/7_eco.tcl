@@ -245,6 +245,38 @@ foreach inst [$block getInsts] {
   incr changed
 }
 puts "7_eco: $changed cells new, resized or moved, $swapped swapped in place"
+
+# GLOBAL ROUTES AT THE DEFAULT RULE
+# The round routes the whole top globally twice (here, with every wire
+# cleared, and again after the repair in repair_on_global_routes). As in
+# the global route stage (6_groute.tcl, which holds the same procedure and
+# its reasons), the router would keep the trunk's non-default rule until it
+# gives it up and starts a second round, where it crashed (GRT-0183) on a
+# clean build. Within this session every whole global route therefore plans
+# every net at the default rule, and the rules are put back after each
+# route, before anything reads the routes; the detailed route routes the
+# trunk at its rule within the guides.
+rename global_route global_route_at_net_rules
+proc global_route {args} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  puts "7_eco: [expr {[llength $rules] / 2}] nets routed globally at the default rule"
+  if {[llength $rules] == 0} {
+    error "7_eco: no net has a non-default rule; the trunk's rules are missing"
+  }
+  catch {global_route_at_net_rules {*}$args} message options
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  return -options $options $message
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
