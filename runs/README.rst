@@ -737,3 +737,11 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 after 10 and 11 iterations
      - not run
      - 66,932 cells, 1.5% SLVT
+   * - make signoff 01, third attempt (`a2e86c1, the ECO round from 483035c <make_signoff_01.rst>`__)
+     - lane kept (SIGNOFF PASS again); top detail-routed, ECO round routed, first patch round routed
+     - -90.4 ps (routed, before the ECO round); -171.5 ps (ECO round routed); -171.3 ps (first patch round routed)
+     - -6.5 ns; -42.1 ns; -13.0 ns
+     - -9.0 ps (FF); -39.3 ps (FF); -102.6 ps (FF)
+     - 0 in every global route, no second round
+     - 0 after the detailed route; 2 left after the ECO round's route (20 passes); 0 after the first patch round's route
+     - 74,109 cells, 4.5% SLVT (first patch round, before its route)

@@ -135,11 +135,91 @@ route then draws the trunk at its rule within the guides. The trial's figures ar
 stage's own on the global routes' estimates; the later stages of the top (ECO, patch
 rounds, launch registers and the threshold-voltage round) repair from there.
 
+The third attempt: detailed route and the ECO round
+---------------------------------------------------
+
+The same clone, updated to commit a2e86c1, ran ``make signoff`` again (``taskset -c 0-7``).
+The lane's build took 1 s and its sign-off gave SIGNOFF PASS again (1,053 s). The top
+went on from its global route stage, which had run to its end in the second attempt's
+trial configuration (8414fab). The detailed route (eight threads) reached no marker after
+20 passes in 4,067 s:
+
+.. code-block:: text
+
+    pass     0      1      2      3     4     5    6    7    8    9    10  ...  19
+    markers  47812  12698  10198  1884  1022  710  504  420  266  121  67  ...  0
+
+The trunk nets are drawn at their rule (three times the width on M6 and M7) from guides
+that the global route planned at the default rule, as in top back 22's final layout.
+
+The ECO round's two whole global routes (after every wire is cleared, and after its
+repair on the global routes) plan every net at the default rule too from commit 483035c
+on, for the reason given above; the session's log reads ``7_eco: 15 nets routed globally
+at the default rule`` before each, and neither route needed a second round. The round
+read the routed top, split 72 clock leaves, buffered 1,172 lane inputs (the worst, a
+scan input of lane 3, at 5,083.7 ps of slew on its routed wire), added 2,040 slew buffers
+on routed wires and 691 hold buffers, and then repaired once more on its global routes
+(1,076 buffers in 647 nets, 254 hold buffers), 1,769 s in all:
+
+.. code-block:: text
+
+    7_eco_routed SS: worst setup slack -90.4 ps, TNS -6491.5 ps, worst hold slack -0.2 ps
+    7_eco_routed FF: worst setup slack 151.3 ps, TNS 0.0 ps, worst hold slack -9.0 ps
+    7_eco_routed SS: clock insertion 879.9 ps, skew 97.8 ps over both levels
+    7_eco_groute SS: worst setup slack -114.2 ps, TNS -17752.7 ps, worst hold slack -17.2 ps
+    7_eco_groute FF: worst setup slack 162.1 ps, TNS 0.0 ps, worst hold slack -38.2 ps
+    7_eco_groute SS: clock insertion 982.7 ps, skew 208.9 ps over both levels
+    7_eco_groute SS: 1415 port registers, +68.4 ps from the mean of 859.8 ps at m_axis_tuser\[5\]_reg, 1086 outside 44.45 ps
+
+Against top back 08's round (``7_eco_groute`` at -61.0 ps, 132.0 ps of skew) this one
+leaves the global-route estimate further off. The whole top's detailed route from the
+round's guides took 5,010 s and stopped at its 20-pass limit with 2 markers left
+(52,678 after the first pass), which the patch rounds' routes take up again. Extracted,
+the routed round reads:
+
+.. code-block:: text
+
+    7_patch1_routed SS: worst setup slack -171.5 ps, TNS -42096.9 ps, worst hold slack -16.9 ps
+    7_patch1_routed FF: worst setup slack 152.1 ps, TNS 0.0 ps, worst hold slack -39.3 ps
+    7_patch1_routed SS: 1415 port registers, -55.8 ps from the mean of 923.4 ps at beat_data\[364\]_reg, 737 outside 44.45 ps
+
+A timing session on the same database and parasitics at SS counts 865 failing endpoints:
+318 on the lanes' ``trie_data`` pins (worst -170.3 ps), 50 on ``cfg_timeout`` (-171.5 ps)
+and 25 on ``trie_addr`` (-145.9 ps), the configuration broadcast that the patch rounds,
+the stronger launch registers and the threshold-voltage round took from -157.8 ps to
++11.5 ps on top back 22's line, and 280 on the ingress slice's ``beat_data`` registers
+(-38.4 ps), 65 on ``beat_user`` and 52 on ``lane_beat``, whose clock leaves the patch
+rounds slow down for the port registers' window.
+
+The first patch round repaired on that extraction (15 clock leaves split, 26 leaves
+made slower for early port registers; setup +12.9 ps and hold +5.1 ps on its estimates)
+and routed its 4,228 touched nets. Two route attempts stopped on a pin without an access
+point (DRT-1231: ``u_egress_merge.entry\[495\]_reg/SE``, then
+``u_apb_regs.trie_data\[26\]_reg/D``), whose nets were cleared for the next attempt as
+the stage provides; the third reached no marker after 10 passes (42,590 after the first).
+The round took 4,977 s, about twice a patch round on top back 22's line. Extracted:
+
+.. code-block:: text
+
+    7_patch2_routed SS: worst setup slack -171.3 ps, TNS -12971.6 ps, worst hold slack -22.8 ps
+    7_patch2_routed FF: worst setup slack 149.5 ps, TNS 0.0 ps, worst hold slack -102.6 ps
+    7_patch2_routed: 90 lane inputs over 120 ps, worst 254.9 ps at g_lane\[1\].u_lane/trie_data[37]
+    7_patch2_routed SS: 1415 port registers, +46.7 ps from the mean of 927.0 ps at m_axis_tdata\[21\]_reg, 7 outside 44.45 ps
+
+The round took the setup misses' total from -42.1 to -13.0 ns and the port registers
+outside their window from 737 to 7, but not the worst configuration path (-171.3 ps),
+and hold at FF fell to -102.6 ps. The estimates that the round repairs on read the
+configuration nets far faster than their routed wires.
+
 State
 -----
 
-``make signoff`` from a clean checkout has reached the top's global route and not yet
-its detailed route. The lane is rebuilt exactly and signs off; the top's build after its
-global route, its sign-off and the project's checks are open. The other stages of the
-top that run a whole global route (the ECO round) have not been run on this top, and
-whether the router needs the same change there is not known.
+``make signoff`` from a clean checkout has reached the top's second patch round (of five).
+The lane is rebuilt exactly and signs off. The top's build from the second patch round
+on (the other patch rounds, the launch registers, the threshold-voltage round, the final
+stage and its GDS), its sign-off and the project's checks are open. At a patch round's
+run time on this top (83 minutes for the first) the top's build alone needs about seven
+more hours, so the run resumes from the stages that it saved. Whether the remaining
+rounds bring setup and hold at SS and FF to sign-off, as they did on top back 22's line,
+is not known; the first round's extraction reads -171.3 ps of setup at SS and -102.6 ps
+of hold at FF.

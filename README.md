@@ -30,12 +30,13 @@ modes, the skew over both levels at SS, TT and FF, the SLVT share, the channels,
 utilization and the scan shift; the clock insertion from the corner pin stays open (see
 below) and stands in `signoff/pending`. Top back 22 descends from top run 24's placement
 through stage runs on later lane views. `make signoff` from a clean checkout
-(`runs/make_signoff_01.rst`) rebuilds the lane byte for byte and signs it off; its new
-top stopped twice in the global router (GRT-0183, a crash of the router), and with the
-trunk's non-default rule off during the global routes (commit 8414fab) the stage runs
-to its end, but the run from a clean checkout has not yet reached the top's detailed
-route, its GDS or its sign-off, so the design is not signed off from it. `make` from this commit builds the top on the lane's own final
-views.
+(`runs/make_signoff_01.rst`) rebuilds the lane byte for byte and signs it off. Its new
+top, with the global routes planned at the default rule (commits 8414fab and 483035c),
+is detail-routed with no router marker and has been through its ECO round and the first
+of its five patch rounds, where the extraction reads -171.3 ps of setup at SS and
+-102.6 ps of hold at FF. Its later rounds, GDS and sign-off have not been reached, so
+the design is not signed off from a clean checkout. `make` from this commit builds the
+top on the lane's own final views.
 
 ## Targets and results
 
@@ -195,17 +196,22 @@ Open (the next work):
   The cause is not known, so its corner lines after the setup rounds are not relied on.
 - `make signoff` from a clean checkout (`runs/make_signoff_01.rst`): the lane's build
   repeats lane run 19 byte for byte (its GDS up to the header dates) and gives SIGNOFF
-  PASS. The top, placed anew on the lane's final views, stops in its global route: the
-  router crashed (GRT-0183, heap underflow in its 3D maze routing) in the second round of
-  its congestion iterations, first in the route before the repair and, with the
-  `test_mode` buffer moved into the spine (commit 0c9f981), in the route after it. With
-  the trunk's non-default rule taken off for the global routes and put back after them
-  (commit 8414fab) the stage ran to its end on the same tree (no overflow, no second
-  round). The top's build after its global route, its sign-off and the project's checks
-  from a clean checkout are open, and whether the ECO round's whole global route needs
-  the same change is not known. By the stages' run times the whole run takes longer than one working session (the
-  lane about 1.5 h, the top's back end some 7 h, sign-off and checks about 3 h), so it
-  has to resume from the stages that it saved.
+  PASS. The top, placed anew on the lane's final views, first stopped in its global route
+  on a crash of the router (GRT-0183, heap underflow in its 3D maze routing) in a second
+  round of congestion iterations, which the router starts after taking the trunk's
+  non-default rule off a net. With the `test_mode` buffer moved into the spine (commit
+  0c9f981) and every whole global route planned at the default rule, the trunk's rule
+  put back after each (commits 8414fab and 483035c), the global route stage, the
+  detailed route (no marker after 20 passes) and the ECO round ran to their ends. The
+  first patch round's routed top reads -171.3 ps of setup at SS (the configuration
+  broadcast into the lanes, as on top back 22's line before its later rounds), -13.0 ns
+  of TNS and -102.6 ps of hold at FF; a patch round takes about 83 minutes here, twice
+  as long as on top back 22's line, since two of its route attempts stopped on pins
+  without an access point. The other patch rounds, the launch registers, the
+  threshold-voltage round, GDS, the top's sign-off and the project's checks from a clean
+  checkout are open. The whole run takes longer than one working session (the lane about
+  1.5 h, the top's back end about 12 h at this pace, sign-off and checks about 3 h), so it
+  resumes from the stages that it saved.
 - The lane and the top are about twice their cell estimates (see the targets table).
 
 ## Using the repository
