@@ -208,8 +208,12 @@ The round took 4,977 s, about twice a patch round on top back 22's line. Extract
 
 The round took the setup misses' total from -42.1 to -13.0 ns and the port registers
 outside their window from 737 to 7, but not the worst configuration path (-171.3 ps),
-and hold at FF fell to -102.6 ps. The estimates that the round repairs on read the
-configuration nets far faster than their routed wires.
+and hold at FF fell to -102.6 ps. The worst path (a timing session at SS on the first
+round's database and extraction) runs from ``trie_data[103]_reg`` in the spine to
+``trie_data[103]`` of lanes 4 and 0: a placement buffer (``place55975``, BUFx6f) drives
+53.3 fF, and its routed wire reaches the next buffer at 601.0 ps of slew after 200.4 ps,
+where the round's estimate had left no load over 320 ps. The second round puts a buffer
+halfway along each of 149 such nets.
 
 State
 -----
