@@ -187,9 +187,12 @@ Open (the next work):
   stages or BUFx24 buffers reached the lane pins later than the flow's (558.6 to 565.8,
   520.9 to 556.1 and 546.6 to 555.2 ps against 517.9 to 525.7 ps at placement). 595 ps
   takes a lane tree at its wire bound (238 um from the pin to the farthest sink) and a
-  trunk within its share, which neither the flow nor these trials reach. The lane's
-  own skew is 44.4 ps against its 40 ps share; the skew over both levels meets its
-  100 ps.
+  trunk within its share, which neither the flow nor these trials reach. The kit's
+  extraction rules (read by the flow and by `signoff` alike) hold one wire width for
+  each layer, so the trunk's wires, drawn at three times the minimum width, are
+  extracted at the minimum width's resistance (12 ohm per um on M6); how much faster
+  the drawn trunk is has not been measured. The lane's own skew is 44.4 ps against its
+  40 ps share; the skew over both levels meets its 100 ps.
 - The threshold-voltage round's own corner report read -1916 ps after its setup rounds on
   top back 20 (and -927 ps on top back 19), where the timing report of the same session
   and a new session read the true slack; on top back 22 it agreed with the new session.
