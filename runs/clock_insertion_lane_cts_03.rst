@@ -186,3 +186,40 @@ Outcome
 - Figures: top back 22's final database and lane run 19's (one SS timing session each),
   lane trials 03a to 03c (the lane's tree stage with the overrides above) and the four
   trunk trials. The trials change no committed setting.
+
+The trunk's drawn width (probe, after this record's trials)
+-----------------------------------------------------------
+
+The trunk's 15 nets (``clk_trunk_*_clk``) are drawn at the rule ``clock_trunk``: 96 nm
+wide at 64 nm spacing on M6 and M7, three times the width and twice the spacing of the
+layers' minimum. The kit's extraction rules hold one width for each layer (18 nm on the
+lower layers, 24 nm above), so OpenRCX reads the trunk's wires at the resistance of a
+minimum-width wire, in the flow and in ``signoff`` alike. How much this costs was not
+measured before.
+
+The probe (``runs/probes/clock_trunk_width``) copies top back 22's final SPEF with the
+trunk nets' resistors multiplied by a factor and their capacitances (grounded and
+coupling) by another, then reads the clock insertion over both levels as the top's flow
+reports it (``report_top_clock``), on top back 22's final database with lane run 19's
+views, at SS and FF, three threads. A wire three times as wide has a third of the
+resistance. Its capacitance was not extracted: its area part grows with the width and
+its coupling part falls with the doubled spacing, so the probe brackets it between the
+extracted value and one and a half times it. The capacitance factors are assumptions,
+not extraction; the lane's share rests on the abstract SRAM models and is an estimate.
+
+.. code-block:: text
+
+    resistance  capacitance  lane clock pins (SS)  insertion SS  skew SS  insertion FF
+    x1          x1           567.3 to 603.0 ps     915.0 ps      98.2 ps  676.2 ps     (as extracted)
+    x1/3        x1           399.1 to 441.1 ps     761.0 ps     112.4 ps  524.0 ps
+    x1/3        x1.25        438.4 to 479.5 ps     798.7 ps     110.8 ps  549.7 ps
+    x1/3        x1.5         476.9 to 517.3 ps     835.9 ps     109.3 ps  574.9 ps
+
+The extraction's single width makes the trunk read some 80 to 155 ps later at SS than its
+drawn wires would be; at its drawn width the trunk would reach the lane pins at about
+400 to 520 ps at SS, near its 420 ps share. Even the most favourable bracket leaves
+761.0 ps at SS against 595 ps, so the item stays open on the lane's tree (250 to 306 ps
+in its view against 150 ps) as much as on the trunk. With the faster trunk alone the
+skew over both levels would exceed its 100 ps (109 to 112 ps at SS), since the top's
+registers were balanced on the extracted figures. The probe changes no committed setting and no
+sign-off figure: ``signoff`` extracts with the same single-width rules.

@@ -190,8 +190,12 @@ Open (the next work):
   trunk within its share, which neither the flow nor these trials reach. The kit's
   extraction rules (read by the flow and by `signoff` alike) hold one wire width for
   each layer, so the trunk's wires, drawn at three times the minimum width, are
-  extracted at the minimum width's resistance (12 ohm per um on M6); how much faster
-  the drawn trunk is has not been measured. The lane's own skew is 44.4 ps against its
+  extracted at the minimum width's resistance (12 ohm per um on M6). A probe on top
+  back 22's final top with the trunk's resistance at a third and its capacitance taken
+  at one to one and a half times the extracted (an assumption, not an extraction) reads
+  761.0 to 835.9 ps at SS, the lane pins at 399 to 517 ps
+  (`runs/clock_insertion_lane_cts_03.rst`, last section): the item stays open even at
+  the trunk's drawn width, and `signoff` extracts with the same rules. The lane's own skew is 44.4 ps against its
   40 ps share; the skew over both levels meets its 100 ps.
 - The threshold-voltage round's own corner report read -1916 ps after its setup rounds on
   top back 20 (and -927 ps on top back 19), where the timing report of the same session
