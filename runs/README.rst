@@ -745,3 +745,19 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 in every global route, no second round
      - 0 after the detailed route; 2 left after the ECO round's route (20 passes); 0 after the first patch round's route
      - 74,109 cells, 4.5% SLVT (first patch round, before its route)
+   * - make signoff 01, fourth attempt (`35f2839, to GDS and sign-off at both levels <make_signoff_01.rst>`__)
+     - lane SIGNOFF PASS again; top through five patch rounds, launch registers, threshold-voltage round, final stage and GDS; top SIGNOFF FAIL (slack, clocks, electrical, record)
+     - -124.0 ps (fifth patch round routed); -69.0 ps (final stage); -69.5 ps (sign-off)
+     - -25.5 ns; -3.0 ns; -3.063 ns (sign-off)
+     - +0.6 ps (FF, fifth round routed); -4.1 ps (FF, final and sign-off)
+     - 0 in every global route
+     - 0 after every route; DRC deck passes (sign-off)
+     - 77,353 cells, 7.6% SLVT; insertion 1,136.0 ps and skew 221.2 ps at SS (final stage)
+   * - launch stage with hold-buffer removal (`518a473 on a copy of the fourth attempt's stages <make_signoff_01.rst>`__)
+     - launch stage to GDS in a second clone; not signed off
+     - -77.6 ps (launch, estimate); -60.1 ps (final stage)
+     - -0.92 ns; -0.11 ns
+     - +2.2 ps (FF, launch estimate); -4.1 ps (FF, final stage)
+     - 0
+     - 0 after the launch route
+     - 76,677 cells, 5.1% SLVT; 676 hold buffers removed

@@ -215,15 +215,158 @@ round's database and extraction) runs from ``trie_data[103]_reg`` in the spine t
 where the round's estimate had left no load over 320 ps. The second round puts a buffer
 halfway along each of 149 such nets.
 
+The fourth attempt: the other rounds, GDS and the top's sign-off
+----------------------------------------------------------------
+
+The same clone, updated to commit 35f2839 (documents only since 483035c), ran ``make
+signoff`` again (``taskset -c 0-7``). The lane's build took 1 s and its sign-off gave
+SIGNOFF PASS again (1,250 s). The top went on from its second patch round's route:
+
+.. code-block:: text
+
+    stage            run time   routed before the round (SS setup, TNS; FF hold)
+    7_patch2_route   2,491 s
+    7_patch3         279 s      -122.7 ps, -10.1 ns; -41.2 ps   (after the second round)
+    7_patch3_route   2,574 s
+    7_patch4         282 s      -125.3 ps, -28.3 ns; -8.5 ps    (after the third round)
+    7_patch4_route   1,565 s
+    7_patch5         249 s      -124.0 ps, -25.5 ns; +0.6 ps    (after the fourth round)
+    7_patch5_route   1,210 s
+    7_launch         88 s       -123.3 ps, -25.2 ns             (after the fifth round; SS only)
+    7_launch_route   1,312 s
+    7_eco_vt         410 s      -123.3 ps, -24.7 ns; +5.0 ps    (after the launch registers)
+    8_final, 8_gds   290 s
+
+Every route reached no marker. The top's build took 11,075 s in this attempt. The final
+stage reads:
+
+.. code-block:: text
+
+    8_final SS: worst setup slack -69.0 ps, TNS -2965.9 ps, worst hold slack 8.4 ps
+    8_final FF: worst setup slack 118.2 ps, TNS 0.0 ps, worst hold slack -4.1 ps
+    8_final SS: clock insertion 1136.0 ps, skew 221.2 ps over both levels
+    8_final SS: 1415 port registers, +48.5 ps from the mean of 997.0 ps at m_axis_tdata\[172\]_reg, 14 outside 44.45 ps
+    8_final: 77353 cells, SLVT 7.6%
+
+Against top back 22's final stage (+11.5 ps, hold +5.0 ps at FF, 915.0 ps of insertion,
+98.2 ps of skew) the clean build ends worse on every clock and timing figure.
+(The threshold-voltage round's own report read -89.1 ps at SS after its rounds; the final
+stage's new session reads -69.0 ps.)
+
+The top's whole ``signoff run`` on this build (4,278 s, three jobs on cores 0 to 7) gives
+SIGNOFF FAIL. 25 checks pass, among them DRC (4,264 s), LVS, routing (no marker, short or
+open), IR, power (571.24 mW, an estimate on the abstract SRAM models), coverage, gatesim,
+equivalence and the mutants; four fail:
+
+.. code-block:: text
+
+    FAIL  slack        37 of 42 items passed
+        fail setup/func/SS: -0.069453 ns (at least 0), s_axis_tkeep[21] to u_ingress_slice.keep[21]_reg/D; 202 of 37672 endpoints miss, by 3.063 ns in all
+        fail hold/func/FF: -0.004054 ns (at least 0), u_egress_merge.entry[330]_reg/QN to u_egress_merge.entry[535]_reg/SI; 5 of 37591 endpoints miss, by 0.009005 ns in all
+        (hold/func/TT -0.2 ps, and hold in shift at TT and FF as in func)
+    FAIL  clocks       13 of 16 items passed
+        fail port_skew/func/SS/clk: 0.062095 ns (at most 0.04445), u_egress_merge.read_slot[4]_reg/CLK at 0.8714, mean 0.9335; 5 of 1348 port registers over
+    FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 41 pins over; worst clkbuf_leaf_1_u_egress_merge.g_entry[7].gated_clk_split/A 0.478 ns (at most 0.32)
+    FAIL  record       16 of 17 items passed
+        fail setup_slack_ns: -0.069453, recorded as 0.011483 (within 0.0178)
+
+Each failing item stands in ``signoff/pending`` with these figures. The record item fails
+because ``runs/signoff.csv`` holds top sign-off 13's figures (top back 22), which this
+build does not reproduce. The lane's sign-off in the same run gave SIGNOFF PASS. The
+project's checks (``make -k -j 3 checks-all``) started after the top's sign-off; they were
+still running when this record was written, and their results are not recorded here.
+
+Where the clean build's line parts from top back 22's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two causes were read from the saved stages (timing sessions at SS and FF on the
+stages' databases and extractions, with the top's SDC, three and four threads):
+
+- **Surplus hold buffers on the data inputs.** After the third patch round 735
+  endpoints missed setup at SS, 447 of them the ingress slice's ``beat_data``
+  registers (worst -108.8 ps), 108 ``beat_user`` and 54 ``keep`` (worst -123.6 ps),
+  against 55 configuration inputs of the lanes. The worst, ``s_axis_tkeep[21]`` into
+  ``u_ingress_slice.keep[21]_reg``, read -125.3 ps of setup at SS with +103.7 ps of hold
+  at FF: six buffers named ``hold*`` (three HB4xp67 delay cells) take 422 ps at SS from
+  the pin to the register, where the path needs about 71 ps at FF. The second and third
+  rounds' hold repairs added 480 and 912 hold buffers (801 of them within 40 um of the
+  west edge) on placement estimates; on the third round's estimate the two new delay
+  cells of this path drove 0.5 fF each (77 ps at SS), routed 5.7 fF (123 ps). No round
+  takes a hold buffer off again, and the fourth and fifth rounds do not repair setup,
+  so the TNS at SS went from -10.1 ns to -28.3 ns.
+- **The trunk's routed delay grows in the ECO round.** The ECO round clears every wire
+  and routes the whole top again. Its trunk reaches lane 3's column buffer
+  (``clk_trunk_column3_1``) at 618.8 ps at SS against 503.3 ps on the first detailed
+  route: the trunk nets' extracted capacitance and resistance grew (``clk_trunk_east_1_clk``
+  19.1 to 29.3 fF, ``clk_trunk_east_branch_2_clk`` 4,390 to 5,743 ohm). The patch
+  rounds route the trunk nets again in each round and put delay buffers ahead of the
+  lane taps for the configuration paths (9 in all), and the threshold-voltage round
+  slowed 1,518 clock buffers for its skew floor: the lane pins went from 532.6 to 546.4
+  ps (first detailed route) to 665.2 to 755.2 ps at SS (final), the insertion over both
+  levels from 879.9 to 1,136.0 ps, and the skew from 97.8 to 221.2 ps.
+
+A trial of the launch stage with surplus hold buffers taken off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 518a473 adds a step to the launch stage (``flow/top/7_launch.tcl``): on every
+path from a data input with less than 20 ps of setup slack at SS, the hold buffer with
+the largest delay whose removal leaves the paths through it 20 ps of hold slack at both
+corners is removed, one for each input in a pass, at most four passes; the buffer's
+loads move to its input net and the joined nets are routed again with the launch
+registers' nets. The resizer's own ``remove_buffers`` refused these buffers after the
+stage's timing searches (RSZ-0097), so the stage edits the netlist itself and fails if a
+picked buffer stays.
+
+A second clone at 518a473 took a copy of the clean build's saved stages and ran ``make
+top-final`` from the launch stage (the only stage whose inputs changed), on cores 8 to
+14 with the same thread count:
+
+.. code-block:: text
+
+    7_launch: pass 1, 696 input paths under 20 ps at SS, 668 hold buffers removed
+    7_launch: pass 2, 41 input paths under 20 ps at SS, 8 hold buffers removed
+    7_launch: pass 3, 31 input paths under 20 ps at SS, 0 hold buffers removed
+    7_launch_estimated SS: worst setup slack -77.6 ps, TNS -917.3 ps, worst hold slack 21.8 ps
+    7_launch_estimated FF: worst setup slack 121.7 ps, TNS 0.0 ps, worst hold slack 2.2 ps
+
+The route of the 864 touched nets and the threshold-voltage round followed; the final
+stage of this second clone reads:
+
+.. code-block:: text
+
+    8_final SS: worst setup slack -60.1 ps, TNS -107.9 ps, worst hold slack 8.4 ps
+    8_final FF: worst setup slack 118.5 ps, TNS 0.0 ps, worst hold slack -4.1 ps
+    8_final SS: clock insertion 1135.9 ps, skew 221.2 ps over both levels
+    8_final SS: 1415 port registers, +48.8 ps from the mean of 996.6 ps at m_axis_tdata\[172\]_reg, 17 outside 44.45 ps
+    8_final: 76677 cells, SLVT 5.1%
+
+The TNS at SS falls from -2,965.9 ps to -107.9 ps. A timing session at SS on this final
+database and extraction counts three failing endpoints: the egress port gate's enable
+(``m_axis_tready`` into ``u_egress_merge.u_port_gate.u_icg``, -60.9 ps, whose clock pin
+comes 282 ps before the port register that the input's budget counts from),
+``u_egress_merge.read_slot`` (-46.2 ps) and ``beat_lane`` (-3.1 ps). Hold at FF
+(-4.1 ps), the clock insertion and skew and the port registers are as on the first
+clone's line, since the trim changes no clock. This second clone's top was not signed
+off and the project's checks were not run on it; ``make signoff`` at 518a473 redoes the
+top from its launch stage.
+
+The threshold-voltage round's own corner report read -1,056.3 ps at SS and -768.6 ps at
+FF after its hold round on this line, where the final stage's new session reads -60.1 ps
+and +118.5 ps: the bogus corner report of top backs 19 and 20 again, still unexplained.
+
 State
 -----
 
-``make signoff`` from a clean checkout has reached the top's second patch round (of five).
-The lane is rebuilt exactly and signs off. The top's build from the second patch round
-on (the other patch rounds, the launch registers, the threshold-voltage round, the final
-stage and its GDS), its sign-off and the project's checks are open. At a patch round's
-run time on this top (83 minutes for the first) the top's build alone needs about seven
-more hours, so the run resumes from the stages that it saved. Whether the remaining
-rounds bring setup and hold at SS and FF to sign-off, as they did on top back 22's line,
-is not known; the first round's extraction reads -171.3 ps of setup at SS and -102.6 ps
-of hold at FF.
+``make signoff`` from a clean checkout has run to both levels' GDS and both levels'
+``signoff run`` (the fourth attempt, at 35f2839): the lane gives SIGNOFF PASS, the top
+SIGNOFF FAIL on setup at SS (-69.5 ps), hold at TT and FF (-4.1 ps), the port registers'
+window (62.1 ps against 44.45 ps), pin slew (40 to 43 pins over 320 ps) and the record.
+Its project checks were running at the end of this record. The clean build's clock is far
+from top back 22's (insertion 1,136.0 ps and skew 221.2 ps at SS in the final stage, from
+the trunk's reroute in the ECO round, the patch rounds' lane-tap delays and the skew
+floor's slower clock buffers). Commit 518a473's removal of surplus hold buffers takes the
+final stage's TNS at SS from -2,965.9 to -107.9 ps on a second clone (worst -60.1 ps),
+which has not been signed off. The next steps: keep the trunk's first routed wires
+through the ECO round and the patch rounds, and ``make signoff`` again at 518a473 or
+later.

@@ -19,7 +19,7 @@ round and the final stage, die 1004.8 x 364.0 um)
 on M4 to M7: the lanes' M6 straps and routing, the top's M7 straps over them, and the
 spine's routing between the rows.
 
-**Both levels pass sign-off; the design is not yet signed off.** Both levels are placed,
+**Both levels have passed sign-off, the top on top back 22, which `make` does not rebuild; from a clean checkout the top fails it, so the design is not signed off.** Both levels are placed,
 clock-tree built, detail-routed, filled and streamed to GDS. The lane's whole `signoff
 run` gives SIGNOFF PASS (lane sign-off 10, lane run 19, commit c4fb341). The top's whole
 `signoff run` gives SIGNOFF PASS on top back 22 (top sign-off 13, commit 20988c2, on lane
@@ -29,14 +29,20 @@ run 19's views): setup +11.5 ps at SS, hold +5.0 ps at FF, the IR drop 1.56% on 
 modes, the skew over both levels at SS, TT and FF, the SLVT share, the channels, the lane
 utilization and the scan shift; the clock insertion from the corner pin stays open (see
 below) and stands in `signoff/pending`. Top back 22 descends from top run 24's placement
-through stage runs on later lane views. `make signoff` from a clean checkout
-(`runs/make_signoff_01.rst`) rebuilds the lane byte for byte and signs it off. Its new
-top, with the global routes planned at the default rule (commits 8414fab and 483035c),
-is detail-routed with no router marker and has been through its ECO round and the first
-of its five patch rounds, where the extraction reads -171.3 ps of setup at SS and
--102.6 ps of hold at FF. Its later rounds, GDS and sign-off have not been reached, so
-the design is not signed off from a clean checkout. `make` from this commit builds the
-top on the lane's own final views.
+through stage runs on later lane views, and `make` does not rebuild it. `make signoff`
+from a clean checkout (`runs/make_signoff_01.rst`, fourth attempt at commit 35f2839)
+rebuilds the lane byte for byte and signs it off, and takes the top through all its
+stages to GDS and its whole `signoff run`, which gives **SIGNOFF FAIL**: setup -69.5 ps
+at SS (an ingress input behind surplus hold buffers, 202 endpoints), hold -4.1 ps at FF,
+one port register 62.1 ps from the mean against 44.45 ps, 40 to 43 pins over the slew
+limit, and the record item (`runs/signoff.csv` holds top back 22's figures). These items
+stand in `signoff/pending` with their figures; DRC, LVS, IR, routing and the other 21
+checks pass. The clean build's clock reaches 1,136.0 ps of insertion and 221.2 ps of skew
+at SS in its final stage. Commit 518a473 takes surplus hold buffers off the data inputs
+in the launch stage; a second clone from the same saved stages reads -60.1 ps and
+-107.9 ps of TNS at SS in its final stage (from -69.0 ps and -2,966 ps), not yet signed
+off. The design is not signed off from a clean checkout. `make` from this commit builds
+the top on the lane's own final views.
 
 ## Targets and results
 
@@ -200,24 +206,28 @@ Open (the next work):
 - The threshold-voltage round's own corner report read -1916 ps after its setup rounds on
   top back 20 (and -927 ps on top back 19), where the timing report of the same session
   and a new session read the true slack; on top back 22 it agreed with the new session.
-  The cause is not known, so its corner lines after the setup rounds are not relied on.
+  It came back on the launch-stage trial of `make signoff` 01 (-1,056.3 ps at SS after
+  its hold round, -60.1 ps in the final stage's new session). The cause is not known, so
+  its corner lines after the setup rounds are not relied on.
 - `make signoff` from a clean checkout (`runs/make_signoff_01.rst`): the lane's build
   repeats lane run 19 byte for byte (its GDS up to the header dates) and gives SIGNOFF
-  PASS. The top, placed anew on the lane's final views, first stopped in its global route
-  on a crash of the router (GRT-0183, heap underflow in its 3D maze routing) in a second
-  round of congestion iterations, which the router starts after taking the trunk's
-  non-default rule off a net. With the `test_mode` buffer moved into the spine (commit
-  0c9f981) and every whole global route planned at the default rule, the trunk's rule
-  put back after each (commits 8414fab and 483035c), the global route stage, the
-  detailed route (no marker after 20 passes) and the ECO round ran to their ends. The
-  first patch round's routed top reads -171.3 ps of setup at SS (the configuration
-  broadcast into the lanes, as on top back 22's line before its later rounds), -13.0 ns
-  of TNS and -102.6 ps of hold at FF; a patch round takes about 83 minutes here, twice
-  as long as on top back 22's line, since two of its route attempts stopped on pins
-  without an access point. The other patch rounds, the launch registers, the
-  threshold-voltage round, GDS, the top's sign-off and the project's checks from a clean
-  checkout are open. The whole run takes longer than one working session (the lane about
-  1.5 h, the top's back end about 12 h at this pace, sign-off and checks about 3 h), so it
+  PASS. The top, placed anew on the lane's final views, needed the `test_mode` buffer in
+  the spine (0c9f981) and every whole global route planned at the default rule with the
+  trunk's rule put back after each (8414fab, 483035c) to get past a crash of the router
+  (GRT-0183). The fourth attempt (35f2839) reached GDS at both levels (the top's build
+  11,075 s in that attempt) and the top's `signoff run` gives SIGNOFF FAIL on setup,
+  hold, the port registers' window, slew and the record (figures in `signoff/pending`).
+  Two causes were found on its saved stages: the patch rounds' hold repairs left up to
+  six hold buffers on ingress paths (`s_axis_tkeep[21]`: -125.3 ps of setup at SS with
+  +103.7 ps of hold at FF) and never take one off; and the ECO round's whole route
+  lengthened the trunk (lane 3's column buffer 115 ps later at SS than on the first
+  detailed route), after which the patch rounds' lane-tap delays and the skew floor's
+  slower clock buffers brought the insertion over both levels to 1,136.0 ps and the
+  skew to 221.2 ps at SS (879.9 ps and 97.8 ps before the ECO round). The launch stage's
+  hold-buffer removal (518a473) is tried on a second clone only; the trunk's reroute is
+  not yet addressed. The project's checks of this run were still running at the time of
+  this commit and are not recorded. The whole run takes some twelve hours (the lane about
+  1.5 h, the top's back end about eight, sign-off and checks about three), and it
   resumes from the stages that it saved.
 - The lane and the top are about twice their cell estimates (see the targets table).
 
