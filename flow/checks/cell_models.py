@@ -92,7 +92,9 @@ def prepare(netlists, out_dir):
         text = CELL.sub(mapped, text)
         if unknown:
             raise SystemExit(f"FAIL {netlist}: no kit model for {', '.join(sorted(unknown))}")
-        target = os.path.join(out_dir, os.path.basename(netlist))
+        # Numbered, since sign-off writes both levels' netlists as final.v:
+        # by their base names alone the lane's overwrote the top's.
+        target = os.path.join(out_dir, f"{len(files)}_{os.path.basename(netlist)}")
         with open(target, "w") as handle:
             handle.write(text)
         files.append(target)
