@@ -746,7 +746,7 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 after the detailed route; 2 left after the ECO round's route (20 passes); 0 after the first patch round's route
      - 74,109 cells, 4.5% SLVT (first patch round, before its route)
    * - make signoff 01, fourth attempt (`35f2839, to GDS and sign-off at both levels <make_signoff_01.rst>`__)
-     - lane SIGNOFF PASS again; top through five patch rounds, launch registers, threshold-voltage round, final stage and GDS; top SIGNOFF FAIL (slack, clocks, electrical, record)
+     - lane SIGNOFF PASS again; top through five patch rounds, launch registers, threshold-voltage round, final stage and GDS; top SIGNOFF FAIL (slack, clocks, electrical, record); project checks: flat timing and clock fail, top scan bench did not compile (check fixed in 161e958), the rest pass
      - -124.0 ps (fifth patch round routed); -69.0 ps (final stage); -69.5 ps (sign-off)
      - -25.5 ns; -3.0 ns; -3.063 ns (sign-off)
      - +0.6 ps (FF, fifth round routed); -4.1 ps (FF, final and sign-off)

@@ -274,8 +274,31 @@ equivalence and the mutants; four fail:
 Each failing item stands in ``signoff/pending`` with these figures. The record item fails
 because ``runs/signoff.csv`` holds top sign-off 13's figures (top back 22), which this
 build does not reproduce. The lane's sign-off in the same run gave SIGNOFF PASS. The
-project's checks (``make -k -j 3 checks-all``) started after the top's sign-off; they were
-still running when this record was written, and their results are not recorded here.
+project's checks (``make -k -j 3 checks-all``, 1,353 s) then read both levels' sign-off
+netlists and parasitics:
+
+.. code-block:: text
+
+    FLAT func SS setup_wns -68.1 ps, setup_tns -2795.4 ps, hold_wns 8.4 ps, hold_tns 0.0 ps
+    FLAT func FF setup_wns 109.7 ps, setup_tns 0.0 ps, hold_wns -4.1 ps, hold_tns -9.0 ps
+    FLAT shift SS setup_wns 301.6 ps, setup_tns 0.0 ps, hold_wns 8.4 ps, hold_tns 0.0 ps
+    FLAT shift FF setup_wns 563.0 ps, setup_tns 0.0 ps, hold_wns -4.1 ps, hold_tns -9.0 ps
+    FAIL clock func SS: insertion 1126.2 ps, skew 216.8 ps   (TT 959.4 and 198.9 ps, FF 873.9 and 194.7 ps; shift the same)
+    SLVT frag_lane: 7086 of 57368 standard cells, 12.35% (limit 28%)          PASS
+    SLVT frag_resolver: 5884 of 77382 standard cells, 7.60% (limit 28%)       PASS
+    PASS channels: widest gap in a row 10.872 um
+    UTILIZATION lane 53.87% (target 53% +/- 1)                                PASS
+    SCAN frag_lane: 8 chains, lengths 1866 to 1867, 14929 of 14929 scan flops  PASS
+    PASS four-state reset check of the frag_lane netlist, and of the frag_resolver netlist
+    FAIL compile of the frag_resolver scan bench
+
+The top's scan bench did not compile: both levels' sign-off netlists are named
+``final.v``, and the check wrote its mapped copies under their base names, so the lane's
+overwrote the top's and the compiler read the lane twice. This is a fault of the check,
+not of the design; commit 161e958 numbers the copies, and with it the same netlists
+compile (the simulation, about 90 minutes, had not finished when this record was
+written). ``make signoff`` ended "not signed off". The failing checks stand in
+``signoff/pending`` (``flat_timing``, ``clock_tree``, ``scan_shift_top``).
 
 Where the clean build's line parts from top back 22's
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,8 +384,10 @@ State
 ``make signoff`` from a clean checkout has run to both levels' GDS and both levels'
 ``signoff run`` (the fourth attempt, at 35f2839): the lane gives SIGNOFF PASS, the top
 SIGNOFF FAIL on setup at SS (-69.5 ps), hold at TT and FF (-4.1 ps), the port registers'
-window (62.1 ps against 44.45 ps), pin slew (40 to 43 pins over 320 ps) and the record.
-Its project checks were running at the end of this record. The clean build's clock is far
+window (62.1 ps against 44.45 ps), pin slew (40 to 43 pins over 320 ps) and the record;
+the project's checks fail flat timing (-68.1 ps at SS, -4.1 ps at FF) and the clock over
+both levels (1,126.2 ps and 216.8 ps at SS), and the top's scan shift did not compile
+(a fault of the check, fixed in 161e958). The clean build's clock is far
 from top back 22's (insertion 1,136.0 ps and skew 221.2 ps at SS in the final stage, from
 the trunk's reroute in the ECO round, the patch rounds' lane-tap delays and the skew
 floor's slower clock buffers). Commit 518a473's removal of surplus hold buffers takes the

@@ -35,7 +35,8 @@ rebuilds the lane byte for byte and signs it off, and takes the top through all 
 stages to GDS and its whole `signoff run`, which gives **SIGNOFF FAIL**: setup -69.5 ps
 at SS (an ingress input behind surplus hold buffers, 202 endpoints), hold -4.1 ps at FF,
 one port register 62.1 ps from the mean against 44.45 ps, 40 to 43 pins over the slew
-limit, and the record item (`runs/signoff.csv` holds top back 22's figures). These items
+limit, and the record item (`runs/signoff.csv` holds top back 22's figures). The project's checks fail flat timing and the clock over both levels,
+and the top's scan bench did not compile (a fault of the check, fixed). These items
 stand in `signoff/pending` with their figures; DRC, LVS, IR, routing and the other 21
 checks pass. The clean build's clock reaches 1,136.0 ps of insertion and 221.2 ps of skew
 at SS in its final stage. Commit 518a473 takes surplus hold buffers off the data inputs
@@ -225,8 +226,12 @@ Open (the next work):
   slower clock buffers brought the insertion over both levels to 1,136.0 ps and the
   skew to 221.2 ps at SS (879.9 ps and 97.8 ps before the ECO round). The launch stage's
   hold-buffer removal (518a473) is tried on a second clone only; the trunk's reroute is
-  not yet addressed. The project's checks of this run were still running at the time of
-  this commit and are not recorded. The whole run takes some twelve hours (the lane about
+  not yet addressed. The project's checks of this run fail flat timing (-68.1 ps of setup
+  at SS, -4.1 ps of hold at FF) and the clock over both levels (1,126.2 ps, skew 216.8 ps
+  at SS), and pass the SLVT shares (7.60% top, 12.35% lane), the channels, the lane
+  utilization, the lane's scan shift and both reset checks; the top's scan bench did not
+  compile, a fault of the check (both levels' netlists named `final.v`), fixed in
+  161e958, whose rerun has not finished. The whole run takes some twelve hours (the lane about
   1.5 h, the top's back end about eight, sign-off and checks about three), and it
   resumes from the stages that it saved.
 - The lane and the top are about twice their cell estimates (see the targets table).
