@@ -186,6 +186,6 @@ J.
        (``s_axis_tready`` opens at the fourth or fifth edge), and the shortest released
        reset is 17 cycles, not 18.
      - minor
-     - Wording, not yet corrected. The reset lengths still exceed a ``pclk`` period plus
-       the synchronizer's setup and hold.
+     - Corrected in the specification (Resets) and the interface (Reset at the ports). The
+       reset lengths still exceed a ``pclk`` period plus the synchronizer's setup and hold.
      - none

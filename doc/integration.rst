@@ -108,8 +108,10 @@ better over the block.
    * - static IR drop limit per rail
      - 3%, of which 1% inside a lane and 2% in the top
    * - macro power in the IR analysis
-     - every macro active, 3.0 mW per 256x128 and 1.6 mW per 256x64, 169.6 mW for the 64
-       macros, in place of the Liberty macro power
+     - every macro active at its Liberty power (the sign-off configuration sets no macro
+       power, and the sign-off command adds a configured one to the Liberty power). The
+       clock pin alone gives about 3.0 mW at 889 ps for either macro, at or above the
+       requirements' 3.0 and 1.6 mW, so the reported drop is an overestimate
    * - cell power
      - from the top workload's activity at TT
 
@@ -158,7 +160,8 @@ estimates wherever they are reported:
 - timing of every path to or from a macro pin, at every corner (10% derate on the typical
   view), and so the flat timing across both levels
 - clock insertion and skew at the macro clock pins
-- macro power and the IR drop, which use the stated 3.0 and 1.6 mW per macro
+- macro power and the IR drop, which count each macro at its Liberty power, at least the
+  requirements' 3.0 and 1.6 mW, so the drop is an overestimate
 - DRC and LVS inside the macros, which see only their abstracts
 
 The macro outlines and pin positions are taken from the platform's LEF as they are.

@@ -167,6 +167,7 @@ breaks them:
 - A fragment is a run of beats of one flow from a ``first`` beat to a ``tlast`` beat, with
   offsets rising by 64. Beats of one flow arrive in order.
 - Every fragment except the final one carries a multiple of 8 bytes.
+- Every beat carries at least one byte (``s_axis_tkeep`` is never 0).
 - ``hash``, ``v6``, ``key`` and ``last_frag`` are equal on every beat of a fragment.
 
 The lane is ``hash[2:0]``. The dispatcher splits a beat of ``n`` bytes (the popcount of
@@ -229,7 +230,8 @@ An access to a local register has one wait state, or two when its setup phase di
 follows the previous access. Accesses that need the ``clk`` side (counter reads, CTRL and
 TIMEOUT writes, and a TRIE_CMD write while the previous broadcast is busy) wait for a
 four-phase request and acknowledge through two-flop synchronizers in each direction. In
-``func`` mode they complete within 12 ``pclk`` cycles of the setup phase. ``apb_pslverr``
+``func`` mode they complete within 12 ``pclk`` cycles, counted from the edge that samples the
+setup phase to the edge that samples ``apb_pready``. ``apb_pslverr``
 and ``apb_prdata`` are valid in the cycle of ``apb_pready``.
 
 .. list-table::
@@ -291,17 +293,19 @@ and ``apb_prdata`` are valid in the cycle of ``apb_pready``.
        ``evt_collision``, ``evt_no_context``, ``evt_late``, ``evt_oversize``,
        ``evt_timeout``, ``evt_frag_limit``
 
-Unused addresses read 0 with ``apb_pslverr`` = 0, and writes to them, to read-only
-registers and to unused bits are ignored, all with ``apb_pslverr`` = 0.
+Unused bits of every register read 0. Unused addresses read 0 with ``apb_pslverr`` = 0,
+and writes to them, to read-only registers and to unused bits are ignored, all with
+``apb_pslverr`` = 0.
 
 - A CTRL or TIMEOUT write completes after the ``clk`` side has taken the value, so every
   ingress beat accepted after its ``apb_pready`` uses it. ``s_axis_tready`` drops for one
-  cycle when the ``clk`` side takes a new value.
+  cycle whenever the ``clk`` side takes a CTRL or TIMEOUT write, even of the value that it
+  already holds.
 - A counter read returns a snapshot taken in one ``clk`` cycle while the access waits.
   Events reach the counters through a two-cycle pipeline, so the snapshot holds every
   event up to two cycles before it was taken.
-- A TRIE_CMD write with bit 0 set completes at once and sets STATUS[1] until every lane has
-  taken the word. A TRIE_CMD write with bit 0 clear does nothing. A TRIE_CMD write while
+- A TRIE_CMD write with bit 0 set completes at once and sets STATUS[1] until its handshake has
+  returned, which is after every lane has taken the word. A TRIE_CMD write with bit 0 clear does nothing. A TRIE_CMD write while
   STATUS[1] is 1 waits until it clears.
 - The broadcast carries the TRIE_ADDR and TRIE_DATA values held when TRIE_CMD was written,
   and these registers may be written again as soon as the TRIE_CMD write completes.
@@ -440,7 +444,8 @@ Every lane port is registered inside the lane. Widths for ``CONTEXTS`` up to 16.
    * - ``evt_overlap``
      - out
      - 1
-     - a window met at least one owned granule
+     - a window met at least one granule that its fragment covers and that is already
+       present. Windows dropped because their context is no longer open are not counted.
    * - ``evt_collision``
      - out
      - 1
@@ -480,6 +485,8 @@ Ingress link
 
 - After ``rst_n`` the top holds ``IN_DEPTH`` = 10 credits for the lane. It sends a lane
   beat only while it holds a credit and spends one per beat.
+- The lane takes a beat or a trie pulse from the third ``clk`` edge after its ``rst_n``
+  rises. One sampled at the first or second edge is lost, so the top sends none then.
 - The lane pulses ``in_credit`` once for every input-buffer entry that it frees, at most
   once per cycle, and the pulse reaches the top's counter within 4 cycles of the free.
 - Lane beats of one fragment arrive in order and without other beats of the same flow
@@ -498,7 +505,8 @@ Readout link
   consecutive on the readout link. A status-only record is one beat with ``out_count`` = 0
   and ``out_last`` = 1.
 - A lane reads out its closed contexts one record at a time. Which closed context goes
-  next is free. The RTL takes the lowest-numbered context among those whose record has
+  next is free. A record of more than four beats may wait without bound while records of
+  at most four beats keep closing in its lane. The RTL takes the lowest-numbered context among those whose record has
   at most four beats, and otherwise the lowest-numbered one.
 - A lane holds at most four ready beats in its row buffer, so it announces at most four
   beats that have not been granted.
@@ -533,7 +541,11 @@ Reset at the ports
      - after it ends
    * - ``s_axis_tready``
      - 0 from the cycle ``rst_n`` falls (gated after the port flop)
-     - 1 from the fourth ``clk`` edge after ``rst_n`` rises, when CTRL.enable is 1
+     - 1 from the fourth ``clk`` edge after ``rst_n`` rises, or the fifth when the release
+       falls in the synchronizer's setup window, when CTRL.enable is 1. A beat offered from
+       the first cycle is taken at the fifth or sixth edge. The port may then drop for one
+       cycle when the ``clk`` side takes a CTRL or TIMEOUT value written while ``rst_n`` was
+       low.
    * - ``m_axis_tvalid``
      - 0 from the cycle ``rst_n`` falls
      - 0 until a record is ready

@@ -157,7 +157,8 @@ Rules that the benches check:
   FRAGLIMIT record, followed by discard as for oversize.
 - An open context that has not completed within the programmed timeout is closed with one
   status-only TIMEOUT record. A discarding context is freed at its timeout without a
-  further record.
+  further record. A discarding context whose timeout passed while its record waited is
+  freed when its readout ends.
 - A context is freed only when its readout is done and no window of it is in flight.
   Windows of a context that is no longer open are dropped at the granule map, before the
   ownership stage, and write nothing.
@@ -540,7 +541,7 @@ Every synchronous reset needs only one edge with its reset low. The spine's lane
 lane valid flops, the egress stage valid flops, the credit return and the ingress accepted
 flag have no reset, because each follows a register or lane port that is held at 0 from
 the first edge of a reset, and they are clear by the fourth edge. The lengths are
-therefore set by the crossings. The synchronized ``rst_n`` stays low for 16 + 2 ``clk`` cycles (16 ns),
+therefore set by the crossings. The synchronized ``rst_n`` stays low for at least 17 ``clk`` cycles (15.1 ns),
 longer than a ``pclk`` period plus the synchronizer's setup and hold, so the ``pclk`` side
 sees every ``rst_n`` pulse in STATUS[0] and in the APB state machine. A crossing request
 caught by a reset on either side ends cleanly. The ``pclk`` side clears its request, or
@@ -551,7 +552,8 @@ Both resets together, or either alone, from any state and in any cycle of a cros
 handshake, leave the design ready for an access in the first cycle after the reset ends.
 The sender may offer a beat or start an APB setup phase in that cycle, and it completes
 once the synchronizers have released the port: ``s_axis_tready`` rises at the fourth ``clk``
-edge after ``rst_n`` rises, and the APB state machine answers from the second ``pclk``
+edge after ``rst_n`` rises, or the fifth when the release falls in the synchronizer's setup
+window, and the APB state machine answers from the second ``pclk``
 edge after ``presetn`` rises. The ``clk`` side acts on crossing requests three cycles after
 its own release, when the lanes, which synchronize the reset again, are out of reset too.
 
@@ -756,11 +758,12 @@ Power and IR drop
 =================
 
 The static IR drop limit of 3% per rail is shared: 1% inside a lane and 2% at the top,
-because the drops of the two levels add. The IR analysis counts every macro as active at
-exactly 3.0 mW for each 256x128 and 1.6 mW for each 256x64, in place of their Liberty
-power. The platform's Liberty charges each macro about 3.2 mW whenever its clock runs, so
-adding the stated figures to it would count a lane's macros at about 46 mW instead of
-21.2 mW (6 x 3.0 + 2 x 1.6). The eight lanes' macros are 169.6 mW.
+because the drops of the two levels add. The IR analysis counts every macro as active
+at its Liberty power. The sign-off configuration sets no macro power of its own, and the
+sign-off command adds a configured macro power to the Liberty power rather than replacing
+it. The clock pin alone gives about 3.0 mW at 889 ps for either macro, which is at or above
+the requirements' 3.0 mW per 256x128 and 1.6 mW per 256x64, so the reported drop is an
+overestimate.
 
 Lanes bring their power out on M6 straps. The top carries power on M7 to M9 over the lanes,
 joined to the lanes' M6 straps. Supply bumps on a 50 um pitch per rail over M9 are the IR

@@ -65,7 +65,7 @@ layout) are estimates, and every timing and power figure here includes them.
 | lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
 | plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 13 (20988c2 with c4fb341) | met |
 | routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
+| static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at their Liberty power, at least the requirements' 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 | cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 77,565 placed with buffers and the tree) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
 | sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 
