@@ -491,8 +491,8 @@ Ingress link
   once per cycle, and the pulse reaches the top's counter within 4 cycles of the free.
 - Lane beats of one fragment arrive in order and without other beats of the same flow
   between them. Beats of different flows interleave.
-- A ``first`` beat that is held for a context (see *Where requests meet*) keeps its entry,
-  and no credit is returned for it until it leaves the buffer.
+- A beat that is held at the head of the buffer (see *Where requests meet*) keeps its
+  entry, and no credit is returned for it until it leaves the buffer.
 
 Readout link
 ------------
@@ -570,7 +570,9 @@ An APB access that needs the ``clk`` side while ``rst_n`` is low completes with
 written) and a CTRL or TIMEOUT write (the register takes the value, which reaches the
 datapath when ``rst_n`` ends). STATUS[0] shows the ``clk`` domain in reset, two to three
 ``pclk`` cycles late, and an access that was waiting for the ``clk`` side when it went
-into reset completes the same way.
+into reset completes the same way. Because of that lag, such an access waits three
+``pclk`` cycles on STATUS[0] before it is answered with the error, so an access set up in
+the first ``pclk`` cycle after ``rst_n`` rises completes without error.
 
 Where requests meet
 ===================
@@ -636,6 +638,12 @@ Where requests meet
      - Completion wins and one COMPLETE record is sent.
    * - lane beat for a context that completes in the same cycle
      - The beat is dropped as late, as after the completion.
+   * - ``first`` beat, or lane beat past 2 KB, for an open context that has taken a beat
+       of its final fragment and still has windows in flight
+     - The beat is held at the head of the input buffer, with every beat behind it, until
+       those windows have been written, because they may still complete the datagram. The
+       outcome is that of beats taken strictly in order, so a beat that follows the
+       completing fragment is dropped as late and the COMPLETE record is sent.
    * - lane beat for a context whose timeout falls in the same cycle
      - One TIMEOUT record is sent either way. Whether the beat is taken (and counted in
        ``evt_fragment`` if it is a ``first`` beat) and then writes nothing, or is dropped

@@ -149,6 +149,12 @@ Rules that the benches check:
   contexts go on. The context completes when every
   granule below the length is present. Its COMPLETE record starts only when no window of
   the context is left in flight, so the last window is written before the readout.
+- A window can complete its datagram several cycles after the context table has taken
+  later beats. Once a context has taken a beat of its final fragment, a ``first`` beat or
+  a lane beat past 2 KB for that open context therefore waits at the head of the input
+  buffer until no window of the context is in flight, and then meets the context as beats
+  taken strictly in order would leave it. Windows close a context only after its final
+  fragment has come, so a datagram whose final fragment comes last never waits.
 - A lane beat whose last byte lies past byte 2047 closes the context as oversize. One
   status-only OVERSIZE record is sent and the context then stays in discard until its
   timeout, so that the later fragments of the datagram are dropped as late.
@@ -490,6 +496,8 @@ these cases:
   window two stages ahead in the same bank, and the later window waits a cycle
 - once the final fragment has been seen, the next window of the same context waits up to
   two cycles after each fragment end for the completion check
+- once the final fragment has been taken, the next ``first`` beat of the same context waits
+  at the head of the input buffer until that context's windows have been written
 - a window that needs a walk waits for it (see *Policy lookup*)
 
 The ownership and payload banks alternate between consecutive windows, which allows up to
@@ -563,8 +571,10 @@ ingress beat is accepted and no egress beat is offered. The APB configuration re
 and the ``clk`` side's copy of the configuration keep their values, so the datapath resumes
 with the configuration in force. The trie macros keep their contents. An APB access that
 needs the ``clk`` side while ``rst_n`` is low completes with ``apb_pslverr`` = 1 and
-``apb_prdata`` = 0. A CTRL or TIMEOUT write in that state still updates the register, and
-the ``pclk`` side sends the value when the ``clk`` side is out of reset.
+``apb_prdata`` = 0. The ``pclk`` side sees the end of ``rst_n`` two to three cycles late,
+so such an access waits three ``pclk`` cycles before the error is given. A CTRL or TIMEOUT
+write in that state still updates the register, and the ``pclk`` side sends the value when
+the ``clk`` side is out of reset.
 
 ``presetn`` alone resets the APB register file and the ``pclk`` side of the crossings. The
 datapath keeps its last configuration and keeps running, and the counters keep counting.

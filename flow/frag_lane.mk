@@ -13,7 +13,10 @@ LANE_PERIOD_PS := 889
 # ratio to the synthesized area, so that the top's die stays about three
 # times as wide as tall.
 LANE_WIDTH := 225
-LANE_HEIGHT := 126.9
+# The byte-exact slots of the granule map added 6% of cell area, which put the
+# starting utilization at 56.9% at 126.9 um; the floorplan report's height
+# for 53% was 132.27 um.
+LANE_HEIGHT := 132.3
 LANE_CORE_MARGIN := 1.08
 LANE_MACRO_HALO := 2
 LANE_UTILIZATION := 53

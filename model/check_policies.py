@@ -3,7 +3,7 @@ import random
 import sys
 
 from model.frag_model import (LaneModel, POLICIES, POLICY_NAMES, POLICY_BSD_RIGHT,
-                              STATUS_COMPLETE, host_reassemble)
+                              STATUS_COMPLETE, LANE_BEAT, host_reassemble)
 
 # FIXED CASES (byte ranges, inclusive), the first from the design review
 FIXED_CASES = {
@@ -27,11 +27,15 @@ def to_fragments(ranges):
             for n, (first, last) in enumerate(ranges)]
 
 
-def lane_reassemble(policy, fragments):
+def lane_run(policy, fragments):
     lane = LaneModel(contexts=8, default_policy=policy)
     for offset, data, last in fragments:
         lane.fragment(data, offset, hash=0x5A, last_frag=last)
-    complete = [r for r in lane.records if r.status == STATUS_COMPLETE]
+    return lane
+
+
+def lane_reassemble(policy, fragments):
+    complete = [r for r in lane_run(policy, fragments).records if r.status == STATUS_COMPLETE]
     return complete[0].data if complete else None
 
 
@@ -60,6 +64,56 @@ def random_fragments(rng):
             return fragments
 
 
+def partial_ranges(rng, wide=0.2):
+    """[start, end) and final flag of two to four final fragments that end at different
+    bytes, most of them inside a granule, among fragments that end on granules, in any
+    order. A share `wide` of the sets spans several windows."""
+    granules = rng.randint(8, 24) if rng.random() < wide else rng.randint(2, 10)
+    count = rng.randint(2, 4)
+    ends = set()
+    while len(ends) < count or all(end % 8 == 0 for end in ends):
+        if rng.random() < 0.8:
+            ends.add(8 * rng.randrange(granules) + rng.randint(1, 7))
+        else:
+            ends.add(8 * rng.randint(1, granules))
+    ranges = [(8 * rng.randrange(-(-end // 8)), end, True) for end in sorted(ends)]
+    for _ in range(rng.randint(0, 4)):
+        first = rng.randrange(granules)
+        ranges.append((8 * first, 8 * rng.randint(first + 1, granules), False))
+    if rng.random() < 0.5:
+        ranges.append((0, 8 * rng.randint(1, granules), False))
+    rng.shuffle(ranges)
+    return ranges
+
+
+def random_partial_fragments(rng):
+    return [(start, payload(number, end - start), final)
+            for number, (start, end, final) in enumerate(partial_ranges(rng))]
+
+
+def lone_outcome(policy, ranges):
+    """(status, fragments sent) of a datagram sent alone as lane beats, with status None
+    when it stays open. A datagram that completes early counts only the fragments up to
+    the completing one. Status "mid" marks a slot limit met before the last beat of a
+    fragment."""
+    lane = LaneModel(contexts=8, default_policy=policy)
+    for index, (start, end, final) in enumerate(ranges):
+        for position in range(start, end, LANE_BEAT):
+            last = position + LANE_BEAT >= end
+            before = len(lane.limit_conditions)
+            lane.beat(bytes(min(LANE_BEAT, end - position)), position, 1, position == start,
+                      last, final, False, 0)
+            if len(lane.limit_conditions) > before and not last:
+                return "mid", index + 1
+        if lane.records and lane.records[0].status == STATUS_COMPLETE:
+            return STATUS_COMPLETE, index + 1
+    return (lane.records[0].status if lane.records else None), len(ranges)
+
+
+def ranges_text(fragments):
+    return " ".join(f"{o}-{o + len(d) - 1}{'F' if f else ''}" for o, d, f in fragments)
+
+
 def original_start_host(fragments):
     """BSD-right as the specification defines it: the new fragment takes a byte when
     the owner's original start is at or before its own start."""
@@ -80,6 +134,62 @@ def compare(policy, fragments):
     host = host_reassemble(policy, fragments)
     lane = lane_reassemble(policy, fragments)
     return host, lane
+
+
+def partial_host(policy, fragments):
+    if policy == POLICY_BSD_RIGHT:
+        return original_start_host(fragments)
+    return host_reassemble(policy, fragments)
+
+
+def as_record(data):
+    return None if data is None else (len(data), data)
+
+
+def check_partial_ends(rng, trials):
+    """Sets with several final fragments that end inside granules. Where the lane meets no
+    slot limit its record must be the host's. Returns the number of failures."""
+    limits = {policy: [0, 0, 0, 0] for policy in POLICIES}
+    complete = {policy: 0 for policy in POLICIES}
+    differences = {policy: [] for policy in POLICIES}
+    current_start = 0
+    for _ in range(trials):
+        fragments = random_partial_fragments(rng)
+        for policy in POLICIES:
+            lane = lane_run(policy, fragments)
+            if lane.limit_conditions:
+                limits[policy][lane.limit_conditions[0]] += 1
+                continue
+            records = [r for r in lane.records if r.status == STATUS_COMPLETE]
+            result = (records[0].length, records[0].data) if records else None
+            host = as_record(partial_host(policy, fragments))
+            complete[policy] += host is not None
+            if host != result:
+                differences[policy].append((fragments, host, result))
+            if policy == POLICY_BSD_RIGHT:
+                current_start += as_record(host_reassemble(policy, fragments)) != result
+
+    failures = 0
+    print(f"random sets with final fragments ending inside granules: {trials}")
+    print(f"  {'policy':10} {'limit met':>16} {'by condition':>14} {'compared':>9} "
+          f"{'complete':>9} {'differences':>12}")
+    for policy in POLICIES:
+        met = sum(limits[policy])
+        compared = trials - met
+        by_condition = " ".join(str(count) for count in limits[policy][1:])
+        found = differences[policy]
+        print(f"  {POLICY_NAMES[policy]:10} {met:>7} ({100 * met / trials:4.1f}%) "
+              f"{by_condition:>14} {compared:>9} {complete[policy]:>9} {len(found):>12}")
+        for fragments, host, result in found[:3]:
+            print(f"    {ranges_text(fragments)}: host {host and host[1].hex()} "
+                  f"lane {result and result[1].hex()}")
+        failures += len(found)
+        # a run that compares few complete datagrams proves little
+        if complete[policy] < compared // 4:
+            print("    too few complete datagrams to compare")
+            failures += 1
+    print(f"  bsd_right against the current-start host: differences {current_start}")
+    return failures
 
 
 def main():
@@ -117,13 +227,13 @@ def main():
         found = differences[policy]
         print(f"  {POLICY_NAMES[policy]:10} differences {len(found)}")
         for fragments, host, lane in found[:3]:
-            ranges = " ".join(f"{o}-{o + len(d) - 1}{'F' if f else ''}"
-                              for o, d, f in fragments)
-            print(f"    {ranges}: host {owners(host)} lane {owners(lane)}")
+            print(f"    {ranges_text(fragments)}: host {owners(host)} lane {owners(lane)}")
         if policy != POLICY_BSD_RIGHT:
             failures += len(found)
     print(f"  bsd_right against its original-start definition: differences {definition}")
     failures += definition
+
+    failures += check_partial_ends(rng, args.trials)
 
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0

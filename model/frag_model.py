@@ -26,6 +26,7 @@ LANE_BEAT = 32
 INGRESS_BEAT = 64
 EGRESS_BEAT = 64
 LANES = 8
+PARTIAL_SLOTS = 2
 
 EVENTS = ("fragment", "complete", "overlap", "collision", "no_context", "late",
           "oversize", "timeout", "frag_limit")
@@ -53,9 +54,10 @@ def effective_policy(code):
 
 
 def granule_takes(policy, owner_start, owner_tag, start, tag_at_start, tag_before_start):
-    """Per-granule rule: does the new fragment (start granule `start`) take a granule
-    whose record is {owner_start, owner_tag}? The two anchor tags are the owners of
-    granules start and start - 1 before the new fragment wrote anything (None = absent)."""
+    """Per-granule rule: does the new fragment (start granule `start`) take the bytes of a
+    granule's record {owner_start, owner_tag}? The two anchor tags are the owners of byte 0
+    of granule start and of the last byte of granule start - 1, before the new fragment
+    wrote anything (None = absent)."""
     policy = effective_policy(policy)
     if policy == POLICY_FIRST:
         return False
@@ -68,6 +70,31 @@ def granule_takes(policy, owner_start, owner_tag, start, tag_at_start, tag_befor
     return owner_start <= start
 
 
+def second_takes(policy, second_start, start):
+    """Does the new fragment take the bytes of a granule's second owner? That owner's current
+    start lies inside the granule, after the new fragment's start, so only first keeps them,
+    and BSD-right, which compares original starts, keeps them from a fragment that starts
+    before the owner."""
+    policy = effective_policy(policy)
+    if policy == POLICY_FIRST:
+        return False
+    if policy == POLICY_BSD_RIGHT:
+        return second_start <= start
+    return True
+
+
+class _Partial:
+    """Slot of a granule that is partly present or has two owners: bytes 0 .. prefix - 1
+    belong to the granule's record, bytes prefix .. present - 1 to {second_start,
+    second_tag}."""
+
+    def __init__(self, present, prefix, second_start=None, second_tag=None):
+        self.present = present
+        self.prefix = prefix
+        self.second_start = second_start
+        self.second_tag = second_tag
+
+
 class _Fragment:
     def __init__(self, start_offset, tag, tag_at_start, tag_before_start):
         self.start = start_offset // GRANULE
@@ -75,7 +102,8 @@ class _Fragment:
         self.tag_at_start = tag_at_start
         self.tag_before_start = tag_before_start
         self.next_offset = start_offset
-        self.overlap_windows = set()
+        self.carry_offset = start_offset
+        self.carry = bytearray()
 
 
 class _Context:
@@ -91,14 +119,34 @@ class _Context:
         self.present = [False] * GRANULES
         self.owner_start = [0] * GRANULES
         self.owner_tag = [0] * GRANULES
+        self.partial = {}
         self.payload = bytearray(MAX_LENGTH)
         self.fragment = None
         self.closed_at = None
 
-    def tag_of(self, granule):
-        if 0 <= granule < GRANULES and self.present[granule]:
+    def extent(self, granule):
+        """(bytes present, bytes of the record's owner) of a granule."""
+        slot = self.partial.get(granule)
+        if slot is not None:
+            return slot.present, slot.prefix
+        if self.present[granule]:
+            return GRANULE, GRANULE
+        return 0, 0
+
+    def first_byte_tag(self, granule):
+        if 0 <= granule < GRANULES and self.extent(granule)[0] > 0:
             return self.owner_tag[granule]
         return None
+
+    def last_byte_tag(self, granule):
+        if not 0 <= granule < GRANULES:
+            return None
+        present, prefix = self.extent(granule)
+        if present < GRANULE:
+            return None
+        if prefix < GRANULE:
+            return self.partial[granule].second_tag
+        return self.owner_tag[granule]
 
     def matches(self, key, v6):
         return self.key == key and self.v6 == bool(v6)
@@ -112,6 +160,7 @@ class LaneModel:
         self.slots = [None] * contexts
         self.records = []
         self.events = {name: 0 for name in EVENTS}
+        self.limit_conditions = []
         self._close_count = 0
 
     # TRIE
@@ -235,7 +284,8 @@ class LaneModel:
                     return
             start = offset // GRANULE
             context.fragment = _Fragment(offset, context.tags_used,
-                                         context.tag_of(start), context.tag_of(start - 1))
+                                         context.first_byte_tag(start),
+                                         context.last_byte_tag(start - 1))
             context.tags_used += 1
             self.events["fragment"] += 1
         else:
@@ -251,8 +301,20 @@ class LaneModel:
             self._close(context, DISCARD, STATUS_OVERSIZE)
             return
 
-        self._write(context, data, offset)
-        context.fragment.next_offset = offset + len(data)
+        # Bytes wait in the carry until they fill their 32-byte window or the fragment ends,
+        # as in the aligner, so a window that meets the slot limit writes none of them.
+        fragment = context.fragment
+        fragment.carry.extend(data)
+        fragment.next_offset = offset + len(data)
+        while fragment.carry:
+            window_end = (fragment.carry_offset // WINDOW + 1) * WINDOW
+            size = min(window_end - fragment.carry_offset, len(fragment.carry))
+            if fragment.carry_offset + size < window_end and not end:
+                break
+            if not self._window(context, fragment.carry_offset, bytes(fragment.carry[:size])):
+                return
+            del fragment.carry[:size]
+            fragment.carry_offset += size
 
         if end:
             if last_frag:
@@ -260,33 +322,103 @@ class LaneModel:
             context.fragment = None
             self._check_complete(context)
 
-    def _write(self, context, data, offset):
-        fragment = context.fragment
-        for position in range(0, len(data), GRANULE):
-            granule = (offset + position) // GRANULE
-            chunk = data[position:position + GRANULE]
-            if context.present[granule]:
-                window = granule * GRANULE // WINDOW
-                if window not in fragment.overlap_windows:
-                    fragment.overlap_windows.add(window)
-                    self.events["overlap"] += 1
-                if context.policy is None:
-                    context.policy = self.lookup(context.key, context.v6)
-                if not granule_takes(context.policy, context.owner_start[granule],
-                                     context.owner_tag[granule], fragment.start,
-                                     fragment.tag_at_start, fragment.tag_before_start):
-                    continue
+    def _window(self, context, offset, data):
+        """Writes one window of the open fragment, or closes the context when the window
+        meets the limit of the partial-granule slots. Returns False when it closed."""
+        end = offset + len(data)
+        cover = [(granule, min(GRANULE, end - granule * GRANULE))
+                 for granule in range(offset // GRANULE, (end - 1) // GRANULE + 1)]
+        overlap = any(context.extent(granule)[0] > 0 for granule, _ in cover)
+        if overlap:
+            self.events["overlap"] += 1
+
+        condition = self._meets_limit(context, cover)
+        if condition:
+            self.limit_conditions.append(condition)
+            self.events["frag_limit"] += 1
+            self._close(context, DISCARD, STATUS_FRAGLIMIT)
+            return False
+
+        if overlap and context.policy is None:
+            context.policy = self.lookup(context.key, context.v6)
+        for granule, covered in cover:
             base = granule * GRANULE
-            context.payload[base:base + len(chunk)] = chunk
-            context.present[granule] = True
+            self._write_granule(context, granule, data[base - offset:base - offset + covered])
+        return True
+
+    def _meets_limit(self, context, cover):
+        """Number of the slot limit condition that the window meets, or 0."""
+        fragment = context.fragment
+        for granule, covered in cover:
+            slot = context.partial.get(granule)
+            if slot is None:
+                if covered < GRANULE and len(context.partial) == PARTIAL_SLOTS:
+                    return 1
+                continue
+            if slot.prefix < slot.present:
+                if covered < slot.present:
+                    return 2
+                if covered > slot.present and fragment.start < slot.second_start:
+                    return 3
+        return 0
+
+    def _write_granule(self, context, granule, chunk):
+        fragment = context.fragment
+        covered = len(chunk)
+        present, prefix = context.extent(granule)
+        slot = context.partial.get(granule)
+        base = granule * GRANULE
+
+        # bytes taken
+        if present == 0:
+            take_prefix = True
+            take_second = False
+        else:
+            take_prefix = granule_takes(context.policy, context.owner_start[granule],
+                                        context.owner_tag[granule], fragment.start,
+                                        fragment.tag_at_start, fragment.tag_before_start)
+            take_second = prefix < present and second_takes(context.policy, slot.second_start,
+                                                            fragment.start)
+        taken = []
+        if take_prefix:
+            taken.extend(range(min(prefix, covered)))
+        if take_second:
+            taken.extend(range(prefix, min(present, covered)))
+        taken.extend(range(present, covered))
+        for index in taken:
+            context.payload[base + index] = chunk[index]
+
+        # new extent and owners
+        second = (slot.second_start, slot.second_tag) if slot is not None else (None, None)
+        new_present = max(present, covered)
+        if present == 0:
+            new_prefix = covered
+        elif take_prefix:
+            new_prefix = covered
+            if covered < present:
+                second = (context.owner_start[granule], context.owner_tag[granule])
+            elif prefix < present and not take_second:
+                raise AssertionError("a fragment took a granule's prefix but not its second owner")
+        else:
+            new_prefix = prefix
+            if (covered > present if prefix == present else take_second):
+                second = (fragment.start, fragment.tag)
+        if present == 0 or take_prefix:
             context.owner_start[granule] = fragment.start
             context.owner_tag[granule] = fragment.tag
+
+        if new_present < GRANULE or new_prefix < GRANULE:
+            context.partial[granule] = _Partial(new_present, new_prefix, *second)
+        else:
+            context.partial.pop(granule, None)
+        context.present[granule] = new_present == GRANULE
 
     def _check_complete(self, context):
         if context.length is None:
             return
-        needed = -(-context.length // GRANULE)
-        if all(context.present[:needed]):
+        # The granule of byte length - 1 is covered up to the length by the final fragment
+        # that set it, so only the whole granules below it are checked.
+        if all(context.present[:context.length // GRANULE]):
             self._close(context, CLOSED, STATUS_COMPLETE)
 
     # CONVENIENCE

@@ -1,10 +1,11 @@
 import sys
 
 import model.frag_model as frag_model
-from model.check_policies import FIXED_CASES, to_fragments, compare
-from model.frag_model import (LaneModel, TopModel, POLICIES, POLICY_FIRST, POLICY_LAST,
-                              POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX, STATUS_COMPLETE,
-                              STATUS_OVERSIZE, STATUS_TIMEOUT, STATUS_FRAGLIMIT)
+from model.check_policies import FIXED_CASES, to_fragments, compare, payload
+from model.frag_model import (LaneModel, TopModel, POLICIES, POLICY_NAMES, POLICY_FIRST,
+                              POLICY_LAST, POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX,
+                              STATUS_COMPLETE, STATUS_OVERSIZE, STATUS_TIMEOUT,
+                              STATUS_FRAGLIMIT)
 
 
 def fixed_case_differences():
@@ -101,6 +102,86 @@ def scenarios():
     return errors
 
 
+# FINAL FRAGMENTS ENDING INSIDE A GRANULE
+# Fragments are [start, end) with a final flag, sent in order as lane beats. The expected
+# record is given as byte ranges [first, stop) and the fragment that supplies each, or None
+# for a TIMEOUT record.
+PARTIAL_CASES = {
+    "a": (POLICY_FIRST, [(8, 12, True), (8, 14, True), (0, 8, False)],
+          [(0, 8, 2), (8, 12, 0), (12, 14, 1)]),
+    "b": (POLICY_FIRST, [(8, 12, True), (16, 24, True), (0, 8, False)], None),
+    "c": (POLICY_LAST, [(8, 14, True), (8, 12, True), (16, 24, True), (0, 8, False)], None),
+    "d": (POLICY_BSD, [(8, 12, True), (8, 15, True), (0, 8, False)],
+          [(0, 8, 2), (8, 12, 0), (12, 15, 1)]),
+    "e": (POLICY_FIRST, [(16, 17, True), (8, 15, True), (0, 17, True)],
+          [(0, 8, 2), (8, 15, 1), (15, 16, 2), (16, 17, 0)]),
+    # Linux anchor: fragment 1 owns byte 23, the last byte of the granule before fragment
+    # 2's start, while the record of that granule names fragment 0
+    "linux anchor": (POLICY_LINUX, [(8, 20, True), (16, 32, False), (24, 32, False),
+                                    (32, 40, True), (0, 8, False)],
+                     [(0, 8, 4), (8, 20, 0), (20, 32, 1), (32, 40, 3)]),
+}
+
+# Each set meets the slot limit condition given under every policy, at the fragment given,
+# and the fragments after it are late. Under first and BSD the fragment before meets it in
+# the set for condition 2. In the second set the window would free the slot of granule 1,
+# but granule 2 needs one when the window issues.
+LIMIT_CASES = [
+    (1, 2, [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)]),
+    (1, 2, [(8, 12, True), (40, 44, True), (0, 20, True)]),
+    (2, 3, [(8, 12, True), (8, 15, True), (8, 10, True), (8, 11, True), (0, 8, False)]),
+    (3, 4, [(8, 12, True), (8, 15, True), (24, 31, True), (24, 28, True), (0, 32, False),
+            (0, 8, False)]),
+]
+PARTIAL_RANGES = ([ranges for _, ranges, _ in PARTIAL_CASES.values()]
+                  + [ranges for _, _, ranges in LIMIT_CASES])
+
+
+def send_ranges(policy, ranges):
+    lane = LaneModel(default_policy=policy)
+    for number, (start, end, final) in enumerate(ranges):
+        lane.fragment(payload(number, end - start), start, hash=0x22, last_frag=final)
+    return lane
+
+
+def expected_bytes(ranges, sources):
+    data = bytearray()
+    for first, stop, number in sources:
+        start = ranges[number][0]
+        data += payload(number, ranges[number][1] - start)[first - start:stop - start]
+    return bytes(data)
+
+
+def partial_scenarios():
+    errors = []
+    for name, (policy, ranges, sources) in PARTIAL_CASES.items():
+        lane = send_ranges(policy, ranges)
+        lane.expire_open()
+        if sources is None:
+            wanted = [(STATUS_TIMEOUT, b"")]
+        else:
+            wanted = [(STATUS_COMPLETE, expected_bytes(ranges, sources))]
+        found = [(r.status, r.data) for r in lane.records]
+        if found != wanted or (sources and lane.records[0].length != len(wanted[0][1])):
+            errors.append(f"partial {name}")
+
+    for condition, closing, ranges in LIMIT_CASES:
+        for policy in POLICIES:
+            lane = send_ranges(policy, ranges)
+            counted = closing + 1
+            if condition == 2 and policy in (POLICY_FIRST, POLICY_BSD):
+                counted -= 1
+            good = ([r.status for r in lane.records] == [STATUS_FRAGLIMIT]
+                    and lane.limit_conditions == [condition]
+                    and lane.events["frag_limit"] == 1
+                    and lane.events["fragment"] == counted
+                    and lane.events["late"] == len(ranges) - counted)
+            lane.expire_open()
+            if not good or len(lane.records) != 1:
+                errors.append(f"limit {condition} {POLICY_NAMES[policy]}")
+    return errors
+
+
 def main():
     # --plant keeps the swapped table for the whole run, so the self-test must fail
     if "--plant" in sys.argv[1:]:
@@ -112,7 +193,7 @@ def main():
     print(f"fixed cases, planted BSD/Linux swap: {planted} differences")
     if clean or not planted:
         failed = True
-    errors = scenarios()
+    errors = scenarios() + partial_scenarios()
     for name in errors:
         print(f"scenario failed: {name}")
     failed = failed or bool(errors)

@@ -29,6 +29,7 @@ module aligner #(
   output logic [7:0]          win_start,
   output logic [7:0]          win_tag,
   output logic                win_first,
+  output logic                win_head,
   output logic                win_last,
   output logic                win_final,
   output logic [11:0]         win_end,
@@ -243,12 +244,14 @@ module aligner #(
       win_mask  <= spill_mask;
       win_data  <= rotated;
       win_first <= 1'b0;
+      win_head  <= 1'b0;
       win_last  <= 1'b1;
     end else begin
       win_index <= window;
       win_mask  <= beat_mask | {1'b0, carry_use};
       win_data  <= joined;
       win_first <= a_first || first_wait[a_ctx];
+      win_head  <= 1'b1;
       win_last  <= a_last && !second;
     end
   end

@@ -131,6 +131,8 @@ module apb_regs (
   logic        resend_set;
   logic        channel_busy;
   logic        channel_done;
+  logic        reset_waiting;
+  logic [1:0]  reset_wait;
 
   always_comb begin
     if (config_write) begin
@@ -154,6 +156,7 @@ module apb_regs (
     trie_start     = 1'b0;
     snapshot_start = 1'b0;
     resend_set     = 1'b0;
+    reset_waiting  = 1'b0;
     case (state)
       IDLE,
       WAIT_FREE: begin
@@ -163,6 +166,9 @@ module apb_regs (
             respond_data   = pwrite ? 32'd0 : read_data;
             register_write = pwrite;
             state_next     = FINISH;
+          end else if (clk_in_reset && reset_wait != 2'd3) begin
+            reset_waiting = 1'b1;
+            state_next    = WAIT_FREE;
           end else if (clk_in_reset) begin
             respond        = 1'b1;
             respond_error  = 1'b1;
@@ -213,6 +219,18 @@ module apb_regs (
       if (respond) begin
         apb_pslverr <= respond_error;
       end
+    end
+  end
+
+  // clk_in_reset shows the end of rst_n two to three cycles late, so an access that needs
+  // the clk side waits three cycles on it before it is answered with an error.
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      reset_wait <= '0;
+    end else if (reset_waiting) begin
+      reset_wait <= reset_wait + 2'd1;
+    end else begin
+      reset_wait <= '0;
     end
   end
 

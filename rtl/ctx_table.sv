@@ -13,6 +13,7 @@ module ctx_table #(
   input  logic                head_oversize,
   input  logic [31:0]         head_hash,
   input  logic                head_first,
+  input  logic                head_final,
   input  logic                head_v6,
   input  logic [63:0]         head_key,
   output logic                head_pop,
@@ -31,10 +32,14 @@ module ctx_table #(
   output logic [CTX_W-1:0]    clear_ctx,
   output logic [CONTEXTS-1:0] ctx_open,
   input  logic [CONTEXTS-1:0] ctx_busy,
+  input  logic [CONTEXTS-1:0] close_busy,   // windows not yet past the completion check
 
   input  logic                complete_req,
   input  logic [CTX_W-1:0]    complete_ctx,
   input  logic [11:0]         complete_length,
+
+  input  logic                limit_req,
+  input  logic [CTX_W-1:0]    limit_ctx,
 
   output logic [CONTEXTS-1:0] readout_ready,
   output logic [CONTEXTS-1:0] readout_short,
@@ -219,6 +224,37 @@ module ctx_table #(
     end
   end
 
+  // A window may close its context after later beats were taken, but only once a beat of the
+  // final fragment has been taken. A first or oversize beat waits while such windows of its
+  // context are in flight, so that it sees the close as if beats were taken in order.
+  logic [CONTEXTS-1:0] final_taken;
+  logic [CONTEXTS-1:0] close_in_flight;   // a cycle late, like in_flight
+  logic                flight_wait;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_flight
+    logic this_load;
+    logic this_alloc;
+    logic final_next;
+
+    assign this_load  = beat_load && beat_ctx == CTX_W'(c);
+    assign this_alloc = alloc && free_idx == CTX_W'(c);
+    assign final_next = (final_taken[c] && !this_alloc) || (this_load && head_final);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        final_taken[c]     <= 1'b0;
+        close_in_flight[c] <= 1'b0;
+      end else begin
+        final_taken[c]     <= final_next;
+        close_in_flight[c] <= final_next && (close_busy[c] || this_load);
+      end
+    end
+  end
+
+  // Built from flops only, so a completion in this cycle holds the beat for one more cycle,
+  // after which it is dropped as late.
+  assign flight_wait = (head_first || head_oversize) && |(full_hit & ctx_open & close_in_flight);
+
   assign join_tag = tag_next[hit_idx];
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_full
@@ -256,7 +292,7 @@ module ctx_table #(
   assign frag_limit     = head_first && |(join_hit & full_vec);
   assign close_oversize = (do_join || do_alloc) && !frag_limit && head_oversize;
   assign accept         = (do_join || do_alloc) && !frag_limit && !head_oversize;
-  assign act            = head_valid && !hold && (beat_ready || !accept);
+  assign act            = head_valid && !hold && !flight_wait && (beat_ready || !accept);
   assign target         = do_alloc ? free_idx : hit_idx;
 
   assign head_pop   = act;
@@ -296,16 +332,18 @@ module ctx_table #(
 
   assign tick = prescale == 4'hF;
 
-  // A completion or a close by the beat on the same context wins over the timeout.
+  // A completion or a close by the beat or window on the same context wins over the timeout.
   assign timeout_close = (|expire_vec)
                       && !(complete_req && complete_ctx == expire_idx)
-                      && !(act && (close_oversize || frag_limit) && target == expire_idx);
+                      && !(act && (close_oversize || frag_limit) && target == expire_idx)
+                      && !(limit_req && limit_ctx == expire_idx);
 
   // CONTEXT STATE
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     logic this_alloc;
     logic this_first;
     logic this_close_beat;
+    logic this_close_window;
     logic this_complete;
     logic this_timeout;
     logic this_release;
@@ -321,6 +359,9 @@ module ctx_table #(
     assign this_timeout    = timeout_close && expire_idx == CTX_W'(c);
     assign this_release    = !ctx_busy[c]
                           && ((state[c] == CLOSED && readout_over[c]) || (state[c] == DISCARD && expired[c]));
+
+    // a window that meets the slot limit closes the context as the fragment limit does
+    assign this_close_window = limit_req && limit_ctx == CTX_W'(c);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -342,6 +383,10 @@ module ctx_table #(
         end else if (this_close_beat) begin
           state[c]         <= CLOSED;
           status[c]        <= frag_limit ? FRAGLIMIT : OVERSIZE;
+          discard_after[c] <= 1'b1;
+        end else if (this_close_window) begin
+          state[c]         <= CLOSED;
+          status[c]        <= FRAGLIMIT;
           discard_after[c] <= 1'b1;
         end else if (this_timeout) begin
           state[c]  <= CLOSED;
@@ -427,7 +472,7 @@ module ctx_table #(
   assign evt_fragment   = act && head_first && (do_alloc || (do_join && !frag_limit));
   assign evt_collision  = head_valid && do_collision;
   assign evt_no_context = head_valid && do_no_context;
-  assign evt_late       = head_valid && do_late;
+  assign evt_late       = head_valid && do_late && !flight_wait;
   assign evt_oversize   = act && close_oversize;
   assign evt_timeout    = timeout_close;
   assign evt_frag_limit = act && frag_limit;

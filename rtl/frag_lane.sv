@@ -138,9 +138,13 @@ module frag_lane #(
   logic [CTX_W-1:0]    clear_ctx;
   logic [CONTEXTS-1:0] ctx_open;
   logic [CONTEXTS-1:0] ctx_busy;
+  logic [CONTEXTS-1:0] close_busy;
+  logic [CONTEXTS-1:0] check_busy;
   logic                complete_req;
   logic [CTX_W-1:0]    complete_ctx;
   logic [11:0]         complete_length;
+  logic                limit_req;
+  logic [CTX_W-1:0]    limit_ctx;
   logic [CONTEXTS-1:0] readout_ready;
   logic [CONTEXTS-1:0] readout_short;
   logic [CTX_W-1:0]    readout_select;
@@ -173,6 +177,7 @@ module frag_lane #(
     .head_oversize   (head_oversize),
     .head_hash       (head_hash),
     .head_first      (head_first),
+    .head_final      (head_final),
     .head_v6         (head_v6),
     .head_key        (head_key),
     .head_pop        (head_pop),
@@ -189,9 +194,12 @@ module frag_lane #(
     .clear_ctx       (clear_ctx),
     .ctx_open        (ctx_open),
     .ctx_busy        (ctx_busy),
+    .close_busy      (close_busy),
     .complete_req    (complete_req),
     .complete_ctx    (complete_ctx),
     .complete_length (complete_length),
+    .limit_req       (limit_req),
+    .limit_ctx       (limit_ctx),
     .readout_ready   (readout_ready),
     .readout_short   (readout_short),
     .readout_select  (readout_select),
@@ -224,6 +232,7 @@ module frag_lane #(
   logic [7:0]          win_start;
   logic [7:0]          win_tag;
   logic                win_first;
+  logic                win_head;
   logic                win_last;
   logic                win_final;
   logic [11:0]         win_end;
@@ -254,6 +263,7 @@ module frag_lane #(
     .win_start    (win_start),
     .win_tag      (win_tag),
     .win_first    (win_first),
+    .win_head     (win_head),
     .win_last     (win_last),
     .win_final    (win_final),
     .win_end      (win_end),
@@ -261,11 +271,28 @@ module frag_lane #(
   );
 
   // GRANULE MAP
-  logic       issue_ready;
-  logic       issue_load;
-  logic [3:0] issue_present;
-  logic       issue_prev_present;
-  logic       overlap_pulse;
+  logic             issue_ready;
+  logic             issue_load;
+  logic [3:0]       issue_present;
+  logic             issue_prev_whole;
+  logic             issue_prev_second;
+  logic [7:0]       issue_prev_tag;
+  logic [1:0]       issue_slot_update;
+  logic [1:0]       issue_slot_hit;
+  logic [1:0][1:0]  issue_slot_position;
+  logic [1:0][2:0]  issue_slot_present;
+  logic [1:0][2:0]  issue_slot_owned;
+  logic [1:0][2:0]  issue_slot_last;
+  logic [1:0]       issue_slot_before;
+  logic [1:0]       slot_write;
+  logic [CTX_W-1:0] slot_write_ctx;
+  logic [1:0]       slot_take;
+  logic [1:0]       slot_second;
+  logic [1:0][2:0]  slot_last;
+  logic [15:0]      slot_record;
+  logic [15:0]      slot_owner;
+  logic             overlap_pulse;
+  logic             window_late_pulse;
 
   granule_map #(.CONTEXTS(CONTEXTS)) u_granule_map (
     .clk                (clk),
@@ -279,17 +306,40 @@ module frag_lane #(
     .win_ctx            (win_ctx),
     .win_index          (win_index),
     .win_mask           (win_mask),
+    .win_start          (win_start),
+    .win_first          (win_first),
+    .win_head           (win_head),
     .win_last           (win_last),
     .win_final          (win_final),
     .win_end            (win_end),
     .issue_ready        (issue_ready),
     .issue_load         (issue_load),
     .issue_present      (issue_present),
-    .issue_prev_present (issue_prev_present),
+    .issue_prev_whole   (issue_prev_whole),
+    .issue_prev_second  (issue_prev_second),
+    .issue_prev_tag     (issue_prev_tag),
+    .issue_slot_update  (issue_slot_update),
+    .issue_slot_hit     (issue_slot_hit),
+    .issue_slot_position (issue_slot_position),
+    .issue_slot_present (issue_slot_present),
+    .issue_slot_owned   (issue_slot_owned),
+    .issue_slot_last    (issue_slot_last),
+    .issue_slot_before  (issue_slot_before),
+    .slot_write         (slot_write),
+    .slot_write_ctx     (slot_write_ctx),
+    .slot_take          (slot_take),
+    .slot_second        (slot_second),
+    .slot_last          (slot_last),
+    .slot_record        (slot_record),
+    .slot_owner         (slot_owner),
     .complete_req       (complete_req),
     .complete_ctx       (complete_ctx),
     .complete_length    (complete_length),
-    .evt_overlap        (overlap_pulse)
+    .limit_req          (limit_req),
+    .limit_ctx          (limit_ctx),
+    .check_ctx_busy     (check_busy),
+    .evt_overlap        (overlap_pulse),
+    .evt_late           (window_late_pulse)
   );
 
   // OWNERSHIP
@@ -304,7 +354,7 @@ module frag_lane #(
   logic [3:0]          pay_write_next;
   logic                pay_pair;
   logic [1:0]          pay_use_last;
-  logic [3:0]          pay_take;
+  logic [31:0]         pay_take;
   logic [3:0]          pay_write;
   logic [ROW_W-1:0]    pay_write_row;
   logic [CONTEXTS-1:0] own_busy;
@@ -321,7 +371,16 @@ module frag_lane #(
     .issue_index        (win_index),
     .issue_mask         (win_mask),
     .issue_present      (issue_present),
-    .issue_prev_present (issue_prev_present),
+    .issue_prev_whole   (issue_prev_whole),
+    .issue_prev_second  (issue_prev_second),
+    .issue_prev_tag     (issue_prev_tag),
+    .issue_slot_update  (issue_slot_update),
+    .issue_slot_hit     (issue_slot_hit),
+    .issue_slot_position (issue_slot_position),
+    .issue_slot_present (issue_slot_present),
+    .issue_slot_owned   (issue_slot_owned),
+    .issue_slot_last    (issue_slot_last),
+    .issue_slot_before  (issue_slot_before),
     .issue_start        (win_start),
     .issue_tag          (win_tag),
     .issue_first        (win_first),
@@ -341,10 +400,21 @@ module frag_lane #(
     .pay_take           (pay_take),
     .pay_write          (pay_write),
     .pay_write_row      (pay_write_row),
+    .slot_write         (slot_write),
+    .slot_write_ctx     (slot_write_ctx),
+    .slot_take          (slot_take),
+    .slot_second        (slot_second),
+    .slot_last          (slot_last),
+    .slot_record        (slot_record),
+    .slot_owner         (slot_owner),
     .busy               (own_busy)
   );
 
   assign ctx_busy = aligner_busy | own_busy;
+
+  // Closes are decided at window issue and by the completion check after it, so a held
+  // beat need not wait for windows in the ownership unit.
+  assign close_busy = aligner_busy | check_busy;
 
   // PAYLOAD
   logic [1:0]       readout_request;
@@ -424,6 +494,32 @@ module frag_lane #(
     .evt_complete    (complete_pulse)
   );
 
+  // EVENT MERGE
+  // The context table and the granule map can each report a late beat or a fragment limit
+  // in the same cycle. The second of a pair is sent in a later cycle. The granule map
+  // reports at most the few beats that the aligner held at a close, so the counts stay small.
+  logic       late_any;
+  logic       limit_any;
+  logic [2:0] late_owed;
+  logic [2:0] limit_owed;
+  logic [3:0] late_sum;
+  logic [3:0] limit_sum;
+
+  assign late_sum  = 4'(late_pulse) + 4'(window_late_pulse) + 4'(late_owed);
+  assign limit_sum = 4'(frag_limit_pulse) + 4'(limit_req) + 4'(limit_owed);
+  assign late_any  = late_sum != 4'd0;
+  assign limit_any = limit_sum != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!lane_rst_n) begin
+      late_owed  <= 3'd0;
+      limit_owed <= 3'd0;
+    end else begin
+      late_owed  <= late_any ? 3'(late_sum - 4'd1) : 3'd0;
+      limit_owed <= limit_any ? 3'(limit_sum - 4'd1) : 3'd0;
+    end
+  end
+
   // EVENT REGISTERS
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
@@ -442,10 +538,10 @@ module frag_lane #(
       evt_overlap    <= overlap_pulse;
       evt_collision  <= collision_pulse;
       evt_no_context <= no_context_pulse;
-      evt_late       <= late_pulse;
+      evt_late       <= late_any;
       evt_oversize   <= oversize_pulse;
       evt_timeout    <= timeout_pulse;
-      evt_frag_limit <= frag_limit_pulse;
+      evt_frag_limit <= limit_any;
     end
   end
 

@@ -1,4 +1,4 @@
-// Granule presence map per context and completion check.
+// Granule presence map and partial granule slots per context, window issue and completion check.
 module granule_map #(
   parameter int CONTEXTS = 8,
   localparam int CTX_W = $clog2(CONTEXTS)
@@ -16,6 +16,9 @@ module granule_map #(
   input  logic [CTX_W-1:0]    win_ctx,
   input  logic [5:0]          win_index,
   input  logic [3:0]          win_mask,
+  input  logic [7:0]          win_start,
+  input  logic                win_first,
+  input  logic                win_head,
   input  logic                win_last,
   input  logic                win_final,
   input  logic [11:0]         win_end,
@@ -23,42 +26,224 @@ module granule_map #(
   input  logic                issue_ready,
   output logic                issue_load,
   output logic [3:0]          issue_present,
-  output logic                issue_prev_present,
+  output logic                issue_prev_whole,
+  output logic                issue_prev_second,
+  output logic [7:0]          issue_prev_tag,
+  output logic [1:0]          issue_slot_update,
+  output logic [1:0]          issue_slot_hit,
+  output logic [1:0][1:0]     issue_slot_position,
+  output logic [1:0][2:0]     issue_slot_present,
+  output logic [1:0][2:0]     issue_slot_owned,
+  output logic [1:0][2:0]     issue_slot_last,
+  output logic [1:0]          issue_slot_before,
+
+  input  logic [1:0]          slot_write,
+  input  logic [CTX_W-1:0]    slot_write_ctx,
+  input  logic [1:0]          slot_take,
+  input  logic [1:0]          slot_second,
+  input  logic [1:0][2:0]     slot_last,
+  input  logic [15:0]         slot_record,
+  input  logic [15:0]         slot_owner,
 
   output logic                complete_req,
   output logic [CTX_W-1:0]    complete_ctx,
   output logic [11:0]         complete_length,
 
-  output logic                evt_overlap
+  output logic                limit_req,
+  output logic [CTX_W-1:0]    limit_ctx,
+  output logic [CONTEXTS-1:0] check_ctx_busy,
+
+  output logic                evt_overlap,
+  output logic                evt_late
 );
 
-  logic [255:0] present     [CONTEXTS];
-  logic         final_seen  [CONTEXTS];
-  logic [11:0]  length      [CONTEXTS];
+  // A granule's map bit says that all eight of its bytes are present. A slot describes a
+  // granule that is partly present (bytes 0 to P), or whose bytes 0 to Q belong to the
+  // record's owner and bytes Q + 1 to P to a second owner {start, tag}. P and Q are byte
+  // indices, so 7 means the whole granule.
+  logic [255:0] present      [CONTEXTS];
+  logic         final_seen   [CONTEXTS];
+  logic [11:0]  length       [CONTEXTS];
+  logic         limit_closed [CONTEXTS];
+
+  logic         slot_valid   [CONTEXTS][2];
+  logic         slot_pending [CONTEXTS][2];
+  logic [7:0]   slot_granule [CONTEXTS][2];
+  logic [2:0]   slot_present [CONTEXTS][2];
+  logic [2:0]   slot_owned   [CONTEXTS][2];
+  logic [7:0]   slot_start   [CONTEXTS][2];
+  logic [7:0]   slot_tag     [CONTEXTS][2];
 
   // WINDOW LOOKUP
   logic [255:0] row;
+  logic [3:0]   row_window;
+  logic         row_before;
   logic         check_busy;
   logic         open;
 
   assign row  = present[win_ctx];
   assign open = ctx_open[win_ctx];
 
-  assign issue_present      = row[4*win_index +: 4];
-  assign issue_prev_present = (win_index != 6'd0) ? row[4*win_index - 1] : 1'b0;
+  assign row_window = row[4*win_index +: 4];
+  assign row_before = (win_index != 6'd0) ? row[4*win_index - 1] : 1'b0;
 
+  // The granule before the fragment start, read only on its first window.
+  logic [7:0] before_start;
+
+  assign before_start     = win_start - 8'd1;
+  assign issue_prev_whole = (win_start[1:0] != 2'd0) ? row_window[win_start[1:0] - 2'd1] : row_before;
+
+  // A final fragment ends inside its last granule.
+  logic       partial;
+  logic [1:0] partial_position;
+  logic [2:0] partial_last;
+
+  assign partial          = win_last && win_final && win_end[2:0] != 3'd0;
+  assign partial_position = win_end[4:3];
+  assign partial_last     = win_end[2:0] - 3'd1;
+
+  // SLOT LOOKUP
+  logic [1:0] in_window;
+  logic [1:0] hit;
+  logic [1:0] hit_partial;
+  logic [1:0] at_before;
+  logic [1:0] busy_slot;
+  logic [1:0] limit_slot;
+  logic [3:0] slot_map;
+
+  for (genvar i = 0; i < 2; i++) begin : g_lookup
+    logic       valid;
+    logic [7:0] granule;
+    logic [2:0] present_last;
+    logic [2:0] owned_last;
+    logic [7:0] second_start;
+    logic [2:0] end_last;
+    logic       split;
+
+    assign valid        = slot_valid[win_ctx][i];
+    assign granule      = slot_granule[win_ctx][i];
+    assign present_last = slot_present[win_ctx][i];
+    assign owned_last   = slot_owned[win_ctx][i];
+    assign second_start = slot_start[win_ctx][i];
+
+    assign in_window[i]   = valid && granule[7:2] == win_index;
+    assign hit[i]         = in_window[i] && win_mask[granule[1:0]];
+    assign hit_partial[i] = hit[i] && partial && granule[1:0] == partial_position;
+    assign at_before[i]   = valid && win_first && win_start != 8'd0 && granule == before_start;
+    assign busy_slot[i]   = slot_pending[win_ctx][i] && (hit[i] || at_before[i]);
+
+    assign end_last = hit_partial[i] ? partial_last : 3'd7;
+    assign split    = owned_last < present_last;
+
+    // A window that ends inside the second owner's bytes, or that passes them from an
+    // earlier start, would need a third owner.
+    assign limit_slot[i] = hit[i] && split
+                        && (end_last < present_last || (end_last > present_last && win_start < second_start));
+
+    assign issue_slot_present[i] = present_last;
+    assign issue_slot_owned[i]   = owned_last;
+    assign issue_slot_before[i]  = second_start <= win_start;
+  end
+
+  // A granule with a slot holds bytes even where its map bit is 0, so its records and
+  // payload word are read and kept also when the window does not cover it.
+  for (genvar k = 0; k < 4; k++) begin : g_slot_map
+    assign slot_map[k] = (in_window[0] && slot_granule[win_ctx][0][1:0] == 2'(k))
+                      || (in_window[1] && slot_granule[win_ctx][1][1:0] == 2'(k));
+  end
+
+  assign issue_present     = row_window | slot_map;
+  assign issue_prev_second = |at_before;
+  assign issue_prev_tag    = at_before[1] ? slot_tag[win_ctx][1] : slot_tag[win_ctx][0];
+
+  // A partial granule without a slot takes a free one.
+  logic       need_slot;
+  logic [1:0] alloc_slot;
+  logic       decide_wait;
+  logic       decide_limit;
+
+  assign need_slot  = partial && !(|hit_partial);
+  assign alloc_slot = !need_slot ? 2'b00 : (slot_valid[win_ctx][0] ? 2'b10 : 2'b01);
+
+  assign decide_wait  = |busy_slot || (need_slot && (slot_pending[win_ctx][0] || slot_pending[win_ctx][1]));
+  assign decide_limit = |limit_slot || (need_slot && slot_valid[win_ctx][0] && slot_valid[win_ctx][1]);
+
+  // SLOT CHECK
+  // A window that meets a slot, or ends inside a granule of a context that holds one,
+  // spends a cycle here and issues with the slot decision from flops, which keeps the slot
+  // lookup out of the issue enables. The decision stays true for that cycle, since it is
+  // taken only when no slot that it reads is pending. A context without slots gives slot 0
+  // straight away, as at the end of an ordinary datagram.
+  logic       any_slot;
+  logic       fresh_slot;
+  logic       touch;
+  logic       slot_checked;
+  logic       checked_limit;
+  logic [1:0] checked_hit;
+  logic [1:0] checked_alloc;
+  logic [1:0] take_slot;
+  logic       slot_wait;
+  logic       limit;
+
+  assign any_slot   = slot_valid[win_ctx][0] || slot_valid[win_ctx][1];
+  assign fresh_slot = partial && !any_slot;
+  assign touch      = (partial && any_slot) || |in_window || |at_before;
+  assign slot_wait  = touch && !slot_checked;
+  assign limit      = slot_checked && checked_limit;
+  assign take_slot  = slot_checked ? checked_alloc : {1'b0, fresh_slot};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_checked <= 1'b0;
+    end else if (win_take) begin
+      slot_checked <= 1'b0;
+    end else if (win_valid && touch && !decide_wait) begin
+      slot_checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_checked) begin
+      checked_limit <= decide_limit;
+      checked_hit   <= hit;
+      checked_alloc <= alloc_slot;
+    end
+  end
+
+  assign issue_slot_hit    = slot_checked ? checked_hit : 2'b00;
+  assign issue_slot_update = issue_slot_hit | take_slot;
+
+  for (genvar i = 0; i < 2; i++) begin : g_issue_slot
+    assign issue_slot_position[i] = take_slot[i] ? partial_position : slot_granule[win_ctx][i][1:0];
+    assign issue_slot_last[i]     = (take_slot[i] || hit_partial[i]) ? partial_last : 3'd7;
+  end
+
+  // WINDOW ISSUE
   // A window waits while a completion check of its own context is in flight, so none slips
-  // into a context that is closing. Windows of other contexts pass.
-  assign win_take   = win_valid && !check_busy && (!open || issue_ready);
-  assign issue_load = win_valid && !check_busy && open && issue_ready;
+  // into a context that is closing, and while a window ahead of it will still change a slot
+  // that it reads. Windows of other contexts pass. A window that meets the slot limit closes
+  // its context and writes nothing.
+  logic go_ahead;
 
-  assign evt_overlap = issue_load && |(win_mask & issue_present);
+  assign go_ahead    = win_valid && !check_busy && !slot_wait && open;
+  assign win_take    = win_valid && !check_busy && (!open || (!slot_wait && (limit || issue_ready)));
+  assign issue_load  = go_ahead && !limit && issue_ready;
+  assign limit_req   = go_ahead && limit;
+  assign limit_ctx   = win_ctx;
+
+  assign evt_overlap = (issue_load || limit_req) && |(win_mask & issue_present);
+
+  // The beats taken behind a window that met the limit are dropped here, one late event for
+  // each, as if they had come after the close.
+  assign evt_late = win_valid && !check_busy && !open && win_head && !win_first && limit_closed[win_ctx];
 
   // MAP UPDATE
+  // The granule where a final fragment ends becomes whole only when it was whole already.
   logic [255:0] set_bits;
 
   for (genvar i = 0; i < 256; i++) begin : g_set
-    assign set_bits[i] = win_index == 6'(i / 4) && win_mask[i % 4];
+    assign set_bits[i] = win_index == 6'(i / 4) && win_mask[i % 4]
+                      && !(partial && partial_position == 2'(i % 4));
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
@@ -85,11 +270,18 @@ module granule_map #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        final_seen[c] <= 1'b0;
+        final_seen[c]   <= 1'b0;
+        limit_closed[c] <= 1'b0;
       end else if (this_clear) begin
-        final_seen[c] <= 1'b0;
-      end else if (this_issue && win_last && win_final) begin
-        final_seen[c] <= 1'b1;
+        final_seen[c]   <= 1'b0;
+        limit_closed[c] <= 1'b0;
+      end else begin
+        if (this_issue && win_last && win_final) begin
+          final_seen[c] <= 1'b1;
+        end
+        if (limit_req && win_ctx == CTX_W'(c)) begin
+          limit_closed[c] <= 1'b1;
+        end
       end
     end
 
@@ -100,7 +292,129 @@ module granule_map #(
     end
   end
 
+  // SLOT UPDATE
+  // A slot is taken at the issue of the window that ends inside its granule and is settled
+  // a cycle after that window's decision, which tells whether the record's owner kept or
+  // lost its bytes. It is freed once the granule is whole with one owner.
+  logic [2:0] new_present [2];
+  logic [2:0] new_owned   [2];
+  logic [1:0] new_valid;
+  logic [1:0] new_second;
+  logic [7:0] second_start [2];
+  logic [7:0] second_tag   [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_settle
+    logic [2:0] old_present;
+    logic [2:0] old_owned;
+
+    assign old_present = slot_present[slot_write_ctx][i];
+    assign old_owned   = slot_owned[slot_write_ctx][i];
+
+    assign new_present[i] = (slot_last[i] > old_present) ? slot_last[i] : old_present;
+    assign new_owned[i]   = slot_take[i] ? slot_last[i] : old_owned;
+    assign new_valid[i]   = !(new_present[i] == 3'd7 && new_owned[i] == 3'd7);
+
+    // A second owner is written only when it changes: the old record's owner when the new
+    // fragment takes the prefix, otherwise the new fragment.
+    assign new_second[i] = slot_take[i] || slot_second[i];
+    assign {second_start[i], second_tag[i]} = slot_take[i] ? slot_record : slot_owner;
+  end
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_slot_ctx
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      logic this_clear;
+      logic this_alloc;
+      logic this_hit;
+      logic this_settle;
+      logic granule_clk;
+      logic state_clk;
+      logic second_clk;
+
+      assign this_clear  = clear && clear_ctx == CTX_W'(c);
+      assign this_alloc  = issue_load && win_ctx == CTX_W'(c) && take_slot[i];
+      assign this_hit    = issue_load && win_ctx == CTX_W'(c) && slot_checked && checked_hit[i];
+      assign this_settle = slot_write[i] && slot_write_ctx == CTX_W'(c);
+
+      logic       valid_q;
+      logic       pending_q;
+      logic [7:0] granule_q;
+      logic [2:0] present_q;
+      logic [2:0] owned_q;
+      logic [7:0] start_q;
+      logic [7:0] tag_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q   <= 1'b0;
+          pending_q <= 1'b0;
+        end else if (this_clear) begin
+          valid_q   <= 1'b0;
+          pending_q <= 1'b0;
+        end else if (this_alloc || this_hit) begin
+          valid_q   <= 1'b1;
+          pending_q <= 1'b1;
+        end else if (this_settle) begin
+          valid_q   <= new_valid[i];
+          pending_q <= 1'b0;
+        end
+      end
+
+      clock_gate u_granule_gate (
+        .clk         (clk),
+        .enable      (this_alloc),
+        .test_enable (scan_en),
+        .gated_clk   (granule_clk)
+      );
+
+      clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (this_alloc || this_settle),
+        .test_enable (scan_en),
+        .gated_clk   (state_clk)
+      );
+
+      clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (this_settle && new_second[i]),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+      );
+
+      always_ff @(posedge granule_clk) begin
+        granule_q <= {win_index, partial_position};
+      end
+
+      // Settling and taking a slot never fall in one cycle, so the early settle strobe
+      // selects the data. A granule that was whole keeps its record's owner on all eight
+      // bytes until the decision settles it.
+      always_ff @(posedge state_clk) begin
+        if (this_settle) begin
+          present_q <= new_present[i];
+          owned_q   <= new_owned[i];
+        end else begin
+          present_q <= row_window[partial_position] ? 3'd7 : partial_last;
+          owned_q   <= 3'd7;
+        end
+      end
+
+      always_ff @(posedge second_clk) begin
+        start_q <= second_start[i];
+        tag_q   <= second_tag[i];
+      end
+
+      assign slot_valid[c][i]   = valid_q;
+      assign slot_pending[c][i] = pending_q;
+      assign slot_granule[c][i] = granule_q;
+      assign slot_present[c][i] = present_q;
+      assign slot_owned[c][i]   = owned_q;
+      assign slot_start[c][i]   = start_q;
+      assign slot_tag[c][i]     = tag_q;
+    end
+  end
+
   // COMPLETION CHECK
+  // The granule that holds the last byte is not checked: the final fragment that set the
+  // length holds every byte of it below the length.
   logic             check_valid;
   logic [CTX_W-1:0] check_ctx;
   logic             result_valid;
@@ -112,7 +426,7 @@ module granule_map #(
 
   assign check_row    = present[check_ctx];
   assign check_length = length[check_ctx];
-  assign granules     = 9'((13'(check_length) + 13'd7) >> 3);
+  assign granules     = 9'(check_length >> 3);
 
   for (genvar i = 0; i < 256; i++) begin : g_need
     assign needed[i] = 9'(i) < granules;
@@ -149,5 +463,9 @@ module granule_map #(
 
   assign check_busy   = (check_valid && check_ctx == win_ctx) || (result_valid && complete_ctx == win_ctx);
   assign complete_req = result_valid && &group_full;
+
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_check_busy
+    assign check_ctx_busy[c] = (check_valid && check_ctx == CTX_W'(c)) || (result_valid && complete_ctx == CTX_W'(c));
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// Payload banks and the byte merge of winning granules.
+// Payload banks and the byte merge of winning bytes.
 module merge #(
   parameter int CONTEXTS = 8,
   localparam int CTX_W = $clog2(CONTEXTS),
@@ -17,7 +17,7 @@ module merge #(
   input  logic [3:0]       pay_write_next,
   input  logic             pay_pair,
   input  logic [1:0]       pay_use_last,
-  input  logic [3:0]       pay_take,
+  input  logic [31:0]      pay_take,
   input  logic [3:0]       pay_write,
   input  logic [ROW_W-1:0] pay_write_row,
 
@@ -84,8 +84,8 @@ module merge #(
 
     assign old_data = pay_use_last[x] ? last_data[2*pay_pair + x] : bank_read[2*pay_pair + x];
 
-    for (genvar g = 0; g < 2; g++) begin : g_granule
-      assign merged[x][64*g +: 64] = pay_take[2*x + g] ? m1_data[x][64*g +: 64] : old_data[64*g +: 64];
+    for (genvar b = 0; b < 16; b++) begin : g_byte
+      assign merged[x][8*b +: 8] = pay_take[16*x + b] ? m1_data[x][8*b +: 8] : old_data[8*b +: 8];
     end
   end
 

@@ -17,7 +17,16 @@ module own_unit #(
   input  logic [5:0]          issue_index,
   input  logic [3:0]          issue_mask,
   input  logic [3:0]          issue_present,
-  input  logic                issue_prev_present,
+  input  logic                issue_prev_whole,
+  input  logic                issue_prev_second,
+  input  logic [7:0]          issue_prev_tag,
+  input  logic [1:0]          issue_slot_update,
+  input  logic [1:0]          issue_slot_hit,
+  input  logic [1:0][1:0]     issue_slot_position,
+  input  logic [1:0][2:0]     issue_slot_present,
+  input  logic [1:0][2:0]     issue_slot_owned,
+  input  logic [1:0][2:0]     issue_slot_last,
+  input  logic [1:0]          issue_slot_before,
   input  logic [7:0]          issue_start,
   input  logic [7:0]          issue_tag,
   input  logic                issue_first,
@@ -36,9 +45,17 @@ module own_unit #(
   output logic [3:0]          pay_write_next,
   output logic                pay_pair,
   output logic [1:0]          pay_use_last,
-  output logic [3:0]          pay_take,
+  output logic [31:0]         pay_take,
   output logic [3:0]          pay_write,
   output logic [ROW_W-1:0]    pay_write_row,
+
+  output logic [1:0]          slot_write,
+  output logic [CTX_W-1:0]    slot_write_ctx,
+  output logic [1:0]          slot_take,
+  output logic [1:0]          slot_second,
+  output logic [1:0][2:0]     slot_last,
+  output logic [15:0]         slot_record,
+  output logic [15:0]         slot_owner,
 
   output logic [CONTEXTS-1:0] busy
 );
@@ -81,7 +98,16 @@ module own_unit #(
   logic [5:0]       m0_index;
   logic [3:0]       m0_mask;
   logic [3:0]       m0_present;
-  logic             m0_prev_present;
+  logic             m0_prev_whole;
+  logic             m0_prev_second;
+  logic [7:0]       m0_prev_tag;
+  logic [1:0]       m0_slot_update;
+  logic [1:0]       m0_slot_hit;
+  logic [1:0][1:0]  m0_slot_position;
+  logic [1:0][2:0]  m0_slot_present;
+  logic [1:0][2:0]  m0_slot_owned;
+  logic [1:0][2:0]  m0_slot_last;
+  logic [1:0]       m0_slot_before;
   logic [7:0]       m0_start;
   logic [7:0]       m0_tag;
   logic             m0_first;
@@ -99,14 +125,23 @@ module own_unit #(
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      m0_ctx          <= issue_ctx;
-      m0_index        <= issue_index;
-      m0_mask         <= issue_mask;
-      m0_present      <= issue_present;
-      m0_prev_present <= issue_prev_present;
-      m0_start        <= issue_start;
-      m0_tag          <= issue_tag;
-      m0_first        <= issue_first;
+      m0_ctx           <= issue_ctx;
+      m0_index         <= issue_index;
+      m0_mask          <= issue_mask;
+      m0_present       <= issue_present;
+      m0_prev_whole    <= issue_prev_whole;
+      m0_prev_second   <= issue_prev_second;
+      m0_prev_tag      <= issue_prev_tag;
+      m0_slot_update   <= issue_slot_update;
+      m0_slot_hit      <= issue_slot_hit;
+      m0_slot_position <= issue_slot_position;
+      m0_slot_present  <= issue_slot_present;
+      m0_slot_owned    <= issue_slot_owned;
+      m0_slot_last     <= issue_slot_last;
+      m0_slot_before   <= issue_slot_before;
+      m0_start         <= issue_start;
+      m0_tag           <= issue_tag;
+      m0_first         <= issue_first;
     end
   end
 
@@ -119,7 +154,15 @@ module own_unit #(
   logic [ROW_W-1:0] m1_row;
   logic [3:0]       m1_mask;
   logic [3:0]       m1_present;
-  logic             m1_prev_present;
+  logic             m1_prev_whole;
+  logic             m1_prev_second;
+  logic             m1_prev_held;
+  logic [1:0]       m1_slot_update;
+  logic [1:0][1:0]  m1_slot_position;
+  logic [1:0][2:0]  m1_slot_last;
+  logic [1:0]       m1_slot_second;
+  logic [31:0]      m1_prefix_bytes;
+  logic [31:0]      m1_fixed_bytes;
   logic [7:0]       m1_start;
   logic [7:0]       m1_tag;
   logic             m1_first;
@@ -168,7 +211,7 @@ module own_unit #(
   assign prev_half  = 5'((m0_index - 6'd1) >> 1);
   assign prev_row   = {m0_ctx, prev_half};
   assign need_main  = |m0_present;
-  assign need_prev  = m0_first && m0_start[1:0] == 2'd0 && m0_prev_present;
+  assign need_prev  = m0_first && m0_start[1:0] == 2'd0 && m0_prev_whole && !m0_prev_second;
   assign overlap    = |(m0_mask & m0_present);
   assign policy_ok  = !overlap || policy_valid[m0_ctx];
 
@@ -234,6 +277,65 @@ module own_unit #(
   assign walk_cancel = walk_busy && ((walk_demand && m0_ctx != walk_done_ctx)
                                   || (clear && clear_ctx == walk_done_ctx));
 
+  // BYTE MASKS
+  // The bytes of each granule are split by owner before the decision: the record owner's
+  // prefix, which the new fragment takes only where the policy lets it, and the bytes that
+  // it takes whatever the record says (new bytes, and a second owner's bytes that the
+  // policy gives up). The decision stage then needs one AND-OR per byte.
+  logic [1:0]  take_second;
+  logic [1:0]  slot_second_m0;
+  logic [31:0] prefix_bytes;
+  logic [31:0] fixed_bytes;
+
+  logic [2:0] m0_policy;
+
+  assign m0_policy = policy[m0_ctx];
+
+  for (genvar i = 0; i < 2; i++) begin : g_second
+    assign take_second[i] = m0_policy == LAST || m0_policy == BSD || m0_policy == LINUX
+                         || (m0_policy == BSD_RIGHT && m0_slot_before[i]);
+
+    // the new fragment becomes the second owner when the record's owner keeps its prefix
+    assign slot_second_m0[i] = m0_slot_hit[i]
+                            && ((m0_slot_owned[i] == m0_slot_present[i] && m0_slot_last[i] > m0_slot_present[i])
+                             || (m0_slot_owned[i] < m0_slot_present[i] && take_second[i]));
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_bytes
+    logic       on_first;
+    logic       on_second;
+    logic       in_slot;
+    logic [2:0] present_last;
+    logic [2:0] owned_last;
+    logic [2:0] end_last;
+    logic       give_second;
+
+    assign on_first  = m0_slot_update[0] && m0_slot_position[0] == 2'(k);
+    assign on_second = m0_slot_update[1] && m0_slot_position[1] == 2'(k);
+    assign in_slot   = (on_first && m0_slot_hit[0]) || (on_second && m0_slot_hit[1]);
+
+    assign present_last = !in_slot ? 3'd7 : (on_first ? m0_slot_present[0] : m0_slot_present[1]);
+    assign owned_last   = !in_slot ? 3'd7 : (on_first ? m0_slot_owned[0] : m0_slot_owned[1]);
+    assign end_last     = on_first ? m0_slot_last[0] : (on_second ? m0_slot_last[1] : 3'd7);
+    assign give_second  = on_first ? take_second[0] : take_second[1];
+
+    // byte ranges
+    logic [7:0] covered;
+    logic [7:0] owned;
+    logic [7:0] held;
+    logic [7:0] second;
+    logic [7:0] fresh;
+
+    assign covered = m0_mask[k] ? (8'hFF >> (3'd7 - end_last)) : 8'h00;
+    assign owned   = 8'hFF >> (3'd7 - owned_last);
+    assign held    = m0_present[k] ? (8'hFF >> (3'd7 - present_last)) : 8'h00;
+    assign second  = covered & held & ~owned;
+    assign fresh   = covered & ~held;
+
+    assign prefix_bytes[8*k +: 8] = covered & owned & held;
+    assign fixed_bytes[8*k +: 8]  = fresh | (give_second ? second : 8'h00);
+  end
+
   assign pay_go         = go;
   assign pay_row        = row;
   assign pay_read       = go ? pay_read_need : 4'b0000;
@@ -270,19 +372,27 @@ module own_unit #(
 
   always_ff @(posedge clk) begin
     if (go) begin
-      m1_ctx          <= m0_ctx;
-      m1_pair         <= pair;
-      m1_row          <= row;
-      m1_mask         <= m0_mask;
-      m1_present      <= m0_present;
-      m1_prev_present <= m0_prev_present;
-      m1_start        <= m0_start;
-      m1_tag          <= m0_tag;
-      m1_first        <= m0_first;
-      m1_policy       <= policy[m0_ctx];
-      m1_own_use_last <= own_hit;
-      m1_pay_use_last <= pay_hit;
-      m1_pay_write    <= pay_write_m0;
+      m1_ctx           <= m0_ctx;
+      m1_pair          <= pair;
+      m1_row           <= row;
+      m1_mask          <= m0_mask;
+      m1_present       <= m0_present;
+      m1_prev_whole    <= m0_prev_whole;
+      m1_prev_second   <= m0_prev_second;
+      m1_prev_held     <= !m0_first || m0_prev_second;
+      m1_slot_update   <= m0_slot_update;
+      m1_slot_position <= m0_slot_position;
+      m1_slot_last     <= m0_slot_last;
+      m1_slot_second   <= slot_second_m0;
+      m1_prefix_bytes  <= row[0] ? {prefix_bytes[15:0], prefix_bytes[31:16]} : prefix_bytes;
+      m1_fixed_bytes   <= row[0] ? {fixed_bytes[15:0], fixed_bytes[31:16]} : fixed_bytes;
+      m1_start         <= m0_start;
+      m1_tag           <= m0_tag;
+      m1_first         <= m0_first;
+      m1_policy        <= policy[m0_ctx];
+      m1_own_use_last  <= own_hit;
+      m1_pay_use_last  <= pay_hit;
+      m1_pay_write     <= pay_write_m0;
     end
   end
 
@@ -318,14 +428,16 @@ module own_unit #(
   assign start_slot        = m1_start[1:0];
   assign first_start_valid = m1_present[start_slot];
   assign first_start_tag   = record_tag[start_slot];
-  assign first_prev_valid  = (start_slot != 2'd0) ? m1_present[start_slot - 2'd1] : m1_prev_present;
-  assign first_prev_tag    = (start_slot != 2'd0) ? record_tag[start_slot - 2'd1] : prev_old_tag;
+  assign first_prev_valid  = m1_prev_whole;
+  assign first_prev_tag    = m1_prev_second ? anchor_prev_tag[m1_ctx]
+                           : ((start_slot != 2'd0) ? record_tag[start_slot - 2'd1] : prev_old_tag);
 
   assign start_valid = m1_first ? first_start_valid : anchor_start_valid[m1_ctx];
   assign prev_valid  = m1_first ? first_prev_valid  : anchor_prev_valid[m1_ctx];
 
   // Tag equalities are formed for every record pair first and selected afterwards, which keeps
-  // the anchor select off the path from the macro output.
+  // the anchor select off the path from the macro output. A first window whose previous
+  // granule has two owners finds the second one's tag already held, as a later window does.
   for (genvar k = 0; k < 4; k++) begin : g_owner
     logic [3:0] same;
     logic       same_prev;
@@ -341,17 +453,23 @@ module own_unit #(
     assign same_anchor_prev  = anchor_prev_tag[m1_ctx] == record_tag[k];
 
     assign start_owner[k] = m1_first ? same[start_slot] : same_anchor_start;
-    assign prev_owner[k]  = m1_first ? ((start_slot != 2'd0) ? same[start_slot - 2'd1] : same_prev)
-                                     : same_anchor_prev;
+    assign prev_owner[k]  = m1_prev_held ? same_anchor_prev
+                                         : ((start_slot != 2'd0) ? same[start_slot - 2'd1] : same_prev);
   end
 
+  // A second owner's tag from a slot is held when the first window leaves the issue stage,
+  // after the last window of the fragment before it has left the decision.
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_anchor
     always_ff @(posedge clk) begin
       if (m1_valid && m1_first && m1_ctx == CTX_W'(c)) begin
         anchor_start_valid[c] <= first_start_valid;
         anchor_start_tag[c]   <= first_start_tag;
         anchor_prev_valid[c]  <= first_prev_valid;
-        anchor_prev_tag[c]    <= first_prev_tag;
+      end
+      if (go && m0_first && m0_prev_second && m0_ctx == CTX_W'(c)) begin
+        anchor_prev_tag[c] <= m0_prev_tag;
+      end else if (m1_valid && m1_first && m1_ctx == CTX_W'(c)) begin
+        anchor_prev_tag[c] <= first_prev_tag;
       end
     end
   end
@@ -375,13 +493,19 @@ module own_unit #(
     assign own_new[16*k +: 16] = write_new[k] ? {m1_start, m1_tag} : own_old[16*k +: 16];
   end
 
-  // granule selects by bank within the pair: bank {pair, x} holds window word x ^ row[0]
+  // Byte selects by bank within the pair: bank {pair, x} holds window word x ^ row[0]. The
+  // byte masks are already in bank order, so a granule's take meets them in one AND-OR.
   logic [1:0] take_even;
   logic [1:0] take_odd;
+  logic [3:0] take_bank;
 
-  assign take_even = m1_row[0] ? write_new[3:2] : write_new[1:0];
-  assign take_odd  = m1_row[0] ? write_new[1:0] : write_new[3:2];
-  assign pay_take     = {take_odd, take_even};
+  assign take_even = m1_row[0] ? take[3:2] : take[1:0];
+  assign take_odd  = m1_row[0] ? take[1:0] : take[3:2];
+  assign take_bank = {take_odd, take_even};
+
+  for (genvar k = 0; k < 4; k++) begin : g_byte_take
+    assign pay_take[8*k +: 8] = ({8{take_bank[k]}} & m1_prefix_bytes[8*k +: 8]) | m1_fixed_bytes[8*k +: 8];
+  end
   assign pay_pair     = m1_pair;
   assign pay_use_last = m1_pair ? m1_pay_use_last[3:2] : m1_pay_use_last[1:0];
 
@@ -424,6 +548,37 @@ module own_unit #(
 
   assign pay_write     = m2_pay_write;
   assign pay_write_row = m2_row;
+
+  // SLOT SETTLING
+  // Slots settle from the write stage, which keeps their registers off the path from the
+  // ownership macros through the decision. Only the granule where a final fragment ends can
+  // pass its old record to the slot, so one record is kept.
+  logic       record_slot;
+  logic [1:0] m2_slot_write;
+
+  assign record_slot = m1_slot_last[0] == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m2_slot_write <= 2'b00;
+    end else begin
+      m2_slot_write <= m1_valid ? m1_slot_update : 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (m1_valid && |m1_slot_update) begin
+      slot_take[0] <= write_new[m1_slot_position[0]];
+      slot_take[1] <= write_new[m1_slot_position[1]];
+      slot_second  <= m1_slot_second;
+      slot_last    <= m1_slot_last;
+      slot_record  <= own_old[16*m1_slot_position[record_slot] +: 16];
+      slot_owner   <= {m1_start, m1_tag};
+    end
+  end
+
+  assign slot_write     = m2_slot_write;
+  assign slot_write_ctx = m2_ctx;
 
   // WINDOWS IN FLIGHT
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_busy

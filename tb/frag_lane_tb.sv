@@ -30,6 +30,22 @@ module frag_lane_tb;
   localparam logic [7:0] OP_TIMEOUT_SPAN = 8'd12;
   localparam logic [7:0] OP_PACE = 8'd13;
 
+  // RECORDS, POLICIES AND EVENTS
+  localparam logic [1:0] STATUS_COMPLETE = 2'd0;
+  localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
+  localparam logic [1:0] STATUS_FRAGLIMIT = 2'd3;
+  localparam int POLICY_FIRST = 0;
+  localparam int POLICY_LAST = 1;
+  localparam int POLICY_BSD = 2;
+  localparam int POLICY_LINUX = 4;
+  localparam int EVT_FRAGMENT = 0;
+  localparam int EVT_COMPLETE = 1;
+  localparam int EVT_OVERLAP = 2;
+  localparam int EVT_LATE = 5;
+  localparam int EVT_TIMEOUT = 7;
+  localparam int EVT_FRAG_LIMIT = 8;
+  localparam int DIRECTED_DRAIN = 6000;
+
   // CLOCK
   real period_ns;
   logic clk;
@@ -508,6 +524,289 @@ module frag_lane_tb;
     end
   endtask
 
+  // DIRECTED CASES
+  // Each case is one flow of numbered fragments. Byte b of fragment n carries pattern(n, b),
+  // so the expected record follows from which fragment the host keeps for each byte.
+  logic [31:0] directed_hash;
+  logic [63:0] directed_key;
+  logic [7:0]  directed_salt;
+  int          owner [2048];
+
+  function automatic logic [7:0] pattern(input int fragment, input int position);
+    return 8'(fragment * 131 + position * 29) ^ directed_salt;
+  endfunction
+
+  // owner of each byte from a string of fragment numbers, "2200" = bytes 0 and 1 from fragment 2
+  task automatic owners_from(input string text);
+    for (int b = 0; b < text.len(); b++) owner[b] = int'(text[b]) - int'("0");
+  endtask
+
+  // The case file can leave contexts in discard with no timeout, so the directed cases
+  // start from a reset.
+  task automatic restart_lane();
+    next_cycle();
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    judging = 1'b0;
+    idle_inputs();
+    #(period_ns * RESET_CYCLES);
+    rst_n = 1'b1;
+    credits = IN_DEPTH;
+    avail_pending = 0;
+    for (int c = 0; c < 16; c++) rx_active[c] = 1'b0;
+    judging = 1'b1;
+    wait_for_release();
+    grant_paused = 1'b0;
+    grant_skip = 4;
+  endtask
+
+  // Empty root nodes make every walk end at the root with cfg_default_policy.
+  task automatic clear_trie_roots();
+    for (int node = 0; node < 2; node++) begin
+      for (int sel = 0; sel < 2; sel++) begin
+        trie_valid = 1'b1;
+        trie_sel = 1'(sel);
+        trie_addr = 8'(node);
+        trie_data = '0;
+        next_cycle();
+      end
+    end
+  endtask
+
+  // a new flow and an expected segment in which every event count is 0
+  task automatic directed_segment(input int policy, input int timeout);
+    directed_hash = $urandom;
+    directed_key = {32'd0, 32'($urandom)};
+    directed_salt = 8'($urandom);
+    cfg_default_policy = 3'(policy);
+    cfg_timeout = 16'(timeout);
+    segments[segment] = '0;
+    sizes[3] = segment + 1;
+    for (int b = 0; b < 2048; b++) owner[b] = 0;
+  endtask
+
+  task automatic expect_events(input int index, input int low, input int high);
+    segments[segment][64 * index +: 32] = low;
+    segments[segment][64 * index + 32 +: 32] = high;
+  endtask
+
+  // a record of the directed flow in the open segment, its bytes taken from owner[]
+  task automatic expect_record(input logic [1:0] status, input int length);
+    int first_beat;
+    int count;
+    first_beat = int'(sizes[2]);
+    count = status == STATUS_COMPLETE ? (length + 63) / 64 : 1;
+    for (int k = 0; k < count; k++) begin
+      logic [527:0] word;
+      int valid;
+      word = '0;
+      valid = status != STATUS_COMPLETE ? 0 : (length - 64 * k > 64 ? 64 : length - 64 * k);
+      for (int i = 0; i < valid; i++) word[8 * i +: 8] = pattern(owner[64 * k + i], 64 * k + i);
+      word[526:520] = 7'(valid);
+      word[512] = k == count - 1;
+      beats[sizes[2]] = word;
+      sizes[2]++;
+    end
+    records[sizes[1]] = {segment[7:0], 6'd0, status, 4'd0, 12'(length), directed_hash,
+                         32'(first_beat), 32'(count)};
+    sizes[1]++;
+  endtask
+
+  // fragment `fragment` of the directed flow, [offset, offset + length), in lane beats of up
+  // to 32 bytes; `gap` idle cycles go before its first beat
+  task automatic send_fragment(input int fragment, input int offset, input int length,
+                               input logic final_fragment, input int gap);
+    int position;
+    position = 0;
+    while (position < length) begin
+      logic [511:0] command;
+      int size;
+      size = length - position > 32 ? 32 : length - position;
+      command = '0;
+      command[511:504] = OP_BEAT;
+      for (int i = 0; i < 32; i++)
+        command[8 * i +: 8] = i < size ? pattern(fragment, offset + position + i) : 8'($urandom);
+      command[319:256] = directed_key;
+      command[351:320] = directed_hash;
+      command[367:352] = 16'(offset + position);
+      command[373:368] = 6'(size);
+      command[376] = position == 0;
+      command[377] = position + size == length;
+      command[378] = final_fragment;
+      command[391:384] = position == 0 ? 8'(gap) : 8'd0;
+      send_beat(command);
+      position += size;
+    end
+  endtask
+
+  task automatic directed_drain(input string name);
+    wait_until_drained(DIRECTED_DRAIN);
+    $display("cycle %0d: %s", cycle, name);
+    close_segment(1'b0);
+  endtask
+
+  // LATE BEATS AFTER A COMPLETION
+  // A 72-byte datagram completes at its third beat and a beat reaching past 2 KB follows
+  // `delay` cycles later. The record waits for its grant, so the context stays closed.
+  task automatic oversize_after_completion(input int delay, input int policy);
+    directed_segment(policy, 0);
+    for (int b = 0; b < 72; b++) owner[b] = b < 32 ? 0 : 1;
+    expect_record(STATUS_COMPLETE, 72);
+    expect_events(EVT_FRAGMENT, 2, 2);
+    expect_events(EVT_COMPLETE, 1, 1);
+    expect_events(EVT_LATE, 1, 1);
+    grant_paused = 1'b1;
+    send_fragment(0, 0, 32, 1'b0, 0);
+    send_fragment(1, 32, 40, 1'b1, 0);
+    send_fragment(2, 2040, 16, 1'b0, delay);
+    repeat (24) next_cycle();
+    grant_paused = 1'b0;
+    directed_drain($sformatf("beat past 2 KB %0d cycles after the completing beat, policy %0d",
+                             delay, policy));
+  endtask
+
+  // a copy of the final fragment with other bytes, then another fragment, after the completion
+  task automatic fragments_after_completion(input int delay, input int policy);
+    directed_segment(policy, 0);
+    for (int b = 0; b < 104; b++) owner[b] = b / 32 < 2 ? b / 32 : 2;
+    expect_record(STATUS_COMPLETE, 104);
+    expect_events(EVT_FRAGMENT, 3, 3);
+    expect_events(EVT_COMPLETE, 1, 1);
+    expect_events(EVT_LATE, 4, 4);
+    grant_paused = 1'b1;
+    send_fragment(0, 0, 32, 1'b0, 0);
+    send_fragment(1, 32, 32, 1'b0, 0);
+    send_fragment(2, 64, 40, 1'b1, 0);
+    send_fragment(3, 64, 40, 1'b1, delay);
+    send_fragment(4, 0, 64, 1'b0, 0);
+    repeat (24) next_cycle();
+    grant_paused = 1'b0;
+    directed_drain($sformatf("final copy and a fragment %0d cycles after the completing beat, policy %0d",
+                             delay, policy));
+  endtask
+
+  task automatic late_after_completion();
+    restart_lane();
+    for (int delay = 0; delay < 6; delay++) oversize_after_completion(delay, delay % 5);
+    for (int delay = 0; delay < 6; delay++) fragments_after_completion(delay, (delay + 2) % 5);
+  endtask
+
+  // The 255th fragment (tag 254) completes the datagram and a 256th first beat follows while
+  // the input buffer is still full of the earlier fragments.
+  task automatic completion_at_last_tag(input int delay);
+    directed_segment(POLICY_FIRST, 0);
+    for (int b = 0; b < 2040; b++) owner[b] = b / 8;
+    expect_record(STATUS_COMPLETE, 2040);
+    expect_events(EVT_FRAGMENT, 255, 255);
+    expect_events(EVT_COMPLETE, 1, 1);
+    expect_events(EVT_LATE, 1, 1);
+    for (int fragment = 0; fragment < 255; fragment++)
+      send_fragment(fragment, 8 * fragment, 8, fragment == 254, 0);
+    send_fragment(255, 0, 8, 1'b0, delay);
+    directed_drain($sformatf("256th fragment %0d cycles after the one that completes", delay));
+  endtask
+
+  task automatic late_after_last_tag();
+    restart_lane();
+    for (int delay = 0; delay < 3; delay++) completion_at_last_tag(delay);
+  endtask
+
+  // FINAL FRAGMENTS THAT END INSIDE A GRANULE
+  // A case lists its fragments in order of arrival as "[8,12)F [0,8)", F for a final one.
+  // Each fragment is one lane beat, with `gap` idle cycles before it. A case that never
+  // completes closes by its timeout.
+  localparam int PARTIAL_TIMEOUT = 16;
+  int fragment_start [16];
+  int fragment_end [16];
+  logic fragment_final [16];
+
+  function automatic int parse_fragments(input string text);
+    int count;
+    int number;
+    count = 0;
+    number = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte character;
+      character = text[i];
+      if (character >= "0" && character <= "9") begin
+        number = 10 * number + int'(character) - int'("0");
+      end else if (character == "[") begin
+        number = 0;
+        fragment_final[count] = 1'b0;
+      end else if (character == ",") begin
+        fragment_start[count] = number;
+        number = 0;
+      end else if (character == ")") begin
+        fragment_end[count] = number;
+        count++;
+      end else if (character == "F") begin
+        fragment_final[count - 1] = 1'b1;
+      end
+    end
+    return count;
+  endfunction
+
+  // late_from >= 0: the fragment before it meets the ownership limit and closes the context
+  // as FRAGLIMIT, and from it on every beat is late.
+  task automatic partial_case(input string policy_name, input int policy, input int gap,
+                              input string fragments, input logic [1:0] status,
+                              input string owners, input int overlaps, input int late_from);
+    int count;
+    count = parse_fragments(fragments);
+    directed_segment(policy, PARTIAL_TIMEOUT);
+    owners_from(owners);
+    expect_record(status, status == STATUS_COMPLETE ? owners.len() : 0);
+    case (status)
+      STATUS_COMPLETE: expect_events(EVT_COMPLETE, 1, 1);
+      STATUS_TIMEOUT: expect_events(EVT_TIMEOUT, 1, 1);
+      default: expect_events(EVT_FRAG_LIMIT, 1, 1);
+    endcase
+    if (late_from < 0) begin
+      expect_events(EVT_FRAGMENT, count, count);
+      expect_events(EVT_OVERLAP, overlaps, overlaps);
+    end else begin
+      // The fragment that meets the limit may count as joined, and its refused window as an
+      // overlap, since the limit is found at the window and not at the context table.
+      expect_events(EVT_FRAGMENT, late_from - 1, late_from);
+      expect_events(EVT_OVERLAP, overlaps, overlaps + 1);
+      expect_events(EVT_LATE, count - late_from, count - late_from);
+    end
+    for (int f = 0; f < count; f++)
+      send_fragment(f, fragment_start[f], fragment_end[f] - fragment_start[f], fragment_final[f], gap);
+    directed_drain($sformatf("%s %s, gap %0d", policy_name, fragments, gap));
+  endtask
+
+  task automatic partial_granules();
+    restart_lane();
+    clear_trie_roots();
+    for (int gap = 0; gap <= 16; gap += 16) begin
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [8,14)F [0,8)",
+                   STATUS_COMPLETE, "22222222000011", 1, -1);
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,24)F [0,8)",
+                   STATUS_TIMEOUT, "", 0, -1);
+      partial_case("last", POLICY_LAST, gap, "[8,14)F [8,12)F [16,24)F [0,8)",
+                   STATUS_TIMEOUT, "", 1, -1);
+      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,15)F [0,8)",
+                   STATUS_COMPLETE, "222222220000111", 1, -1);
+      partial_case("first", POLICY_FIRST, gap, "[16,17)F [8,15)F [0,17)F",
+                   STATUS_COMPLETE, "22222222111111120", 1, -1);
+
+      // B = [16,32) is trimmed to start at byte 20 and owns byte 23, so it keeps granule 3
+      // against N = [24,32), although the record of granule 2 names A = [8,20).
+      partial_case("Linux", POLICY_LINUX, gap, "[8,20)F [16,32) [24,32) [32,40)F [0,8)",
+                   STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1);
+
+      // ownership limits: a third partly present granule, a window that ends inside the
+      // second owner's bytes, and one that starts before the second owner and ends past it
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 0, 3);
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [8,14)F [8,13)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 1, 3);
+      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,14)F [0,15)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 1, 3);
+    end
+  endtask
+
   initial begin
     logic [511:0] command;
     int           pc;
@@ -709,6 +1008,14 @@ module frag_lane_tb;
         default: fatal($sformatf("bad command %0d at line %0d", command[511:504], pc - 1));
       endcase
     end
+
+    // directed cases after the case file
+    case (test_name)
+      "dup_final": late_after_completion();
+      "fraglimit": late_after_last_tag();
+      "policies": partial_granules();
+      default: ;
+    endcase
 
     if (window_open) fatal("throughput window still open at the end");
     if (segment != int'(sizes[3])) fail($sformatf("%0d of %0d segments checked", segment, sizes[3]));

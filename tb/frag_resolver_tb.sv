@@ -724,6 +724,382 @@ module frag_resolver_tb;
     $display("FIGURE ingress_beats_per_cycle %0.4f", rate);
   endtask
 
+  // DIRECTED CASES
+  // Each case is one flow of numbered fragments, and byte b of fragment n carries
+  // pattern(n, b). Its expected records and segments are built here, in the arrays that a
+  // case file fills for the other tests.
+  localparam int STATUS_COMPLETE = 0;
+  localparam int STATUS_TIMEOUT = 2;
+  localparam int STATUS_FRAGLIMIT = 3;
+  localparam int POLICY_FIRST = 0;
+  localparam int POLICY_LAST = 1;
+  localparam int POLICY_BSD = 2;
+  localparam int POLICY_LINUX = 4;
+  localparam int EVT_FRAGMENT = 0;
+  localparam int EVT_COMPLETE = 1;
+  localparam int EVT_OVERLAP = 2;
+  localparam int EVT_LATE = 5;
+  localparam int EVT_TIMEOUT = 7;
+  localparam int EVT_FRAG_LIMIT = 8;
+  localparam int DIRECTED_WAIT = 1500;      // clk cycles for a segment's records
+
+  int egress_total = 0;
+  logic [31:0] directed_hash;
+  logic [63:0] directed_key;
+  logic [7:0] directed_salt;
+  string directed_name;
+  int owner [2048];
+  int event_low [9];
+  int event_high [9];
+  logic [31:0] counts_before [9];
+
+  function automatic logic [7:0] pattern(int fragment, int position);
+    return 8'(fragment * 131 + position * 29) ^ directed_salt;
+  endfunction
+
+  task automatic owners_from(string text);
+    for (int b = 0; b < text.len(); b++)
+      owner[b] = int'(text[b]) - int'("0");
+  endtask
+
+  task automatic read_event_counters(output logic [31:0] counts [9]);
+    for (int k = 0; k < 9; k++)
+      apb_read(ADDR_COUNTER + 12'(4 * (k + 3)), counts[k]);
+  endtask
+
+  // a new flow on `lane` and a segment in which every event count is expected to be 0
+  task automatic directed_segment(string name, int lane);
+    directed_name = name;
+    directed_hash = {29'($urandom), 3'(lane)};
+    directed_key = {32'd0, 32'($urandom)};
+    directed_salt = 8'($urandom);
+    current_segment = segment_total;
+    segment_mem[segment_total] = '0;
+    segment_mem[segment_total][15:0] = 16'(beat_total);
+    segment_mem[segment_total][47:32] = 16'(record_total);
+    segment_total++;
+    for (int b = 0; b < 2048; b++)
+      owner[b] = 0;
+    for (int k = 0; k < 9; k++) begin
+      event_low[k] = 0;
+      event_high[k] = 0;
+    end
+  endtask
+
+  task automatic expect_events(int index, int low, int high);
+    event_low[index] = low;
+    event_high[index] = high;
+  endtask
+
+  // a record of the directed flow, its bytes taken from owner[]
+  task automatic expect_record(int status, int length);
+    int count;
+    count = status == STATUS_COMPLETE ? (length + 63) / 64 : 1;
+    record_mem[record_total] = '0;
+    record_mem[record_total][31:0] = directed_hash;
+    record_mem[record_total][33:32] = 2'(status);
+    record_mem[record_total][47:36] = 12'(status == STATUS_COMPLETE ? length : 0);
+    record_mem[record_total][63:48] = 16'(egress_total);
+    record_mem[record_total][79:64] = 16'(count);
+    record_mem[record_total][95:80] = 16'(current_segment);
+    for (int k = 0; k < count; k++) begin
+      int valid;
+      valid = status != STATUS_COMPLETE ? 0 : (length - 64 * k > 64 ? 64 : length - 64 * k);
+      egress_mem[egress_total] = '0;
+      for (int i = 0; i < valid; i++) begin
+        egress_mem[egress_total][8 * i +: 8] = pattern(owner[64 * k + i], 64 * k + i);
+        egress_mem[egress_total][512 + i] = 1'b1;
+      end
+      egress_total++;
+    end
+    record_total++;
+    segment_mem[current_segment][63:48] = segment_mem[current_segment][63:48] + 16'd1;
+  endtask
+
+  // fragment `fragment` of the directed flow, [offset, offset + length), as ingress beats of
+  // up to 64 bytes with `gap` idle cycles before the first
+  task automatic add_fragment(int fragment, int offset, int length, bit final_fragment, int gap);
+    int position;
+    position = 0;
+    while (position < length) begin
+      int size;
+      logic [767:0] word;
+      size = length - position > 64 ? 64 : length - position;
+      word = '0;
+      for (int i = 0; i < 64; i++)
+        if (i < size) begin
+          word[8 * i +: 8] = pattern(fragment, offset + position + i);
+          word[512 + i] = 1'b1;
+        end
+      word[690:576] = {directed_key, 1'b0, final_fragment, position == 0, 16'(offset + position),
+                       directed_hash};
+      word[691] = position + size == length;
+      word[719:704] = position == 0 ? 16'(gap) : 16'd0;
+      beat_mem[beat_total] = word;
+      beat_total++;
+      segment_mem[current_segment][31:16] = segment_mem[current_segment][31:16] + 16'd1;
+      position += size;
+    end
+  endtask
+
+  bit counts_read = 1'b0;
+
+  // sends the segment's beats, waits for its records and checks the event counters
+  task automatic run_directed();
+    int s;
+    int waited;
+    logic [31:0] counts [9];
+    s = current_segment;
+    if (!counts_read)
+      read_event_counters(counts_before);
+    counts_read = 1'b1;
+    send_beats(seg_first_beat(s), seg_beats(s));
+    waited = 0;
+    while (!segment_done(s) && waited < DIRECTED_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int r = seg_first_record(s); r < seg_first_record(s) + seg_records(s); r++)
+      if (!record_seen[r])
+        fail($sformatf("%s: record of hash %08h status %0d length %0d never came", directed_name,
+                       record_mem[r][31:0], record_mem[r][33:32], record_mem[r][47:36]));
+    repeat (32) @(posedge clk);
+    read_event_counters(counts);
+    for (int k = 0; k < 9; k++) begin
+      int delta;
+      delta = int'(counts[k] - counts_before[k]);
+      if (delta < event_low[k] || delta > event_high[k])
+        fail($sformatf("%s: COUNTER %0d rose by %0d, expected %0d to %0d", directed_name, k + 3,
+                       delta, event_low[k], event_high[k]));
+    end
+    counts_before = counts;
+    $display("cycle %0d: %s", cycle, directed_name);
+  endtask
+
+  // Empty root nodes make every walk end at the root with CTRL.default_policy.
+  task automatic clear_trie_roots();
+    for (int node = 0; node < 2; node++)
+      for (int sel = 0; sel < 2; sel++) begin
+        apb_write(ADDR_TRIE_ADDR, (32'(sel) << 8) | 32'(node));
+        for (int d = 0; d < 4; d++)
+          apb_write(ADDR_TRIE_DATA + 12'(4 * d), 32'h0);
+        apb_write(ADDR_TRIE_CMD, 32'h1);
+      end
+    apb_wait_idle(32'h2);
+  endtask
+
+  task automatic set_policy(int policy);
+    apb_write(ADDR_CTRL, 32'h1 | (32'(policy) << 4));
+  endtask
+
+  // LATE BEATS AFTER A COMPLETION
+  // A 72-byte datagram in one fragment, then `gap` idle cycles and a 16-byte fragment of
+  // the same flow at offset 2040, whose lane beat would reach past 2 KB.
+  task automatic test_late_beats();
+    int lanes [3] = '{1, 4, 6};
+    for (int gap = 0; gap < 6; gap++)
+      foreach (lanes[i]) begin
+        directed_segment($sformatf("fragment past 2 KB %0d idle cycles after the completing fragment, lane %0d",
+                                   gap, lanes[i]), lanes[i]);
+        for (int b = 0; b < 72; b++)
+          owner[b] = 0;
+        expect_record(STATUS_COMPLETE, 72);
+        expect_events(EVT_FRAGMENT, 1, 1);
+        expect_events(EVT_COMPLETE, 1, 1);
+        expect_events(EVT_LATE, 1, 1);
+        add_fragment(0, 0, 72, 1'b1, 0);
+        add_fragment(1, 2040, 16, 1'b0, gap);
+        run_directed();
+      end
+  endtask
+
+  // FINAL FRAGMENTS THAT END INSIDE A GRANULE
+  // A case lists its fragments in order of arrival as "[8,12)F [0,8)", F for a final one,
+  // each one ingress beat sent back to back. A case that never completes closes by its
+  // timeout.
+  localparam int PARTIAL_TIMEOUT = 16;
+  int fragment_start [16];
+  int fragment_end [16];
+  bit fragment_final [16];
+
+  function automatic int parse_fragments(string text);
+    int count;
+    int number;
+    count = 0;
+    number = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte character;
+      character = text[i];
+      if (character >= "0" && character <= "9") begin
+        number = 10 * number + int'(character) - int'("0");
+      end else if (character == "[") begin
+        number = 0;
+        fragment_final[count] = 1'b0;
+      end else if (character == ",") begin
+        fragment_start[count] = number;
+        number = 0;
+      end else if (character == ")") begin
+        fragment_end[count] = number;
+        count++;
+      end else if (character == "F") begin
+        fragment_final[count - 1] = 1'b1;
+      end
+    end
+    return count;
+  endfunction
+
+  int partial_cases = 0;
+
+  // late_from >= 0: the fragment before it meets the ownership limit and closes the context
+  // as FRAGLIMIT, and from it on every beat is late
+  task automatic partial_case(string policy_name, int policy, string fragments, int status,
+                              string owners, int overlaps, int late_from);
+    int count;
+    count = parse_fragments(fragments);
+    set_policy(policy);
+    directed_segment($sformatf("%s %s", policy_name, fragments), partial_cases % 8);
+    partial_cases++;
+    owners_from(owners);
+    expect_record(status, owners.len());
+    case (status)
+      STATUS_COMPLETE: expect_events(EVT_COMPLETE, 1, 1);
+      STATUS_TIMEOUT: expect_events(EVT_TIMEOUT, 1, 1);
+      default: expect_events(EVT_FRAG_LIMIT, 1, 1);
+    endcase
+    if (late_from < 0) begin
+      expect_events(EVT_FRAGMENT, count, count);
+      expect_events(EVT_OVERLAP, overlaps, overlaps);
+    end else begin
+      // The fragment that meets the limit may count as joined, and its refused window as an
+      // overlap, since the limit is found at the window and not at the context table.
+      expect_events(EVT_FRAGMENT, late_from - 1, late_from);
+      expect_events(EVT_OVERLAP, overlaps, overlaps + 1);
+      expect_events(EVT_LATE, count - late_from, count - late_from);
+    end
+    for (int f = 0; f < count; f++)
+      add_fragment(f, fragment_start[f], fragment_end[f] - fragment_start[f], fragment_final[f], 0);
+    run_directed();
+  endtask
+
+  task automatic test_partial_granules();
+    clear_trie_roots();
+    apb_write(ADDR_TIMEOUT, PARTIAL_TIMEOUT);
+    partial_case("first", POLICY_FIRST, "[8,12)F [8,14)F [0,8)",
+                 STATUS_COMPLETE, "22222222000011", 1, -1);
+    partial_case("first", POLICY_FIRST, "[8,12)F [16,24)F [0,8)",
+                 STATUS_TIMEOUT, "", 0, -1);
+    partial_case("last", POLICY_LAST, "[8,14)F [8,12)F [16,24)F [0,8)",
+                 STATUS_TIMEOUT, "", 1, -1);
+    partial_case("BSD", POLICY_BSD, "[8,12)F [8,15)F [0,8)",
+                 STATUS_COMPLETE, "222222220000111", 1, -1);
+    partial_case("first", POLICY_FIRST, "[16,17)F [8,15)F [0,17)F",
+                 STATUS_COMPLETE, "22222222111111120", 1, -1);
+
+    // B = [16,32) is trimmed to start at byte 20 and owns byte 23, so it keeps granule 3
+    // against N = [24,32), although the record of granule 2 names A = [8,20).
+    partial_case("Linux", POLICY_LINUX, "[8,20)F [16,32) [24,32) [32,40)F [0,8)",
+                 STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1);
+
+    // ownership limits: a third partly present granule, a window that ends inside the
+    // second owner's bytes, and one that starts before the second owner and ends past it
+    partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 0, 3);
+    partial_case("first", POLICY_FIRST, "[8,12)F [8,14)F [8,13)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 1, 3);
+    partial_case("BSD", POLICY_BSD, "[8,12)F [8,14)F [0,15)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 1, 3);
+  endtask
+
+  // APB ACCESS RIGHT AFTER rst_n
+  // rst_n is low for 16 to 30 clk cycles and falls at a random point of a pclk cycle, but
+  // inside a clk cycle, so that the bench's count of clk edges after the release does not
+  // race the clock. The setup phase of a counter read or a CTRL write starts as rst_n rises,
+  // or at the next pclk edge, so that it is sampled at the first or the second pclk edge
+  // after the release.
+  task automatic reset_inside_pclk_cycle();
+    @(posedge pclk);
+    repeat ($urandom_range(11)) @(posedge clk);
+    #(period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0));
+    rst_n = 1'b0;
+  endtask
+
+  task automatic access_after_release(bit write, bit next_edge);
+    int length;
+    logic [31:0] value;
+    logic [31:0] written;
+    bit error;
+    bit completed;
+    string what;
+    length = RESET_CYCLES + $urandom_range(14);
+    written = (32'($urandom) & 32'h70) | (ctrl_now ^ 32'h1) & 32'h1;
+    what = write ? "CTRL write" : "counter read";
+    what = {what, next_edge ? " set up at the first pclk edge" : " set up as rst_n rises"};
+    what = $sformatf("%s, after %0d clk cycles of rst_n", what, length);
+    reset_inside_pclk_cycle();
+    #(period_ns * real'(length));
+    rst_n = 1'b1;
+    if (next_edge) begin
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end
+    apb_edge = $realtime;
+    apb_access(write, write ? ADDR_CTRL : ADDR_COUNTER, written, value, error, completed);
+    if (!completed) begin
+      fail($sformatf("%s: no apb_pready", what));
+      return;
+    end
+    if (error)
+      fail($sformatf("%s: pslverr", what));
+    if (!write && value !== 32'h0)
+      fail($sformatf("%s: COUNTER 0 reads %08h, expected 0", what, value));
+    if (write) begin
+      ctrl_now = written;
+      apb_expect(ADDR_CTRL, written, what);
+      @(posedge clk);
+      if (s_axis_tready !== written[0])
+        fail($sformatf("%s: s_axis_tready %b after CTRL.enable %b was written", what, s_axis_tready,
+                       written[0]));
+    end
+  endtask
+
+  // An access that needs the clk side still ends with pslverr while rst_n stays low. The
+  // write keeps CTRL.enable, since the new value only reaches the datapath after rst_n.
+  task automatic access_in_reset(bit write, int start);
+    logic [31:0] value;
+    logic [31:0] written;
+    bit error;
+    bit completed;
+    written = (32'($urandom) & 32'h70) | ctrl_now & 32'h1;
+    reset_inside_pclk_cycle();
+    repeat (start) @(posedge pclk);
+    #(DRIVE_NS);
+    apb_edge = $realtime;
+    apb_access(write, write ? ADDR_CTRL : ADDR_COUNTER, written, value, error, completed);
+    if ((!completed || !error || value !== 32'h0) && write)
+      fail($sformatf("CTRL write %0d pclk cycles into rst_n: completed %0d pslverr %0d prdata %08h",
+                     start, completed, error, value));
+    if ((!completed || !error || value !== 32'h0) && !write)
+      fail($sformatf("counter read %0d pclk cycles into rst_n: completed %0d pslverr %0d prdata %08h",
+                     start, completed, error, value));
+    if (write)
+      ctrl_now = written;
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1'b1;
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic accesses_around_release();
+    for (int start = 0; start < 4; start++)
+      for (int write = 0; write < 2; write++)
+        access_in_reset(1'(write), start);
+    for (int i = 0; i < 12; i++)
+      for (int write = 0; write < 2; write++)
+        for (int next_edge = 0; next_edge < 2; next_edge++)
+          access_after_release(1'(write), 1'(next_edge));
+    $display("accesses around rst_n done at cycle %0d", cycle);
+  endtask
+
   // TESTS
   task automatic test_stream();
     for (int s = 0; s < segment_total; s++)
@@ -1101,6 +1477,7 @@ module frag_resolver_tb;
       end
     end
     check_counters();
+    accesses_around_release();
   endtask
 
   task automatic reset_in_traffic(int s);
@@ -1274,7 +1651,14 @@ module frag_resolver_tb;
       record_bad[i] = 1'b0;
       candidate_count[i] = 0;
     end
-    load_case();
+    // the directed tests build their own case
+    if (test == "late_beats" || test == "partial_granules") begin
+      beat_total = 0;
+      record_total = 0;
+      segment_total = 0;
+    end else begin
+      load_case();
+    end
     case (test)
       "lane_order": ready_mode = 1;
       "resets": ready_mode = 1;
@@ -1288,6 +1672,8 @@ module frag_resolver_tb;
       "resets": test_resets();
       "lane_order", "hash_collision", "policies", "limits": test_stream();
       "ingress_release": test_ingress_release();
+      "late_beats": test_late_beats();
+      "partial_granules": test_partial_granules();
       default: fail({"unknown test ", test});
     endcase
     finish_run();

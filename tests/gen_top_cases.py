@@ -23,7 +23,9 @@ CONTEXTS = lane_contexts()
 
 from model.frag_model import (TopModel, egress_beats, POLICY_FIRST, POLICY_LAST,  # noqa: E402
                               POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX, POLICIES, GRANULE,
-                              MAX_LENGTH)
+                              MAX_LENGTH, STATUS_COMPLETE)
+from model.check_policies import partial_ranges, lone_outcome  # noqa: E402
+from model.selftest import PARTIAL_RANGES  # noqa: E402
 
 # APB MAP
 ADDR_CTRL = 0x004
@@ -1201,6 +1203,41 @@ def merge_streams(rng, streams, keep_gaps=False):
     return result
 
 
+def run_partial(case):
+    """Final fragments that end inside granules at different bytes, under every policy, over
+    all lanes: the directed sets of the model's self-test and random sets. Datagrams that
+    complete go in one segment. Those that time out or meet a slot limit go in the next,
+    and their contexts time out before the segment after it."""
+    rng = case.rng
+    pause = 0
+    for policy in POLICIES:
+        complete = []
+        other = []
+        for ranges in PARTIAL_RANGES + [partial_ranges(rng, 0.25) for _ in range(16)]:
+            outcome, sent = lone_outcome(policy, ranges)
+            fragments = [(start, case.payload(end - start), final)
+                         for start, end, final in ranges[:sent]]
+            if outcome == STATUS_COMPLETE:
+                complete.append(datagram(case, rng.randrange(8), fragments))
+            elif outcome != "mid":
+                # lanes in turn, so that no lane runs out of contexts
+                other.append(datagram(case, len(other) % 8, fragments))
+
+        finished = case.segment(flags=FLAG_WAIT)
+        finished.write(ADDR_CTRL, ctrl(1, policy))
+        finished.write(ADDR_TIMEOUT, 0x1000)
+        finished.beats = by_lane(case, complete, pool=3)
+        # discarding contexts of the segment before are freed at their timeout
+        finished.beats[0].gap = pause
+
+        waiting = case.segment(flags=FLAG_WAIT | FLAG_EXPIRE)
+        beats = by_lane(case, other, pool=3)
+        timeout = 16 + len(beats) // 2
+        waiting.write(ADDR_TIMEOUT, timeout)
+        waiting.beats = beats
+        pause = 16 * timeout + 200
+
+
 RUNS = {
     "workload": run_workload,
     "lane_order": run_lane_order,
@@ -1211,6 +1248,7 @@ RUNS = {
     "policies": run_policies,
     "limits": run_limits,
     "ingress_release": run_ingress_release,
+    "partial": run_partial,
 }
 
 
