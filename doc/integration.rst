@@ -2,7 +2,7 @@
 Fragment resolver: integration
 ===============================
 
-``frag_resolver`` is delivered as a hard block, 1,004.8 x 364.0 um (the spine's height set
+``frag_resolver`` is delivered as a hard block, 1,004.8 x 374.8 um (the spine's height set
 by its global route), with eight placed ``frag_lane`` instances and 64 SRAM macros inside it.
 It sits between the packet parser to the west and the inspection engines to the east.
 Ports and their behaviour are specified in *Fragment resolver: interface*.

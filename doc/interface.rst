@@ -216,7 +216,9 @@ same ``tid`` and ``tuser``.
    * - 3
      - FRAGLIMIT
      - 0
-     - the datagram's 256th fragment arrived
+     - the datagram's 256th fragment arrived, or its final fragments ended inside more
+       granules, or at more places in one granule, than the lane keeps (the specification's
+       slot limit)
 
 Records of different datagrams interleave beat by beat, and the beats of one record keep
 their order. The datagram bytes are those that the host of the context's policy keeps.
@@ -445,7 +447,8 @@ Every lane port is registered inside the lane. Widths for ``CONTEXTS`` up to 16.
      - out
      - 1
      - a window met at least one granule that its fragment covers and that is already
-       present. Windows dropped because their context is no longer open are not counted.
+       present (one byte or more). Windows dropped because their context is no longer open
+       are not counted.
    * - ``evt_collision``
      - out
      - 1
@@ -470,7 +473,8 @@ Every lane port is registered inside the lane. Widths for ``CONTEXTS`` up to 16.
    * - ``evt_frag_limit``
      - out
      - 1
-     - a context was closed at the fragment limit (its FRAGLIMIT record follows)
+     - a context was closed at the fragment limit or the slot limit (its FRAGLIMIT record
+       follows)
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -602,8 +606,15 @@ Where requests meet
        the cycle of a grant to that lane is added and the grant taken. A returning credit
        can be spent from the next cycle on.
    * - duplicate final fragment, context open
-     - Treated as any overlapping fragment under the policy. The datagram length is set by
-       the end of the last final fragment seen. Completion is checked at its end.
+     - Treated as any overlapping fragment under the policy, byte by byte where it ends
+       inside a granule. The datagram length is set by the end of the last final fragment
+       seen. Completion is checked at its end.
+   * - final fragments that end inside granules at different bytes
+     - The bytes and the completion are those of the host of the policy, until the lane's
+       slots for such granules run out. The window that would need a third slot, or a
+       third owner in one granule, starts one FRAGLIMIT record (``evt_frag_limit``) and
+       puts the context in discard. The later beats of its fragment count as late, also
+       those that the lane had already taken. The specification states the limit exactly.
    * - duplicate final fragment, context closed or in readout
      - Every lane beat is dropped (``evt_late``) and the record is not changed.
    * - duplicate final fragment, context freed
@@ -641,9 +652,10 @@ Where requests meet
    * - ``first`` beat, or lane beat past 2 KB, for an open context that has taken a beat
        of its final fragment and still has windows in flight
      - The beat is held at the head of the input buffer, with every beat behind it, until
-       those windows have been written, because they may still complete the datagram. The
-       outcome is that of beats taken strictly in order, so a beat that follows the
-       completing fragment is dropped as late and the COMPLETE record is sent.
+       those windows are past the completion check, because they may still complete the
+       datagram or meet the slot limit. The outcome is that of beats taken strictly in
+       order, so a beat that follows the completing fragment is dropped as late and the
+       COMPLETE record is sent.
    * - lane beat for a context whose timeout falls in the same cycle
      - One TIMEOUT record is sent either way. Whether the beat is taken (and counted in
        ``evt_fragment`` if it is a ``first`` beat) and then writes nothing, or is dropped

@@ -86,7 +86,8 @@ Lane pipeline
   merged and written back when one of its two granules is already present, with the same
   bypass rule. Otherwise it is written without a read.
 - A per-context granule map (256 flops, one per 8-byte granule) records which granules
-  hold data.
+  are whole, and two slots per context describe granules that a final fragment ends inside
+  (see *Final fragments that end inside a granule*).
 - The readout reads a closed context row by row (64 bytes from all four payload banks)
   into a row buffer of four beats, pulses ``out_avail`` for each beat that is ready, and
   sends a beat on the 512-bit readout link ``OUT_LATENCY`` = 3 cycles after each
@@ -147,14 +148,17 @@ Rules that the benches check:
   evaluated at each fragment's last window once the final fragment has been seen, and
   windows of that context wait during the two cycles of that check, while windows of other
   contexts go on. The context completes when every
-  granule below the length is present. Its COMPLETE record starts only when no window of
+  byte below the length is present, that is, when every granule below ``floor(length / 8)``
+  is whole. The final fragment that set the length holds the bytes of the granule in which
+  it ends. Its COMPLETE record starts only when no window of
   the context is left in flight, so the last window is written before the readout.
-- A window can complete its datagram several cycles after the context table has taken
-  later beats. Once a context has taken a beat of its final fragment, a ``first`` beat or
-  a lane beat past 2 KB for that open context therefore waits at the head of the input
-  buffer until no window of the context is in flight, and then meets the context as beats
-  taken strictly in order would leave it. Windows close a context only after its final
-  fragment has come, so a datagram whose final fragment comes last never waits.
+- A window can close its context (completion, or the slot limit below) several cycles
+  after the context table has taken later beats. Once a context has taken a beat of its
+  final fragment, a ``first`` beat or a lane beat past 2 KB for that open context therefore
+  waits at the head of the input buffer until no window of the context is left before or
+  in the completion check, and then meets the context as beats taken strictly in order
+  would leave it. Windows close a context only after a final fragment has come, so a
+  datagram whose final fragment comes last never waits.
 - A lane beat whose last byte lies past byte 2047 closes the context as oversize. One
   status-only OVERSIZE record is sent and the context then stays in discard until its
   timeout, so that the later fragments of the datagram are dropped as late.
@@ -267,6 +271,70 @@ both anchors come from one read cycle. A granule that is not present is always t
 The Python reference model checks this rule over random fragment sets against trimming
 hosts for every policy, with BSD-right against a host that keys each remnant by its
 original start. The message-level Murphi model checks it after every fragment.
+
+Final fragments that end inside a granule
+-----------------------------------------
+
+Every fragment starts on a granule and only a final fragment may end inside one, so the
+present bytes of a granule are always a prefix of it. The hosts work byte by byte, and
+such a granule's bytes can belong to two fragments. A granule that is absent, or whole
+with one owner, needs only its map bit and record. Any other granule takes one of its
+context's two slots. The map bit is 1 only when all eight bytes are present, and a slot
+is freed when its granule becomes whole with one owner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - meaning
+   * - ``g``
+     - granule number
+   * - ``p``
+     - bytes present, 1 to 8 (bytes 0 to ``p - 1``)
+   * - ``q``
+     - bytes of the record's owner, 1 to ``p`` (bytes 0 to ``q - 1``)
+   * - ``s2``, ``t2``
+     - start granule and tag of the owner of byte ``q``, when ``q < p``
+
+A window of N covers bytes 0 to ``e - 1`` of granule ``g``, where ``e`` = 8 except in the
+granule in which a final fragment ends. Below ``e``, N takes
+
+- the record owner's bytes (0 to ``q - 1``) under the per-granule rule,
+- the bytes ``q`` to ``p - 1`` never under first, always under last, BSD and Linux, since
+  their owner's current start lies inside the granule and after N's start, and under
+  BSD-right when ``s2 <= s``,
+- the bytes ``p`` to ``e - 1``, which are new, always.
+
+Taking the record owner's bytes implies taking the second owner's under every policy, so
+``s2`` and ``t2`` always name the owner of byte ``q`` after the write. The anchors are
+byte owners. The BSD anchor is the owner of byte 0 of granule ``s``, which is its record.
+The Linux anchor is the owner of the last byte of granule ``s - 1``: none when that
+granule is not whole, ``t2`` when its slot has ``q < 8``, and otherwise its record. (Under
+Linux, with A = bytes 8 to 19 final, then B = 16 to 31 and N = 24 to 31, B keeps bytes 20
+to 31 and owns byte 23, so N takes nothing, while the record of granule 2 names A.)
+
+The slots are the lane's limit here. When a window issues, the context is closed with a
+status-only FRAGLIMIT record and put in discard, as at the fragment limit, if the window
+
+- ends inside a granule that has no slot while both slots hold other granules,
+- ends inside the bytes ``q`` to ``p - 1`` of a slot with ``q < p``, or
+- reaches past ``p`` in a slot with ``q < p`` from a start ``s < s2``.
+
+The window that meets the limit writes nothing. Its fragment has already counted
+``evt_fragment``, the window counts ``evt_overlap`` as any window of an open context, and
+``evt_frag_limit`` pulses once. Beats of the fragment that the context table took before
+the close are dropped at the granule map with one ``evt_late`` each, as if they had come
+after it. The limit wins over a timeout of the same context in the same cycle. With one
+final fragment, or with final fragments that end on granules, no slot has a second owner
+and no limit is met. Datagrams with several final fragments that end at different bytes
+meet it. The checks are decided on the slots as they stand when the window issues, so they
+also close a context where the window would have freed a slot.
+
+The Python reference model keeps the same slots, and the policy check compares it with
+byte-level hosts over random sets of two to four final fragments that end at different
+bytes. Where no limit is met its records equal the hosts'. Over 20,000 such sets per
+policy the limit was met in 4.1% to 4.7% of them. The Murphi models keep whole granules
+and do not cover this section.
 
 Policy lookup
 =============
@@ -497,7 +565,11 @@ these cases:
 - once the final fragment has been seen, the next window of the same context waits up to
   two cycles after each fragment end for the completion check
 - once the final fragment has been taken, the next ``first`` beat of the same context waits
-  at the head of the input buffer until that context's windows have been written
+  at the head of the input buffer until that context's windows are past the completion
+  check
+- a window that meets a slot, or that ends inside a granule while its context holds a
+  slot, spends one cycle on the slot check, and waits while an earlier window of its
+  context will still change a slot that it reads
 - a window that needs a walk waits for it (see *Policy lookup*)
 
 The ownership and payload banks alternate between consecutive windows, which allows up to
@@ -700,13 +772,14 @@ the lane's first synthesis has done so for the outline and the die.
      - after the first lane synthesis
    * - lane outline
      - about 195 x 110 um
-     - about 225 x 127 um, same aspect ratio
+     - about 225 x 127 um, same aspect ratio; 225 x 132.3 um since the slots for final
+       fragments that end inside a granule
    * - lane pin-edge band (input buffer, context table, carry)
      - about 25 um
      - scaled with the outline, about 29 um (planned)
    * - die
      - about 890 x 305 um
-     - 1,004.8 x 364.0 um (lane outline and a 108 um spine)
+     - 1,004.8 x 374.8 um (lane outline and a 108 um spine)
    * - lanes
      - two rows of four, bottom row R0, top row MX, pin edges facing the spine
      -
@@ -739,13 +812,15 @@ synthesis (lane run 01) gave 44,502 cells at ``CONTEXTS`` = 8, and 8,333 um2 of 
 once the flops are counted as scan flops, which would fill that outline to 90%. Most of
 the flops are in the input buffer (3,802), the readout row buffer (2,342), the carries
 (2,219) and the granule maps (2,155). The outline was therefore scaled at the same aspect
-ratio to about 225 x 127 um, which starts at 53%. The lane has 1,139 signal pins on its
+ratio to about 225 x 127 um, which starts at 53%. The slots of the granule map (see *Final
+fragments that end inside a granule*) added 6% of cell area and brought 126.9 um to 56.9%,
+so the lane is 132.3 um tall and starts at 52.98% (51,258 cells at synthesis). The lane has 1,139 signal pins on its
 pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to spare.
 
 The die is four lanes and three channels per row (4 x 225 + 3 x 10.8 = 932 um) plus a
 west column of about 65 um (ingress stage, dispatcher, APB register file, clock root) and
 the egress merge at the east end, about 1,005 um in all. Its height is two lanes and a
-108 um spine, about 364 um, so the die is about 2.8 times as wide as tall. The top's
+108 um spine, 374.8 um, so the die is about 2.7 times as wide as tall. The top's
 first synthesis is about two and a half times its 16,000-cell estimate, mostly flops of
 the port registers, the dispatch queue, the spine stages and the output FIFO, and still
 fills only a small part of the spine and the west column. The spine
