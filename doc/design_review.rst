@@ -9,7 +9,10 @@ fault, and the fixes are in *Fragment resolver: specification*. Case F was found
 measuring the RTL, not by a review, and the plan changes that it brought have not been
 reviewed separately. A third review, of the plan's resets and credit return after the
 top's local reset synchronizers and the extra credit register were added, gave cases G to
-J.
+J. A fourth review, of the plan's byte-exact handling of final fragments that end
+inside a granule, the beat held until the completion check and the APB wait after a
+``clk`` reset, was made on the plan as first written for them and gave cases K to O. It
+found no fault in the RTL or the model beyond the wording of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +155,8 @@ J.
        open context is walked in the background at one level per cycle, and a waiting
        window's walk goes first, which replaces the fix of finding 10. The dispatch queue
        stays at four beats.
-     - ``frag_resolver_tb +test=workload`` (0.997), ``frag_lane_tb +test=workload``
-       (0.832), ``+test=ipv6_short``, perf run 01
+     - ``frag_resolver_tb +test=workload`` (0.992), ``frag_lane_tb +test=workload``
+       (0.823), ``+test=ipv6_short``, perf run 01
    * - G
      - A credit returned in the cycle of a two-credit issue to the same lane, with the
        next choice reading flags of the count plus the return only, over-issues by one and
@@ -168,7 +171,7 @@ J.
        after its low half and 11 after its high half, past the 10-entry input buffer, so a
        lane fed from the queue at its peak pauses once in 11 cycles.
      - minor
-     - Not yet fixed in the RTL. The four-lane workload still measures 0.9972 beats per
+     - Not yet fixed in the RTL. The four-lane workload still measures 0.9922 beats per
        cycle, and the plan now states the pause. Spending the high half's credit at its
        own issue would remove it.
      - ``frag_resolver_tb +test=workload``
@@ -189,3 +192,49 @@ J.
      - Corrected in the specification (Resets) and the interface (Reset at the ports). The
        reset lengths still exceed a ``pclk`` period plus the synchronizer's setup and hold.
      - none
+   * - K
+     - Linux, fragments (tags in order) 32-39 final, 8-18 final, 16-31, 8-17 final, 24-31
+       final, 0-7: the fourth takes bytes 16-17 from the second, which keeps byte 18 while
+       the third keeps 19-23, so granule 2 has three owners, and no limit as the plan
+       wrote them applied (the window ends before the second owner's bytes). The slot can
+       name one of them, and the fifth fragment then takes bytes 24-31 that the host gives
+       the third. BSD-right fails alike.
+     - serious for the plan, none in the RTL
+     - The RTL and the model close the context (FRAGLIMIT) at any window that ends before
+       byte ``p`` of a slot with ``q < p``, which the plan now states.
+     - model self-test (both cases, second limit condition)
+   * - L
+     - A final fragment taken right behind a fragment whose last window is still in
+       flight: if the length were recorded when the context table takes the final
+       fragment, that window's completion check would close the datagram before the final
+       fragment's bytes are written.
+     - minor
+     - The length and the final-seen flag are set at the final fragment's last window
+       issue, after the windows ahead of it, which the plan now states.
+     - ``frag_lane_tb +test=workload`` and every run with in-order datagrams
+   * - M
+     - A lane beat past 2 KB waits while windows are in flight; if the carry of its own
+       fragment counted as a window, the beat that would flush it could never leave.
+       The plan also said that a datagram whose final fragment comes last never waits.
+     - minor
+     - Only windows that the aligner has formed, and those before or in the completion
+       check, hold the beat; the carry does not. The plan now says that such a beat in
+       the final fragment waits for the windows before it.
+     - ``frag_lane_tb +test=oversize``
+   * - N
+     - Wording and figures: presence still read as the map bit alone (a slot's granule is
+       present too, so its word is read and merged), which final fragment sets the
+       length, the claim that one final fragment never makes a second owner (Linux: 0-15,
+       then 0-10 final, leaves bytes 11-15 to the first), the stall in the window-rate
+       list, and the floorplan figures.
+     - minor
+     - Corrected in the plan. A granule with a slot is present in the RTL and the model.
+     - none
+   * - O
+     - An access waiting for the ``clk`` side when a short ``rst_n`` pulse comes ends with
+       ``apb_pslverr`` = 1 although the ``clk`` side repeats and carries out its action
+       after the release; the wait after the reset did not say when it ends.
+     - minor
+     - The interface states the outcome as free, and the plan says that the wait ends as
+       soon as the ``pclk`` side sees the reset end.
+     - ``frag_resolver_tb +test=resets``

@@ -574,9 +574,11 @@ An APB access that needs the ``clk`` side while ``rst_n`` is low completes with
 written) and a CTRL or TIMEOUT write (the register takes the value, which reaches the
 datapath when ``rst_n`` ends). STATUS[0] shows the ``clk`` domain in reset, two to three
 ``pclk`` cycles late, and an access that was waiting for the ``clk`` side when it went
-into reset completes the same way. Because of that lag, such an access waits three
-``pclk`` cycles on STATUS[0] before it is answered with the error, so an access set up in
-the first ``pclk`` cycle after ``rst_n`` rises completes without error.
+into reset completes the same way. Its action may still be carried out, since the
+``clk`` side repeats a request that its reset caught, and whether it is carried out is
+free. Because of the lag, an access waits up to three ``pclk`` cycles on STATUS[0] before
+it is answered with the error, so an access set up in the first ``pclk`` cycle after
+``rst_n`` rises completes without error.
 
 Where requests meet
 ===================

@@ -144,7 +144,8 @@ Rules that the benches check:
   same key, match nothing and are dropped as late.
 - A ``first`` beat that meets a closed or discarding context with its own hash, version
   and key is dropped as late, and so are the later beats of its fragment.
-- The datagram length is the end of the final fragment (``last_frag``). Completion is
+- The datagram length is the end of the last final fragment (``last_frag``) whose last
+  window has issued, so the length follows the windows' order. Completion is
   evaluated at each fragment's last window once the final fragment has been seen, and
   windows of that context wait during the two cycles of that check, while windows of other
   contexts go on. The context completes when every
@@ -157,8 +158,9 @@ Rules that the benches check:
   final fragment, a ``first`` beat or a lane beat past 2 KB for that open context therefore
   waits at the head of the input buffer until no window of the context is left before or
   in the completion check, and then meets the context as beats taken strictly in order
-  would leave it. Windows close a context only after a final fragment has come, so a
-  datagram whose final fragment comes last never waits.
+  would leave it. Windows close a context only after a final fragment has come, so in a
+  datagram whose final fragment comes last only a beat past 2 KB in that fragment waits,
+  for the windows before it.
 - A lane beat whose last byte lies past byte 2047 closes the context as oversize. One
   status-only OVERSIZE record is sent and the context then stays in discard until its
   timeout, so that the later fragments of the datagram are dropped as late.
@@ -241,7 +243,8 @@ Per-granule rule
 
 Each granule record holds the owner's start granule and its arrival tag (0 for the first
 fragment of the datagram), and the granule map holds the granule's presence. A record
-means something only while its map bit is 1. Let N start at granule ``s`` with tag ``t``,
+means something only while its granule is present, that is, while its map bit is 1 or it
+has a slot (see below). Let N start at granule ``s`` with tag ``t``,
 and let granule ``g`` of N be present and owned by O with record ``r``.
 
 .. list-table::
@@ -305,8 +308,13 @@ granule in which a final fragment ends. Below ``e``, N takes
   BSD-right when ``s2 <= s``,
 - the bytes ``p`` to ``e - 1``, which are new, always.
 
-Taking the record owner's bytes implies taking the second owner's under every policy, so
-``s2`` and ``t2`` always name the owner of byte ``q`` after the write. The anchors are
+A window that reaches byte ``q`` and takes the record owner's bytes also takes the second
+owner's under every policy (under BSD-right ``s2 <= r.start``), and a window that ends
+before ``p`` in a slot with ``q < p`` meets the limit below. So ``s2`` and ``t2`` name the
+owner of byte ``q`` after every write, and under every policy but first that owner holds
+all of bytes ``q`` to ``p - 1``. A granule with a slot is present, and its record and
+payload word are read and merged as for a whole granule. The slots are cleared when the
+context is allocated. The anchors are
 byte owners. The BSD anchor is the owner of byte 0 of granule ``s``, which is its record.
 The Linux anchor is the owner of the last byte of granule ``s - 1``: none when that
 granule is not whole, ``t2`` when its slot has ``q < 8``, and otherwise its record. (Under
@@ -317,16 +325,16 @@ The slots are the lane's limit here. When a window issues, the context is closed
 status-only FRAGLIMIT record and put in discard, as at the fragment limit, if the window
 
 - ends inside a granule that has no slot while both slots hold other granules,
-- ends inside the bytes ``q`` to ``p - 1`` of a slot with ``q < p``, or
+- ends before byte ``p`` in a slot with ``q < p``, or
 - reaches past ``p`` in a slot with ``q < p`` from a start ``s < s2``.
 
 The window that meets the limit writes nothing. Its fragment has already counted
 ``evt_fragment``, the window counts ``evt_overlap`` as any window of an open context, and
 ``evt_frag_limit`` pulses once. Beats of the fragment that the context table took before
 the close are dropped at the granule map with one ``evt_late`` each, as if they had come
-after it. The limit wins over a timeout of the same context in the same cycle. With one
-final fragment, or with final fragments that end on granules, no slot has a second owner
-and no limit is met. Datagrams with several final fragments that end at different bytes
+after it. The limit wins over a timeout of the same context in the same cycle. When every
+final fragment ends at the same byte and no fragment reaches past it, no slot has a second
+owner and no limit is met. Datagrams with several final fragments that end at different bytes
 meet it. The checks are decided on the slots as they stand when the window issues, so they
 also close a context where the window would have freed a slot.
 
@@ -503,7 +511,7 @@ closed to the choice.
 A queue-issued beat is chosen a cycle before it issues, so its credits return 10 cycles
 after its low half and 11 after its high half, one more than the budget above. A lane fed
 only from the queue at the link's peak can therefore pause for one cycle in 11. The
-four-lane workload is not affected (0.9972 beats per cycle), and spending the high half's
+four-lane workload is not affected (0.9922 beats per cycle), and spending the high half's
 credit at its own issue would remove the pause.
 
 Dispatch queue and ingress rate
@@ -564,9 +572,10 @@ these cases:
   window two stages ahead in the same bank, and the later window waits a cycle
 - once the final fragment has been seen, the next window of the same context waits up to
   two cycles after each fragment end for the completion check
-- once the final fragment has been taken, the next ``first`` beat of the same context waits
-  at the head of the input buffer until that context's windows are past the completion
-  check
+- once a beat of the final fragment has been taken, the next ``first`` beat of the same
+  context, and a beat past 2 KB, wait at the head of the input buffer until that context's
+  windows are past the completion check (the aligner, the issue and the check's two
+  cycles, and one more cycle because the wait is taken from flops)
 - a window that meets a slot, or that ends inside a granule while its context holds a
   slot, spends one cycle on the slot check, and waits while an earlier window of its
   context will still change a slot that it reads
@@ -644,7 +653,9 @@ and the ``clk`` side's copy of the configuration keep their values, so the datap
 with the configuration in force. The trie macros keep their contents. An APB access that
 needs the ``clk`` side while ``rst_n`` is low completes with ``apb_pslverr`` = 1 and
 ``apb_prdata`` = 0. The ``pclk`` side sees the end of ``rst_n`` two to three cycles late,
-so such an access waits three ``pclk`` cycles before the error is given. A CTRL or TIMEOUT
+so such an access waits up to three ``pclk`` cycles, from the edge that samples its setup
+phase, before the error is given. The wait ends as soon as the ``pclk`` side sees the
+reset end, and the access then goes on as usual. A CTRL or TIMEOUT
 write in that state still updates the register, and the ``pclk`` side sends the value when
 the ``clk`` side is out of reset.
 
@@ -813,8 +824,9 @@ once the flops are counted as scan flops, which would fill that outline to 90%. 
 the flops are in the input buffer (3,802), the readout row buffer (2,342), the carries
 (2,219) and the granule maps (2,155). The outline was therefore scaled at the same aspect
 ratio to about 225 x 127 um, which starts at 53%. The slots of the granule map (see *Final
-fragments that end inside a granule*) added 6% of cell area and brought 126.9 um to 56.9%,
-so the lane is 132.3 um tall and starts at 52.98% (51,258 cells at synthesis). The lane has 1,139 signal pins on its
+fragments that end inside a granule*) raised the cell area, scan flops counted, to
+9,247.6 um2, which starts at 56.90% at 126.9 um, so the lane is 132.3 um tall and starts
+at 52.98% (51,258 cells at synthesis). The lane has 1,139 signal pins on its
 pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to spare.
 
 The die is four lanes and three channels per row (4 x 225 + 3 x 10.8 = 932 um) plus a

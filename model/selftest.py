@@ -133,6 +133,14 @@ LIMIT_CASES = [
     (3, 4, [(8, 12, True), (8, 15, True), (24, 31, True), (24, 28, True), (0, 32, False),
             (0, 8, False)]),
 ]
+# A window that takes the record owner's bytes of a shared granule but ends before its
+# second owner's would leave three owners, so it meets the second condition.
+THIRD_OWNER_CASES = [
+    (POLICY_LINUX, [(32, 40, True), (8, 19, True), (16, 32, False), (8, 18, True),
+                    (24, 32, True), (0, 8, False)]),
+    (POLICY_BSD_RIGHT, [(40, 48, True), (8, 24, False), (24, 29, True), (16, 32, False),
+                        (24, 28, True), (16, 40, True), (0, 8, False)]),
+]
 PARTIAL_RANGES = ([ranges for _, ranges, _ in PARTIAL_CASES.values()]
                   + [ranges for _, _, ranges in LIMIT_CASES])
 
@@ -179,6 +187,11 @@ def partial_scenarios():
             lane.expire_open()
             if not good or len(lane.records) != 1:
                 errors.append(f"limit {condition} {POLICY_NAMES[policy]}")
+
+    for policy, ranges in THIRD_OWNER_CASES:
+        lane = send_ranges(policy, ranges)
+        if [r.status for r in lane.records] != [STATUS_FRAGLIMIT] or lane.limit_conditions != [2]:
+            errors.append(f"third owner {POLICY_NAMES[policy]}")
     return errors
 
 
