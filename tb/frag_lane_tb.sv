@@ -747,7 +747,9 @@ module frag_lane_tb;
   endfunction
 
   // late_from >= 0: the fragment before it meets the ownership limit and closes the context
-  // as FRAGLIMIT, and from it on every beat is late.
+  // as FRAGLIMIT, and from it on every beat is late. The window that meets the limit counts
+  // in `overlaps` when it covers a granule with a byte present, as the context is still open
+  // when it issues.
   task automatic partial_case(input string policy_name, input int policy, input int gap,
                               input string fragments, input logic [1:0] status,
                               input string owners, input int overlaps, input int late_from);
@@ -761,14 +763,12 @@ module frag_lane_tb;
       STATUS_TIMEOUT: expect_events(EVT_TIMEOUT, 1, 1);
       default: expect_events(EVT_FRAG_LIMIT, 1, 1);
     endcase
+    expect_events(EVT_OVERLAP, overlaps, overlaps);
     if (late_from < 0) begin
       expect_events(EVT_FRAGMENT, count, count);
-      expect_events(EVT_OVERLAP, overlaps, overlaps);
     end else begin
-      // The fragment that meets the limit may count as joined, and its refused window as an
-      // overlap, since the limit is found at the window and not at the context table.
-      expect_events(EVT_FRAGMENT, late_from - 1, late_from);
-      expect_events(EVT_OVERLAP, overlaps, overlaps + 1);
+      // The limit is found at the window, after the fragment's first beat joined the context.
+      expect_events(EVT_FRAGMENT, late_from, late_from);
       expect_events(EVT_LATE, count - late_from, count - late_from);
     end
     for (int f = 0; f < count; f++)
@@ -801,91 +801,42 @@ module frag_lane_tb;
       partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [0,8)",
                    STATUS_FRAGLIMIT, "", 0, 3);
       partial_case("first", POLICY_FIRST, gap, "[8,12)F [8,14)F [8,13)F [0,8)",
-                   STATUS_FRAGLIMIT, "", 1, 3);
+                   STATUS_FRAGLIMIT, "", 2, 3);
       partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,14)F [0,15)F [0,8)",
-                   STATUS_FRAGLIMIT, "", 1, 3);
+                   STATUS_FRAGLIMIT, "", 2, 3);
     end
   endtask
 
-  initial begin
-    logic [511:0] command;
-    int           pc;
-    int           seed;
-    logic         running;
-
-    cycle = 0;
-    reset_edges = 0;
-    failed = 1'b0;
-    failures = 0;
-    keep_going = $test$plusargs("keep_going");
-    trace = $test$plusargs("trace");
-    judging = 1'b0;
-    credits = IN_DEPTH;
-    avail_pending = 0;
+  // CASE FILE
+  // A case set numbers its segments from 0, so loading one starts the count again.
+  task automatic load_case(input string name);
+    string folder;
+    folder = {"tests/cases/lane_", name, "/"};
+    for (int i = 0; i < 4; i++) sizes[i] = '0;
+    $readmemh({folder, "sizes.hex"}, sizes);
+    if (sizes[0] == 0) fatal({"no case files for test ", name});
+    $readmemh({folder, "stim.hex"}, stim, 0, int'(sizes[0]) - 1);
+    if (sizes[1] != 0) $readmemh({folder, "records.hex"}, records, 0, int'(sizes[1]) - 1);
+    if (sizes[2] != 0) $readmemh({folder, "beats.hex"}, beats, 0, int'(sizes[2]) - 1);
+    $readmemh({folder, "segments.hex"}, segments, 0, int'(sizes[3]) - 1);
     segment = 0;
-    segment_avail = 0;
-    for (int i = 0; i < EVENTS; i++) segment_events[i] = 0;
-    for (int i = 0; i < EVENTS; i++) segment_first[i] = 0;
-    grant_paused = 1'b0;
-    grant_skip = 4;
-    grant_d1 = 1'b0;
-    grant_d2 = 1'b0;
-    grant_d3 = 1'b0;
     for (int r = 0; r < RECORD_DEPTH; r++) begin
       record_taken[r] = 1'b0;
       record_done[r] = 1'b0;
     end
-    for (int c = 0; c < 16; c++) begin
-      rx_active[c] = 1'b0;
-      rx_record[c] = 0;
-      rx_beat[c] = 0;
-      rx_user[c] = '0;
-    end
-    window_open = 1'b0;
-    window_stop = 1'b0;
-    window_figure = 0;
-    window_cycles = 0;
-    window_beats = 0;
-    beats_sent = 0;
-    pace_armed = 1'b0;
-    pace_first = -1;
-    pace_last = -1;
-    pace_start_beats = 0;
-    reset_armed = 1'b0;
-    reset_mid_cycle = 1'b0;
-    reset_delay = 0;
-    reset_length = RESET_CYCLES;
-    out_grant = 1'b0;
-    rst_n = 1'b1;
-    idle_inputs();
-    cfg_timeout = '0;
-    cfg_default_policy = '0;
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
+    $display("lane_%0s: %0d commands, %0d records, %0d segments, period %0.3f ns", name, sizes[0],
+             sizes[1], sizes[3], period_ns);
+  endtask
 
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    for (int i = 0; i < 4; i++) sizes[i] = '0;
-    $readmemh({"tests/cases/lane_", test_name, "/sizes.hex"}, sizes);
-    if (sizes[0] == 0) fatal({"no case files for test ", test_name});
-    $readmemh({"tests/cases/lane_", test_name, "/stim.hex"}, stim, 0, int'(sizes[0]) - 1);
-    if (sizes[1] != 0) $readmemh({"tests/cases/lane_", test_name, "/records.hex"}, records, 0, int'(sizes[1]) - 1);
-    if (sizes[2] != 0) $readmemh({"tests/cases/lane_", test_name, "/beats.hex"}, beats, 0, int'(sizes[2]) - 1);
-    $readmemh({"tests/cases/lane_", test_name, "/segments.hex"}, segments, 0, int'(sizes[3]) - 1);
-    $display("%0d commands, %0d records, %0d segments, period %0.3f ns", sizes[0], sizes[1],
-             sizes[3], period_ns);
+  task automatic check_segment_count(input string name);
+    if (segment != int'(sizes[3]))
+      fail($sformatf("%0s: %0d of %0d segments checked", name, segment, sizes[3]));
+  endtask
 
-    // Reset at the specification's minimum length. rst_n falls just after time 0, so that
-    // the asynchronous reset sees an edge whatever value it started with.
-    #(period_ns * 0.1);
-    rst_n = 1'b0;
-    #(period_ns * (RESET_CYCLES + 0.15));
-    rst_n = 1'b1;
-    judging = 1'b1;
-    wait_for_release();
+  task automatic run_case();
+    logic [511:0] command;
+    int           pc;
+    logic         running;
 
     pc = 0;
     running = 1'b1;
@@ -1008,12 +959,93 @@ module frag_lane_tb;
         default: fatal($sformatf("bad command %0d at line %0d", command[511:504], pc - 1));
       endcase
     end
+  endtask
 
-    // directed cases after the case file
+  initial begin
+    int           seed;
+
+    cycle = 0;
+    reset_edges = 0;
+    failed = 1'b0;
+    failures = 0;
+    keep_going = $test$plusargs("keep_going");
+    trace = $test$plusargs("trace");
+    judging = 1'b0;
+    credits = IN_DEPTH;
+    avail_pending = 0;
+    segment = 0;
+    segment_avail = 0;
+    for (int i = 0; i < EVENTS; i++) segment_events[i] = 0;
+    for (int i = 0; i < EVENTS; i++) segment_first[i] = 0;
+    grant_paused = 1'b0;
+    grant_skip = 4;
+    grant_d1 = 1'b0;
+    grant_d2 = 1'b0;
+    grant_d3 = 1'b0;
+    for (int r = 0; r < RECORD_DEPTH; r++) begin
+      record_taken[r] = 1'b0;
+      record_done[r] = 1'b0;
+    end
+    for (int c = 0; c < 16; c++) begin
+      rx_active[c] = 1'b0;
+      rx_record[c] = 0;
+      rx_beat[c] = 0;
+      rx_user[c] = '0;
+    end
+    window_open = 1'b0;
+    window_stop = 1'b0;
+    window_figure = 0;
+    window_cycles = 0;
+    window_beats = 0;
+    beats_sent = 0;
+    pace_armed = 1'b0;
+    pace_first = -1;
+    pace_last = -1;
+    pace_start_beats = 0;
+    reset_armed = 1'b0;
+    reset_mid_cycle = 1'b0;
+    reset_delay = 0;
+    reset_length = RESET_CYCLES;
+    out_grant = 1'b0;
+    rst_n = 1'b1;
+    idle_inputs();
+    cfg_timeout = '0;
+    cfg_default_policy = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    load_case(test_name);
+
+    // Reset at the specification's minimum length. rst_n falls just after time 0, so that
+    // the asynchronous reset sees an edge whatever value it started with.
+    #(period_ns * 0.1);
+    rst_n = 1'b0;
+    #(period_ns * (RESET_CYCLES + 0.15));
+    rst_n = 1'b1;
+    judging = 1'b1;
+    wait_for_release();
+
+    run_case();
+
+    // more cases after the case file
     case (test_name)
       "dup_final": late_after_completion();
       "fraglimit": late_after_last_tag();
-      "policies": partial_granules();
+      "policies": begin
+        check_segment_count("lane_policies");
+        // The partial-granule set was made for a lane fresh from reset, so the lane is reset
+        // between the two sets.
+        restart_lane();
+        load_case("partial");
+        run_case();
+        check_segment_count("lane_partial");
+        partial_granules();
+      end
       default: ;
     endcase
 

@@ -951,7 +951,9 @@ module frag_resolver_tb;
   int partial_cases = 0;
 
   // late_from >= 0: the fragment before it meets the ownership limit and closes the context
-  // as FRAGLIMIT, and from it on every beat is late
+  // as FRAGLIMIT, and from it on every beat is late. The window that meets the limit counts
+  // in `overlaps` when it covers a granule with a byte present, as the context is still open
+  // when it issues.
   task automatic partial_case(string policy_name, int policy, string fragments, int status,
                               string owners, int overlaps, int late_from);
     int count;
@@ -966,14 +968,12 @@ module frag_resolver_tb;
       STATUS_TIMEOUT: expect_events(EVT_TIMEOUT, 1, 1);
       default: expect_events(EVT_FRAG_LIMIT, 1, 1);
     endcase
+    expect_events(EVT_OVERLAP, overlaps, overlaps);
     if (late_from < 0) begin
       expect_events(EVT_FRAGMENT, count, count);
-      expect_events(EVT_OVERLAP, overlaps, overlaps);
     end else begin
-      // The fragment that meets the limit may count as joined, and its refused window as an
-      // overlap, since the limit is found at the window and not at the context table.
-      expect_events(EVT_FRAGMENT, late_from - 1, late_from);
-      expect_events(EVT_OVERLAP, overlaps, overlaps + 1);
+      // The limit is found at the window, after the fragment's first beat joined the context.
+      expect_events(EVT_FRAGMENT, late_from, late_from);
       expect_events(EVT_LATE, count - late_from, count - late_from);
     end
     for (int f = 0; f < count; f++)
@@ -1005,9 +1005,9 @@ module frag_resolver_tb;
     partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [0,8)",
                  STATUS_FRAGLIMIT, "", 0, 3);
     partial_case("first", POLICY_FIRST, "[8,12)F [8,14)F [8,13)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 1, 3);
+                 STATUS_FRAGLIMIT, "", 2, 3);
     partial_case("BSD", POLICY_BSD, "[8,12)F [8,14)F [0,15)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 1, 3);
+                 STATUS_FRAGLIMIT, "", 2, 3);
   endtask
 
   // APB ACCESS RIGHT AFTER rst_n
@@ -1670,7 +1670,7 @@ module frag_resolver_tb;
       "backpressure": test_backpressure();
       "apb": test_apb();
       "resets": test_resets();
-      "lane_order", "hash_collision", "policies", "limits": test_stream();
+      "lane_order", "hash_collision", "policies", "limits", "partial": test_stream();
       "ingress_release": test_ingress_release();
       "late_beats": test_late_beats();
       "partial_granules": test_partial_granules();
