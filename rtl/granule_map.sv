@@ -246,24 +246,32 @@ module granule_map #(
                       && !(partial && partial_position == 2'(i % 4));
   end
 
+  logic [255:0] issue_bits;
+
+  assign issue_bits = issue_load ? set_bits : 256'd0;
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     logic this_clear;
+    logic this_window;
     logic this_issue;
     logic map_clk;
     logic [255:0] map_q;
 
-    assign this_clear = clear && clear_ctx == CTX_W'(c);
-    assign this_issue = issue_load && win_ctx == CTX_W'(c);
+    assign this_clear  = clear && clear_ctx == CTX_W'(c);
+    assign this_window = win_valid && win_ctx == CTX_W'(c);
+    assign this_issue  = issue_load && win_ctx == CTX_W'(c);
 
+    // The gate opens for any window of the context and the issue selects the data, so the
+    // slot lookup behind issue_load stays off the gate's enable, which sees an early clock.
     clock_gate u_map_gate (
       .clk         (clk),
-      .enable      (this_clear || this_issue),
+      .enable      (this_clear || this_window),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
 
     always_ff @(posedge map_clk) begin
-      map_q <= this_clear ? 256'd0 : (map_q | set_bits);
+      map_q <= this_clear ? 256'd0 : (map_q | issue_bits);
     end
 
     assign present[c] = map_q;
@@ -359,16 +367,22 @@ module granule_map #(
         end
       end
 
+      // As for the map, the gates open for a window that would take the slot and the issue
+      // selects the data.
+      logic this_offer;
+
+      assign this_offer = win_valid && win_ctx == CTX_W'(c) && take_slot[i];
+
       clock_gate u_granule_gate (
         .clk         (clk),
-        .enable      (this_alloc),
+        .enable      (this_offer),
         .test_enable (scan_en),
         .gated_clk   (granule_clk)
       );
 
       clock_gate u_state_gate (
         .clk         (clk),
-        .enable      (this_alloc || this_settle),
+        .enable      (this_offer || this_settle),
         .test_enable (scan_en),
         .gated_clk   (state_clk)
       );
@@ -381,7 +395,9 @@ module granule_map #(
       );
 
       always_ff @(posedge granule_clk) begin
-        granule_q <= {win_index, partial_position};
+        if (this_alloc) begin
+          granule_q <= {win_index, partial_position};
+        end
       end
 
       // Settling and taking a slot never fall in one cycle, so the early settle strobe
@@ -391,7 +407,7 @@ module granule_map #(
         if (this_settle) begin
           present_q <= new_present[i];
           owned_q   <= new_owned[i];
-        end else begin
+        end else if (this_alloc) begin
           present_q <= row_window[partial_position] ? 3'd7 : partial_last;
           owned_q   <= 3'd7;
         end
