@@ -426,7 +426,7 @@ module frag_lane #(
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .scan_en         (scan_en),
-    .issue_load      (issue_load),
+    .issue_offer     (win_valid && issue_ready),
     .issue_data      (win_data),
     .pay_go          (pay_go),
     .pay_row         (pay_row),

@@ -8,7 +8,7 @@ module merge #(
   input  logic             rst_n,
   input  logic             scan_en,
 
-  input  logic             issue_load,
+  input  logic             issue_offer,   // a window is offered while the issue stage is free
   input  logic [255:0]     issue_data,
 
   input  logic             pay_go,
@@ -28,12 +28,15 @@ module merge #(
 );
 
   // ISSUE DATA
+  // The data register takes every window offered while the issue stage is free, issued or
+  // not, because its old contents are then no longer needed. That keeps the granule map's
+  // issue decision off the gate's enable.
   logic [255:0] m0_data;
   logic         m0_clk;
 
   clock_gate u_issue_gate (
     .clk         (clk),
-    .enable      (issue_load),
+    .enable      (issue_offer),
     .test_enable (scan_en),
     .gated_clk   (m0_clk)
   );
