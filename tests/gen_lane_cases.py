@@ -1145,7 +1145,9 @@ def case_partial():
     """Final fragments that end inside granules at different bytes, under every policy: the
     directed sets of the model's self-test and random sets. Datagrams that complete go in
     one segment. Those that time out or meet a slot limit go in another, at most six at a
-    time, and their contexts time out after it."""
+    time, and their contexts time out after it. Then every context holds two granules with
+    two owners each (shared_slots), and frees each of its slots for a later window of the
+    same fragment (freed_slot_check)."""
     case = Case("partial", 1313)
     rng = case.rng
     empty_trie(case)
@@ -1178,8 +1180,98 @@ def case_partial():
             case.idle(16 * timeout + 100)
             case.expire()
             case.drain()
+    shared_slots(case)
+    freed_slot_check(case)
     case.config(timeout=0)
     return case
+
+
+# SHARED SLOTS
+# q pairs whose q - 1 differ in every bit, so that each slot sees both values of each bit
+# over the first two rounds
+SHARED_Q_PAIRS = ((2, 7), (3, 6), (4, 5))
+
+
+def shared_slot_pieces(policy, first_q, second_q):
+    """A 56-byte datagram whose granules 3 and 5 each keep two owners. A final fragment ends
+    at byte q of the granule, a cover brings bytes q to 7, and a second copy of the cover
+    takes those bytes but not the first q, because the final fragment starts where the
+    policy keeps its bytes. The record's bytes therefore show both values of q. A final
+    fragment that ends on a granule sets the length, and the filler sent last completes
+    the datagram."""
+    if policy == POLICY_BSD:
+        owners, covers, filler = (24, 40), ((24, 40), (40, 48)), (0, 24)
+    elif policy == POLICY_LINUX:
+        owners, covers, filler = (16, 32), ((24, 32), (40, 48)), (0, 16)
+    elif policy == POLICY_BSD_RIGHT:
+        owners, covers, filler = (24, 40), ((16, 32), (32, 48)), (0, 16)
+    else:
+        raise ValueError("q decides no byte under first or last")
+    pieces = [(owners[0], 24 + first_q - owners[0], True),
+              (owners[1], 40 + second_q - owners[1], True),
+              (48, 8, True)]
+    for _ in range(2):
+        pieces += [(start, end - start, False) for start, end in covers]
+    pieces.append((filler[0], filler[1] - filler[0], False))
+    return pieces
+
+
+def shared_slots(case):
+    """Eight datagrams open at once, so that they take contexts 0 to 7 in order, each with
+    both slots shared by two owners. The first round sends their fragments in turn, the
+    others in random order after the eight first fragments."""
+    rng = case.rng
+    rounds = (
+        (POLICY_BSD, [SHARED_Q_PAIRS[c % 3] for c in range(CONTEXTS)]),
+        (POLICY_LINUX, [SHARED_Q_PAIRS[c % 3][::-1] for c in range(CONTEXTS)]),
+        (POLICY_BSD_RIGHT, [(1 + c % 7, 7 - c % 7) for c in range(CONTEXTS)]),
+    )
+    for number, (policy, quantities) in enumerate(rounds):
+        case.config(timeout=0, policy=policy)
+        streams = [datagram_beats(case, case.new_flow(), shared_slot_pieces(policy, *q))
+                   for q in quantities]
+        case.send([stream.pop(0) for stream in streams])
+        if number == 0:
+            case.send([beat for turn in zip(*streams) for beat in turn])
+        else:
+            case.send(interleave(rng, streams, group=1))
+        records = case.model.records[case.segment_records:]
+        if ([(r.context, r.status, r.length) for r in sorted(records, key=lambda r: r.context)]
+                != [(c, STATUS_COMPLETE, 56) for c in range(CONTEXTS)]):
+            raise ValueError("shared slots: every context must complete its 56 bytes")
+        case.drain()
+
+
+def freed_slot_pieces(freed_first, end_bytes):
+    """Two final fragments take one slot each, at granules 1 and 11, in the order given.
+    A final fragment of three windows then makes granule 1 whole with one owner in its
+    first window and ends inside granule 10 in its last. That window's slot check waits
+    for the first window's write, so it finds the freed slot and meets no limit."""
+    near = (8, end_bytes[0], True)
+    far = (88, end_bytes[1], True)
+    pieces = [near, far] if freed_first else [far, near]
+    return pieces + [(0, 80 + end_bytes[2], True)]
+
+
+def freed_slot_check(case):
+    """Eight datagrams open at once, each of which frees one slot for a later window of
+    the same fragment, the second slot taken under last and the first under BSD. Each
+    context's fragments after the first go back to back."""
+    for policy, freed_first in ((POLICY_LAST, False), (POLICY_BSD, True)):
+        case.config(timeout=0, policy=policy)
+        streams = []
+        for c in range(CONTEXTS):
+            end_bytes = (1 + c % 7, 7 - c % 7, 1 + (c + 3) % 7)
+            pieces = freed_slot_pieces(freed_first, end_bytes)
+            streams.append(datagram_beats(case, case.new_flow(), pieces))
+        case.send([stream.pop(0) for stream in streams])
+        for stream in streams:
+            case.send(stream)
+        records = case.model.records[case.segment_records:]
+        outcomes = sorted((r.context, r.status) for r in records)
+        if outcomes != [(c, STATUS_COMPLETE) for c in range(CONTEXTS)]:
+            raise ValueError("freed slots: every context must complete")
+        case.drain()
 
 
 CASES = {

@@ -15,35 +15,27 @@ register file and the counters.
 
 The picture shows the routed top of top sign-off 13 (top back 22: five patch rounds on
 the routed top, stronger launch registers for the lanes' inputs, the threshold-voltage
-round and the final stage, die 1004.8 x 364.0 um)
+round and the final stage, die 1004.8 x 364.0 um, on the RTL before commit 3b51f22)
 on M4 to M7: the lanes' M6 straps and routing, the top's M7 straps over them, and the
 spine's routing between the rows.
 
-**Both levels have passed sign-off, the top on top back 22, which `make` does not rebuild; from a clean checkout the top fails it, so the design is not signed off.** Both levels are placed,
-clock-tree built, detail-routed, filled and streamed to GDS. The lane's whole `signoff
-run` gives SIGNOFF PASS (lane sign-off 10, lane run 19, commit c4fb341). The top's whole
-`signoff run` gives SIGNOFF PASS on top back 22 (top sign-off 13, commit 20988c2, on lane
-run 19's views): setup +11.5 ps at SS, hold +5.0 ps at FF, the IR drop 1.56% on VSS and
-1.47% on VDD, LVS and DRC among its 29 checks. Both levels' figures are recorded in
-`runs/signoff.csv`. The project's own checks on the same top pass the flat timing in both
-modes, the skew over both levels at SS, TT and FF, the SLVT share, the channels, the lane
-utilization and the scan shift; the clock insertion from the corner pin stays open (see
-below) and stands in `signoff/pending`. Top back 22 descends from top run 24's placement
-through stage runs on later lane views, and `make` does not rebuild it. `make signoff`
-from a clean checkout (`runs/make_signoff_01.rst`, fourth attempt at commit 35f2839)
-rebuilds the lane byte for byte and signs it off, and takes the top through all its
-stages to GDS and its whole `signoff run`, which gives **SIGNOFF FAIL**: setup -69.5 ps
-at SS (an ingress input behind surplus hold buffers, 202 endpoints), hold -4.1 ps at FF,
-one port register 62.1 ps from the mean against 44.45 ps, 40 to 43 pins over the slew
-limit, and the record item (`runs/signoff.csv` holds top back 22's figures). The project's checks fail flat timing and the clock over both levels,
-and the top's scan bench did not compile (a fault of the check, fixed). These items
-stand in `signoff/pending` with their figures; DRC, LVS, IR, routing and the other 21
-checks pass. The clean build's clock reaches 1,136.0 ps of insertion and 221.2 ps of skew
-at SS in its final stage. Commit 518a473 takes surplus hold buffers off the data inputs
-in the launch stage; a second clone from the same saved stages reads -60.1 ps and
--107.9 ps of TNS at SS in its final stage (from -69.0 ps and -2,966 ps), not yet signed
-off. The design is not signed off from a clean checkout. `make` from this commit builds
-the top on the lane's own final views.
+**The design is not signed off.** Commit 3b51f22 mends three defects of RTL that had
+passed sign-off, each with a bench test that fails on the earlier RTL: a beat that came
+just after the fragment that completed its datagram was taken as if the context were
+still open (the datagram was lost to an OVERSIZE or FRAGLIMIT record); final fragments
+that end inside an 8-byte granule were kept as whole granules (bytes lost, zeros
+delivered, or a datagram delivered that the host never completes); and an APB access set
+up just after `rst_n` rose ended with `apb_pslverr`. Commits 7bb9438 and ea07df6 keep the
+new issue decision off two clock-gate enables. The lane's outline is now 225 x 132.3 um
+(from 126.9 um) for the slots that the second mend adds, and the die 1004.8 x 374.8 um.
+LANE_STATUS
+The top has not been built on this RTL and outline. Its last layout and sign-off figures
+(top sign-off 13 on top back 22, and `make signoff` 01 from a clean checkout at 35f2839)
+are of the earlier RTL and are kept below with their commits; `make signoff` 01's top
+gave SIGNOFF FAIL (setup -69.5 ps at SS, hold -4.1 ps at FF, a port register 62.1 ps from
+the mean, 40 to 43 slew pins; `runs/make_signoff_01.rst`), and its items stand in
+`signoff/pending`. The top's build from a clean checkout takes about eight hours, and
+`make signoff` about twelve with sign-off and the checks.
 
 ## Targets and results
 
