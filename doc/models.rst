@@ -79,7 +79,13 @@ rely on:
 
 ``model/check_policies.py`` compares the lane model with ``host_reassemble`` over random
 fragment sets (datagrams of 2 to 8 granules, 2 to 6 fragments, every policy) and over six
-fixed cases, the first of which is the design review's three overlapping fragments. ``model/selftest.py`` checks the context rules on short scenarios
+fixed cases, the first of which is the design review's three overlapping fragments. It
+also draws sets of two to four final fragments that end at different bytes, mostly inside
+granules, in any order, and compares byte for byte wherever the lane model meets no slot
+limit (see the specification, *Final fragments that end inside a granule*). Over 20,000
+such sets per policy no record differs and the limit is met in 4.1% (last) to 4.7%
+(first) of them. ``model/selftest.py`` checks the context rules on short scenarios, the
+final-fragment cases with their expected bytes and each slot limit condition
 and plants a swapped BSD and Linux table, which the comparison must see. With
 ``--plant`` the swap stays in for the whole run and the self-test fails.
 

@@ -528,6 +528,22 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 router markers, deck passes; SIGNOFF PASS (sign-off 10)
      - 20,155 um2 with macros, 57,364 cells
+   * - lane 20a (`the mended RTL at 225 x 132.3 um <lane_20_mended_rtl.rst>`__, 3b51f22)
+     - tree stage, stopped in its repair
+     - -408.0 ps (tree, before repair)
+     - -266.6 ns
+     - -68.8 ps
+     - not run
+     - not run
+     - 51,258 cells at synthesis, 52.98% starting utilization
+   * - lane 20b (`the mended RTL at 225 x 132.3 um <lane_20_mended_rtl.rst>`__, ea07df6)
+     - global route after the repair, stopped with congestion (GRT-0116)
+     - -89.9 ps (first global route); -61.6 ps after its repair
+     - -44.97 ns
+     - +0.9 ps
+     - 0 on the first route; congestion after the repair
+     - not run
+     - 63,970 cells
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps

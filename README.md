@@ -28,7 +28,12 @@ delivered, or a datagram delivered that the host never completes); and an APB ac
 up just after `rst_n` rose ended with `apb_pslverr`. Commits 7bb9438 and ea07df6 keep the
 new issue decision off two clock-gate enables. The lane's outline is now 225 x 132.3 um
 (from 126.9 um) for the slots that the second mend adds, and the die 1004.8 x 374.8 um.
-LANE_STATUS
+On this RTL the lane was built through its tree stage and its first global route (lane run
+20, `runs/lane_20_mended_rtl.rst`): 51,258 cells at synthesis, 52.98% starting
+utilization, setup -47.0 ps at SS after the tree and -89.9 ps on the first global route,
+and the global route after the timing repair stopped with congestion (GRT-0116). The lane
+is not routed or signed off on this RTL; lane sign-off 10 (lane run 19) is of the earlier
+RTL.
 The top has not been built on this RTL and outline. Its last layout and sign-off figures
 (top sign-off 13 on top back 22, and `make signoff` 01 from a clean checkout at 35f2839)
 are of the earlier RTL and are kept below with their commits; `make signoff` 01's top
@@ -42,19 +47,22 @@ the mean, 40 to 43 slew pins; `runs/make_signoff_01.rst`), and its items stand i
 Each figure names the run that made it and the commit that the run built. The run records
 are in `runs/`. Figures that rest on the abstract SRAM models (fakeram timing, power and
 layout) are estimates, and every timing and power figure here includes them.
+Figures of runs at commits before 3b51f22 (c4fb341, 20988c2 and the others named) are of
+the RTL before the three mends and of the 126.9 um lane; they stand until the same runs are
+made on the present RTL.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 | hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top sign-off 02 (c0a8ea0) | met |
-| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane sign-off 10 (c4fb341) | met |
+| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9922 (RTL; 0.9972 before the held beat of 3b51f22) | top bench, workload run (ea07df6) | met |
+| lane throughput | at least 0.5 lane beats per cycle | 0.8227 (RTL; 0.8318 before 3b51f22) | lane bench, workload run (ea07df6) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
 | clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), lane run 19 (c4fb341) | open |
 | clock skew over both levels | at most 100 ps (40 ps in a lane) | 98.5 ps at SS, 93.6 ps at TT and 96.4 ps at FF over both levels (project's check; 116.6, 101.5 and 101.7 ps on top back 20); the lane alone 44.4 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), top sign-off 12 (47c6829 with c4fb341), lane run 19 (c4fb341) | met over both levels; the lane's own share is exceeded |
 | SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 6.83% (project's check on the final database) | lane run 19 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| lane starting utilization | 53% | 53.87% (project's check) | lane run 17 (237560c) | met |
+| lane starting utilization | 53% | 52.98% at 225 x 132.3 um (flow's floorplan report); 53.87% at 126.9 um on the earlier RTL (project's check) | lane run 20 (ea07df6), lane run 17 (237560c) | met |
 | plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 13 (20988c2 with c4fb341) | met |
 | routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at their Liberty power, at least the requirements' 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
@@ -80,12 +88,23 @@ Closed:
   and the mutant bars are met (lane sign-off 06; top 93.3% and 95.0%, top sign-off 02).
   The top survivors that change no specified output are listed with their reasons in
   `tb/mutant_survivors.rst`.
-- RTL freeze at commit 982df42 (the last RTL change, review case I). No sign-off run since
-  has called for an RTL change. Review case H stays as the plan states it: a lane fed only
-  from the dispatch queue at the link's peak pauses one cycle in 11, which the four-lane
-  workload does not feel (0.9972 beats per cycle). Any later RTL change needs a reason from
-  a report, a review or a failing test.
-- The lane signs off (lane run 19, lane sign-off 10, SIGNOFF PASS): setup +15.2 ps at SS,
+- RTL changes after the freeze at commit 982df42, each for a failing bench test written
+  from the interface: at 3b51f22 the context table holds a `first` beat, or a lane beat
+  past 2 KB, while its context has taken a beat of its final fragment and has windows
+  before or in the completion check; the granule map keeps two slots per context for
+  granules that a final fragment ends inside, with byte takes, byte-owner anchors and a
+  slot limit that closes the context with FRAGLIMIT (specification, *Final fragments that
+  end inside a granule*); and the APB register file waits up to three `pclk` cycles on the
+  synchronized `clk` reset before it answers an access with an error. The model, the
+  policy check, the case sets `lane_partial` and `top_partial` and directed tests at both
+  levels came with them (lane `dup_final`, `fraglimit` and `policies` runs; top
+  `late_beats`, `partial_granules`, `partial` and `resets` runs), and a design review of
+  the plan's new sections gave cases K to O (`doc/design_review.rst`), none of them a
+  fault of the RTL. Commits 7bb9438 and ea07df6 keep the granule map's issue decision off
+  the map's, the slots' and the merge's clock-gate enables. Review case H stays as the plan
+  states it: a lane fed only from the dispatch queue at the link's peak pauses one cycle in
+  11, which the four-lane workload does not feel.
+- On the RTL before 3b51f22 the lane signed off (lane run 19, lane sign-off 10, SIGNOFF PASS): setup +15.2 ps at SS,
   hold +5.0 ps at FF in both modes, no router marker, short or open, the DRC deck passes
   (258 rules), LVS finds no short or open,
   no pin is over the slew limit at any corner, clocks pass (clock-pin slew 33.0 ps at TT,
@@ -176,6 +195,25 @@ Closed:
   starting utilization (53.87%) pass on top back 22.
 
 Open (the next work):
+- The top on the present RTL: not built. The lane's outline grew to 225 x 132.3 um, so
+  the die is 1004.8 x 374.8 um and the top's floorplan, power grid, bump list
+  (`signoff/frag_resolver.power.toml`, generated from the top's power grid by
+  `make top-power-sources`, still of the 364.0 um die) and every later stage must be made
+  again; then `make signoff` from a clean checkout.
+- The lane on the present RTL (lane run 20): the global route after the repair on the
+  first global route stops with congestion (GRT-0116), with 63,970 cells against lane run
+  19's 57,364 (3,165 hold buffers from the tree stage's repair), the tree at 403.6 ps of
+  insertion and the worst setup path at -61.6 ps in the merge's per-byte write data. The
+  lane's layout, sign-off and views, and with them the top, wait on this.
+- The slot limit of the byte-exact final fragments: a datagram whose final fragments end
+  at different bytes inside granules can close with FRAGLIMIT where a host would complete
+  it (the specification states the three conditions; the model met them in 4.1% to 4.7%
+  of dense random sets of two to four such final fragments). Datagrams whose final
+  fragments all end at one byte never meet it.
+- The held beat takes the four-lane ingress figure from 0.9972 to 0.9922 beats per cycle
+  (the target is 0.99). It holds a `first` beat while any window of a context that has
+  taken a final fragment is before or in the completion check; holding only on the
+  aligner's windows gave 0.9972 but would miss a close from the check.
 - Clock insertion over both levels: 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF
   against 595 ps (project's check on top back 22). The trunk reaches the lane pins at
   567.3 to 603.0 ps at SS against its 420 ps share, and the lane's own tree takes 304 to
