@@ -729,16 +729,19 @@ module frag_resolver_tb;
   // pattern(n, b). Its expected records and segments are built here, in the arrays that a
   // case file fills for the other tests.
   localparam int STATUS_COMPLETE = 0;
+  localparam int STATUS_OVERSIZE = 1;
   localparam int STATUS_TIMEOUT = 2;
   localparam int STATUS_FRAGLIMIT = 3;
   localparam int POLICY_FIRST = 0;
   localparam int POLICY_LAST = 1;
   localparam int POLICY_BSD = 2;
+  localparam int POLICY_BSD_RIGHT = 3;
   localparam int POLICY_LINUX = 4;
   localparam int EVT_FRAGMENT = 0;
   localparam int EVT_COMPLETE = 1;
   localparam int EVT_OVERLAP = 2;
   localparam int EVT_LATE = 5;
+  localparam int EVT_OVERSIZE = 6;
   localparam int EVT_TIMEOUT = 7;
   localparam int EVT_FRAG_LIMIT = 8;
   localparam int DIRECTED_WAIT = 1500;      // clk cycles for a segment's records
@@ -747,6 +750,7 @@ module frag_resolver_tb;
   logic [31:0] directed_hash;
   logic [63:0] directed_key;
   logic [7:0] directed_salt;
+  bit directed_v6;
   string directed_name;
   int owner [2048];
   int event_low [9];
@@ -767,12 +771,39 @@ module frag_resolver_tb;
       apb_read(ADDR_COUNTER + 12'(4 * (k + 3)), counts[k]);
   endtask
 
+  // FLOWS OF A DIRECTED SEGMENT
+  localparam int MAX_FLOWS = 64;
+  logic [31:0] flow_hash [MAX_FLOWS];
+  logic [63:0] flow_key [MAX_FLOWS];
+  logic [7:0] flow_salt [MAX_FLOWS];
+  bit flow_v6 [MAX_FLOWS];
+  int flow_total = 0;
+  logic [63:0] chain_key;          // IPv6 key whose walk takes all 16 levels
+
+  task automatic use_flow(int flow);
+    directed_hash = flow_hash[flow];
+    directed_key = flow_key[flow];
+    directed_salt = flow_salt[flow];
+    directed_v6 = flow_v6[flow];
+  endtask
+
+  // another flow on `lane` in the current segment, IPv6 on the walk chain when `v6`
+  function automatic int directed_flow(int lane, bit v6 = 1'b0);
+    int flow;
+    flow = flow_total % MAX_FLOWS;
+    flow_total++;
+    flow_hash[flow] = {29'($urandom), 3'(lane)};
+    flow_key[flow] = v6 ? chain_key : {32'd0, 32'($urandom)};
+    flow_salt[flow] = 8'($urandom);
+    flow_v6[flow] = v6;
+    return flow;
+  endfunction
+
   // a new flow on `lane` and a segment in which every event count is expected to be 0
   task automatic directed_segment(string name, int lane);
     directed_name = name;
-    directed_hash = {29'($urandom), 3'(lane)};
-    directed_key = {32'd0, 32'($urandom)};
-    directed_salt = 8'($urandom);
+    flow_total = 0;
+    use_flow(directed_flow(lane));
     current_segment = segment_total;
     segment_mem[segment_total] = '0;
     segment_mem[segment_total][15:0] = 16'(beat_total);
@@ -831,8 +862,8 @@ module frag_resolver_tb;
           word[8 * i +: 8] = pattern(fragment, offset + position + i);
           word[512 + i] = 1'b1;
         end
-      word[690:576] = {directed_key, 1'b0, final_fragment, position == 0, 16'(offset + position),
-                       directed_hash};
+      word[690:576] = {directed_key, directed_v6, final_fragment, position == 0,
+                       16'(offset + position), directed_hash};
       word[691] = position + size == length;
       word[719:704] = position == 0 ? 16'(gap) : 16'd0;
       beat_mem[beat_total] = word;
@@ -911,6 +942,47 @@ module frag_resolver_tb;
         add_fragment(1, 2040, 16, 1'b0, gap);
         run_directed();
       end
+    for (int gap = 0; gap < 4; gap++)
+      first_beat_behind_completion(gap);
+  endtask
+
+  // Four datagrams open in lane 6, so that D takes context 3. D's final fragment [64,72)
+  // comes first, another datagram opens a context, and D's [0,64) completes it with a
+  // first beat of D's flow `gap` idle cycles behind, which is late.
+  task automatic first_beat_behind_completion(int gap);
+    int opened [4];
+    int completed;
+    directed_segment($sformatf("first beat %0d idle cycles after the completing fragment in context 3, lane 6",
+                               gap), 6);
+    opened[0] = 0;
+    for (int i = 1; i < 3; i++)
+      opened[i] = directed_flow(6);
+    for (int i = 0; i < 3; i++) begin
+      use_flow(opened[i]);
+      add_fragment(0, 0, 32, 1'b0, i == 0 ? 60 : 0);
+    end
+    completed = directed_flow(6);
+    use_flow(completed);
+    add_fragment(0, 64, 8, 1'b1, 0);
+    opened[3] = directed_flow(6);
+    use_flow(opened[3]);
+    add_fragment(0, 0, 32, 1'b0, 0);
+    use_flow(completed);
+    add_fragment(1, 0, 64, 1'b0, 10);
+    add_fragment(2, 0, 16, 1'b0, gap);
+    for (int b = 0; b < 72; b++)
+      owner[b] = b < 64 ? 1 : 0;
+    expect_record(STATUS_COMPLETE, 72);
+    for (int i = 0; i < 4; i++) begin
+      use_flow(opened[i]);
+      add_fragment(1, 32, 8, 1'b1, 0);
+      owners_from("0000000000000000000000000000000011111111");
+      expect_record(STATUS_COMPLETE, 40);
+    end
+    expect_events(EVT_FRAGMENT, 10, 10);
+    expect_events(EVT_COMPLETE, 5, 5);
+    expect_events(EVT_LATE, 1, 1);
+    run_directed();
   endtask
 
   // FINAL FRAGMENTS THAT END INSIDE A GRANULE
@@ -955,11 +1027,13 @@ module frag_resolver_tb;
   // in `overlaps` when it covers a granule with a byte present, as the context is still open
   // when it issues.
   task automatic partial_case(string policy_name, int policy, string fragments, int status,
-                              string owners, int overlaps, int late_from);
+                              string owners, int overlaps, int late_from, int lane = -1);
     int count;
     count = parse_fragments(fragments);
     set_policy(policy);
-    directed_segment($sformatf("%s %s", policy_name, fragments), partial_cases % 8);
+    directed_segment($sformatf("%s %s, lane %0d", policy_name, fragments,
+                               lane < 0 ? partial_cases % 8 : lane),
+                     lane < 0 ? partial_cases % 8 : lane);
     partial_cases++;
     owners_from(owners);
     expect_record(status, owners.len());
@@ -1008,6 +1082,137 @@ module frag_resolver_tb;
                  STATUS_FRAGLIMIT, "", 2, 3);
     partial_case("BSD", POLICY_BSD, "[8,12)F [8,14)F [0,15)F [0,8)",
                  STATUS_FRAGLIMIT, "", 2, 3);
+
+    // second owners that a later fragment keeps: B = [8,20) owns byte 23 as the Linux
+    // anchor of N = [24,32), and under BSD-right B = [8,22) keeps bytes 20 and 21 against
+    // a start before its own
+    partial_case("Linux", POLICY_LINUX, "[8,20)F [16,32) [24,32) [32,40)F [0,8)",
+                 STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1, 2);
+    partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,20)F [8,22)F [0,22)F",
+                 STATUS_COMPLETE, "2222222211111111000011", 2, -1, 2);
+
+    limit_inside_fragment();
+    write_walk_chain();
+    slot_behind_walk();
+    second_owner_after_stall();
+  endtask
+
+  // A node word for every lane, with only the TRIE_DATA registers that change written.
+  logic [31:0] trie_data_now [4] = '{32'h0, 32'h0, 32'h0, 32'h0};
+
+  task automatic trie_node(int sel, int node, logic [127:0] word);
+    apb_write(ADDR_TRIE_ADDR, (32'(sel) << 8) | 32'(node));
+    for (int d = 0; d < 4; d++)
+      if (word[32 * d +: 32] != trie_data_now[d]) begin
+        apb_write(ADDR_TRIE_DATA + 12'(4 * d), word[32 * d +: 32]);
+        trie_data_now[d] = word[32 * d +: 32];
+      end
+    apb_write(ADDR_TRIE_CMD, 32'h1);
+  endtask
+
+  // IPv6 nodes 1 to 16 in a chain along chain_key, without policy entries, so that a walk
+  // of that key reads all 16 levels and ends with CTRL.default_policy
+  task automatic write_walk_chain();
+    chain_key = {$urandom, $urandom};
+    for (int node = 16; node >= 1; node--) begin
+      logic [127:0] children;
+      children = '0;
+      if (node < 16)
+        children[8 * int'(chain_key[63 - 4 * (node - 1) -: 4]) +: 8] = 8'(node + 1);
+      if (node > 1)
+        trie_node(1, node, '0);
+      trie_node(0, node, children);
+    end
+    apb_wait_idle(32'h2);
+  endtask
+
+  // A slot limit met in the middle of a fragment, and lane beats past 2 KB behind beats
+  // whose windows are still in flight. The beats after the window that meets the limit are
+  // late, also those already taken, while the windows in flight before a beat past 2 KB
+  // are not.
+  task automatic limit_inside_fragment();
+    set_policy(POLICY_FIRST);
+    directed_segment("slot limit and beats past 2 KB inside a fragment, lane 0", 0);
+    expect_record(STATUS_FRAGLIMIT, 0);
+    add_fragment(0, 40, 4, 1'b1, 0);
+    add_fragment(1, 40, 6, 1'b1, 0);
+    add_fragment(2, 0, 128, 1'b0, 0);
+    use_flow(directed_flow(0));
+    expect_record(STATUS_OVERSIZE, 0);
+    add_fragment(0, 1856, 256, 1'b0, 20);
+    use_flow(directed_flow(0));
+    expect_record(STATUS_OVERSIZE, 0);
+    add_fragment(0, 1888, 192, 1'b0, 20);
+    expect_events(EVT_FRAGMENT, 5, 5);
+    expect_events(EVT_OVERLAP, 2, 2);
+    expect_events(EVT_FRAG_LIMIT, 1, 1);
+    expect_events(EVT_OVERSIZE, 2, 2);
+    expect_events(EVT_LATE, 3, 3);
+    run_directed();
+  endtask
+
+  // Under first, N = [8,14) extends the slot of A = [8,12) while a window of another
+  // context waits in the ownership unit for a walk of 16 levels, so N waits in the slot
+  // check. The gap before N moves the length of that wait.
+  task automatic slot_behind_walk();
+    int slotted;
+    int walking;
+    set_policy(POLICY_FIRST);
+    directed_segment("slot hit behind a window that waits for its walk, lane 7", 7);
+    for (int gap = 0; gap < 6; gap++) begin
+      slotted = gap == 0 ? 0 : directed_flow(7);
+      walking = directed_flow(7, 1'b1);
+      use_flow(slotted);
+      add_fragment(0, 8, 4, 1'b1, 60);
+      use_flow(walking);
+      add_fragment(0, 0, 32, 1'b0, 20);
+      add_fragment(1, 0, 32, 1'b0, 0);
+      use_flow(slotted);
+      add_fragment(1, 8, 6, 1'b1, gap);
+      add_fragment(2, 0, 8, 1'b0, 0);
+      owners_from("22222222000011");
+      expect_record(STATUS_COMPLETE, 14);
+      use_flow(walking);
+      add_fragment(2, 32, 8, 1'b1, 0);
+      owners_from("0000000000000000000000000000000022222222");
+      expect_record(STATUS_COMPLETE, 40);
+    end
+    expect_events(EVT_FRAGMENT, 36, 36);
+    expect_events(EVT_COMPLETE, 12, 12);
+    expect_events(EVT_OVERLAP, 12, 12);
+    run_directed();
+  endtask
+
+  // Under BSD-right, B = [8,12) takes bytes 8 to 11 of A = [8,14), which keeps bytes 12
+  // and 13 as the second owner. N = [0,14) starts before A and ends at byte 14, so it keeps
+  // neither. A datagram of another context just ahead of N makes N's window wait for a
+  // bank that is being written.
+  task automatic second_owner_after_stall();
+    int slotted;
+    int ahead;
+    set_policy(POLICY_BSD_RIGHT);
+    directed_segment("BSD-right second owner after an ownership stall, lane 0", 0);
+    for (int windows = 1; windows <= 5; windows++)
+      for (int gap = 0; gap < 3; gap++) begin
+        slotted = windows == 1 && gap == 0 ? 0 : directed_flow(0);
+        ahead = directed_flow(0);
+        use_flow(slotted);
+        add_fragment(0, 8, 6, 1'b1, 60);
+        add_fragment(1, 8, 4, 1'b1, 0);
+        use_flow(ahead);
+        add_fragment(0, 0, 32 * windows, 1'b1, 30);
+        for (int b = 0; b < 32 * windows; b++)
+          owner[b] = 0;
+        expect_record(STATUS_COMPLETE, 32 * windows);
+        use_flow(slotted);
+        add_fragment(2, 0, 14, 1'b1, gap);
+        owners_from("22222222111100");
+        expect_record(STATUS_COMPLETE, 14);
+      end
+    expect_events(EVT_FRAGMENT, 60, 60);
+    expect_events(EVT_COMPLETE, 30, 30);
+    expect_events(EVT_OVERLAP, 30, 30);
+    run_directed();
   endtask
 
   // APB ACCESS RIGHT AFTER rst_n

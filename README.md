@@ -53,8 +53,8 @@ made on the present RTL.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL, which neither level has been laid out on |
+| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL, which neither level has been laid out on |
 | ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9922 (RTL; 0.9972 before the held beat of 3b51f22) | top bench, workload run (ea07df6) | met |
 | lane throughput | at least 0.5 lane beats per cycle | 0.8227 (RTL; 0.8318 before 3b51f22) | lane bench, workload run (ea07df6) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
@@ -66,8 +66,8 @@ made on the present RTL.
 | plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 13 (20988c2 with c4fb341) | met |
 | routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at their Liberty power, at least the requirements' 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| cells, estimates | lane 24,000, top 16,000 | lane 48,189, top 40,075 at synthesis (57,364 and 77,565 placed with buffers and the tree) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
+| cells, estimates | lane 24,000, top 16,000 | lane 51,258 at synthesis on the present RTL (48,189 before it), top 40,075 at synthesis (57,364 and 77,565 placed with buffers and the tree on the earlier RTL) | lane run 20 (ea07df6), lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL, which neither level has been laid out on |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
@@ -84,10 +84,13 @@ Closed:
   bench cases generated from the model (`tests/cases/`).
 - Full RTL of both levels, with self-checking benches written from the specification.
   Every bench run passes at both levels, also on the synthesized and final netlists
-  (gatesim), coverage is above 99% of lines and branches at both levels and runs in CI,
-  and the mutant bars are met (lane sign-off 06; top 93.3% and 95.0%, top sign-off 02).
-  The top survivors that change no specified output are listed with their reasons in
-  `tb/mutant_survivors.rst`.
+  (gatesim, on the earlier RTL; no netlist of the present RTL's layout exists), coverage is
+  above 99% of lines and branches at both levels and runs in CI, and the mutant bars are
+  met on the present RTL (lane 30 of 30; top 93.3% and 100% of the control draw, commit
+  after d1802e4). The top survivors that change no specified output are listed with their
+  reasons in `tb/mutant_survivors.rst`. One top survivor of the present RTL has no test
+  yet: lane 0's flag that drops, as late, the beats of a fragment taken before its window
+  met the slot limit (`limit_closed`), inverted for one context.
 - RTL changes after the freeze at commit 982df42, each for a failing bench test written
   from the interface: at 3b51f22 the context table holds a `first` beat, or a lane beat
   past 2 KB, while its context has taken a beat of its final fragment and has windows
