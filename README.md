@@ -86,8 +86,8 @@ Closed:
   Every bench run passes at both levels, also on the synthesized and final netlists
   (gatesim, on the earlier RTL; no netlist of the present RTL's layout exists), coverage is
   above 99% of lines and branches at both levels and runs in CI, and the mutant bars are
-  met on the present RTL (lane 30 of 30; top 93.3% and 100% of the control draw, commit
-  after d1802e4). The top survivors that change no specified output are listed with their
+  met on the present RTL (lane 30 of 30 at f50df32; top 93.3% and 100% of the control
+  draw at fb8daf4). The top survivors that change no specified output are listed with their
   reasons in `tb/mutant_survivors.rst`. One top survivor of the present RTL has no test
   yet: lane 0's flag that drops, as late, the beats of a fragment taken before its window
   met the slot limit (`limit_closed`), inverted for one context.
