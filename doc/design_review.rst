@@ -97,7 +97,9 @@ found no fault in the RTL or the model beyond the wording of the plan.
      - Adding the stated macro power to the Liberty's own macro power counts a lane's
        macros at about 46 mW instead of 21 mW.
      - serious
-     - Count every macro as active at exactly 3.0 or 1.6 mW in place of its Liberty power.
+     - Each macro is counted at its Liberty power, because the sign-off configuration sets
+       no macro power and the sign-off command adds a configured one to the Liberty
+       power. That power is at or above 3.0 and 1.6 mW, so the drop is an overestimate.
      - lane power and IR run
    * - 12
      - The platform's macro models OR the write data, so a reused context reads back the

@@ -73,7 +73,7 @@ The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers 
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
 buffer) come to about 14,900 flops. Fewer contexts save little (42,400 cells at 6) and
 miss both throughput goals, so `CONTEXTS` stays at 8 (perf 01). The specification records
-the corrected sizes, outline (225 x 126.9 um) and die (1004.8 x 364.0 um).
+the corrected sizes, outline (225 x 132.3 um) and die (1004.8 x 374.8 um).
 
 ## What is closed and what is open
 
