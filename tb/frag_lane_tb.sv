@@ -752,10 +752,11 @@ module frag_lane_tb;
   // when it issues.
   task automatic partial_case(input string policy_name, input int policy, input int gap,
                               input string fragments, input logic [1:0] status,
-                              input string owners, input int overlaps, input int late_from);
+                              input string owners, input int overlaps, input int late_from,
+                              input int timeout = PARTIAL_TIMEOUT);
     int count;
     count = parse_fragments(fragments);
-    directed_segment(policy, PARTIAL_TIMEOUT);
+    directed_segment(policy, timeout);
     owners_from(owners);
     expect_record(status, status == STATUS_COMPLETE ? owners.len() : 0);
     case (status)
@@ -804,6 +805,20 @@ module frag_lane_tb;
                    STATUS_FRAGLIMIT, "", 2, 3);
       partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,14)F [0,15)F [0,8)",
                    STATUS_FRAGLIMIT, "", 2, 3);
+    end
+
+    // Final fragments that end at different bytes of one granule. Under first [0,22) takes
+    // none of the bytes that [16,22) owns, and under last [0,16) takes the whole granule, so
+    // no granule gets a third owner and both complete. A third granule that final fragments
+    // end inside needs a third slot. The short timeout frees the discarding context before
+    // the next case.
+    for (int gap = 0; gap <= 4; gap += 4) begin
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [0,8) [8,16) [16,24)",
+                   STATUS_FRAGLIMIT, "", 0, 3, 4);
+      partial_case("first", POLICY_FIRST, gap, "[16,22)F [16,29)F [8,16) [0,22)F",
+                   STATUS_COMPLETE, "3333333322222222000000", 2, -1, 4);
+      partial_case("last", POLICY_LAST, gap, "[8,14)F [8,12)F [16,20)F [0,16)",
+                   STATUS_COMPLETE, "33333333333333332222", 2, -1, 4);
     end
   endtask
 
