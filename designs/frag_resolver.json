@@ -14,7 +14,7 @@
   "bench": {"top": "frag_resolver_tb", "files": ["tb/frag_resolver_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30,
             "plusargs": ["+test=workload", "+test=lane_order", "+test=apb", "+test=resets", "+test=backpressure",
                          "+test=hash_collision", "+test=policies", "+test=limits",
-                         "+test=ingress_release", "+test=late_beats", "+test=partial_granules",
+                         "+test=ingress_release", "+test=partial_granules",
                          "+test=partial"]},
   "spec": "doc/plan.rst",
   "model": "model/frag_model.py",

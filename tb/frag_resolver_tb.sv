@@ -1857,7 +1857,7 @@ module frag_resolver_tb;
       candidate_count[i] = 0;
     end
     // the directed tests build their own case
-    if (test == "late_beats" || test == "partial_granules") begin
+    if (test == "partial_granules") begin
       beat_total = 0;
       record_total = 0;
       segment_total = 0;
@@ -1877,8 +1877,10 @@ module frag_resolver_tb;
       "resets": test_resets();
       "lane_order", "hash_collision", "policies", "limits", "partial": test_stream();
       "ingress_release": test_ingress_release();
-      "late_beats": test_late_beats();
-      "partial_granules": test_partial_granules();
+      "partial_granules": begin
+        test_late_beats();
+        test_partial_granules();
+      end
       default: fail({"unknown test ", test});
     endcase
     finish_run();

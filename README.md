@@ -101,7 +101,7 @@ Closed:
   synchronized `clk` reset before it answers an access with an error. The model, the
   policy check, the case sets `lane_partial` and `top_partial` and directed tests at both
   levels came with them (lane `dup_final`, `fraglimit` and `policies` runs; top
-  `late_beats`, `partial_granules`, `partial` and `resets` runs), and a design review of
+  `partial_granules`, `partial` and `resets` runs), and a design review of
   the plan's new sections gave cases K to O (`doc/design_review.rst`), none of them a
   fault of the RTL. Commits 7bb9438 and ea07df6 keep the granule map's issue decision off
   the map's, the slots' and the merge's clock-gate enables. Review case H stays as the plan
