@@ -1095,6 +1095,19 @@ module frag_resolver_tb;
     write_walk_chain();
     slot_behind_walk();
     second_owner_after_stall();
+
+    // Final fragments that end at different bytes of one granule. Under first [0,22) takes
+    // none of the bytes that [16,22) owns, and under last [0,16) takes the whole granule, so
+    // no granule gets a third owner and both complete. A third granule that final fragments
+    // end inside needs a third slot. The short timeout frees the discarding context before
+    // the next case.
+    apb_write(ADDR_TIMEOUT, 32'd4);
+    partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [0,8) [8,16) [16,24)",
+                 STATUS_FRAGLIMIT, "", 0, 3);
+    partial_case("first", POLICY_FIRST, "[16,22)F [16,29)F [8,16) [0,22)F",
+                 STATUS_COMPLETE, "3333333322222222000000", 2, -1);
+    partial_case("last", POLICY_LAST, "[8,14)F [8,12)F [16,20)F [0,16)",
+                 STATUS_COMPLETE, "33333333333333332222", 2, -1);
   endtask
 
   // A node word for every lane, with only the TRIE_DATA registers that change written.
