@@ -12,7 +12,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "frag_resolver_tb", "files": ["tb/frag_resolver_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30,
-            "plusargs": ["+test=workload", "+test=lane_order", "+test=apb", "+test=resets", "+test=backpressure",
+            "plusargs": ["+test=workload", "+test=fragmented", "+test=lane_order", "+test=apb", "+test=resets", "+test=backpressure",
                          "+test=hash_collision", "+test=policies", "+test=limits",
                          "+test=ingress_release", "+test=partial_granules",
                          "+test=partial"]},

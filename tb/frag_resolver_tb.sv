@@ -3,9 +3,9 @@
 module frag_resolver_tb;
 
   // CASE FILE LIMITS
-  localparam int MAX_BEATS = 8192;
-  localparam int MAX_RECORDS = 1024;
-  localparam int MAX_EGRESS = 8192;
+  localparam int MAX_BEATS = 32768;
+  localparam int MAX_RECORDS = 4096;
+  localparam int MAX_EGRESS = 32768;
   localparam int MAX_OPS = 512;
   localparam int MAX_SEGMENTS = 32;
 
@@ -1318,6 +1318,189 @@ module frag_resolver_tb;
     $display("accesses around rst_n done at cycle %0d", cycle);
   endtask
 
+  // FRAGMENTED WORKLOAD
+  // Four senders, one per lane, each sends datagrams one after another. A datagram is 2 to 6
+  // fragments of 1 to 4 full beats at consecutive offsets from 0, sent in random order. The
+  // next beat always comes from a sender picked at random, and is held until it is taken.
+  // Every datagram has a hash of its own, since a first beat that meets the closed context
+  // of its own hash and key is late.
+  localparam int SENDERS = 4;
+  localparam int SENDER_BEATS = 6000;       // each sender stops at the datagram that reaches it
+  localparam int MAX_FRAGMENTS = 6;
+  localparam int SETTLE_CYCLES = 2000;
+  localparam int MEASURE_CYCLES = 20000;
+  localparam real REQUIRED_RATE = 0.99;
+
+  int sender_lane [SENDERS];
+  logic [63:0] sender_key [SENDERS];
+  int sender_record [SENDERS];              // record of the datagram being sent
+  int sender_fragments [SENDERS];
+  int sender_order [SENDERS][MAX_FRAGMENTS];   // fragment numbers in order of sending
+  int sender_row [SENDERS][MAX_FRAGMENTS];     // first 64-byte row of each fragment
+  int sender_rows [SENDERS][MAX_FRAGMENTS];
+  int sender_position [SENDERS];            // index into sender_order
+  int sender_beat [SENDERS];                // beat inside the fragment
+  int sender_sent [SENDERS];
+  bit sender_done [SENDERS];
+  int fragments_sent = 0;
+
+  task automatic new_datagram(int sender);
+    int rows;
+    int swap;
+    int pick;
+    if (record_total >= MAX_RECORDS || egress_total + MAX_FRAGMENTS * 4 > MAX_EGRESS) begin
+      fail("fragmented workload: out of record space");
+      sender_done[sender] = 1'b1;
+      return;
+    end
+    sender_fragments[sender] = $urandom_range(MAX_FRAGMENTS, 2);
+    rows = 0;
+    for (int f = 0; f < sender_fragments[sender]; f++) begin
+      sender_row[sender][f] = rows;
+      sender_rows[sender][f] = $urandom_range(4, 1);
+      rows += sender_rows[sender][f];
+      sender_order[sender][f] = f;
+    end
+    for (int f = sender_fragments[sender] - 1; f > 0; f--) begin
+      pick = $urandom_range(f);
+      swap = sender_order[sender][f];
+      sender_order[sender][f] = sender_order[sender][pick];
+      sender_order[sender][pick] = swap;
+    end
+
+    // record and egress beats
+    sender_record[sender] = record_total;
+    record_mem[record_total] = '0;
+    record_mem[record_total][31:0] = {13'($urandom), 16'(record_total), 3'(sender_lane[sender])};
+    record_mem[record_total][33:32] = 2'(STATUS_COMPLETE);
+    record_mem[record_total][47:36] = 12'(64 * rows);
+    record_mem[record_total][63:48] = 16'(egress_total);
+    record_mem[record_total][79:64] = 16'(rows);
+    for (int k = 0; k < rows; k++) begin
+      for (int w = 0; w < 16; w++)
+        egress_mem[egress_total][32 * w +: 32] = $urandom;
+      egress_mem[egress_total][575:512] = '1;
+      egress_total++;
+    end
+    record_total++;
+    sender_position[sender] = 0;
+    sender_beat[sender] = 0;
+  endtask
+
+  // the next beat of `sender` into beat_mem
+  task automatic sender_next(int sender);
+    int fragment;
+    int row;
+    int r;
+    logic [767:0] word;
+    r = sender_record[sender];
+    fragment = sender_order[sender][sender_position[sender]];
+    row = sender_row[sender][fragment] + sender_beat[sender];
+    word = '0;
+    word[575:0] = egress_mem[int'(record_mem[r][63:48]) + row];
+    word[690:576] = {sender_key[sender], 1'b0, fragment == sender_fragments[sender] - 1,
+                     sender_beat[sender] == 0, 16'(64 * row), record_mem[r][31:0]};
+    word[691] = sender_beat[sender] == sender_rows[sender][fragment] - 1;
+    beat_mem[beat_total] = word;
+    beat_total++;
+    sender_sent[sender]++;
+    if (sender_beat[sender] == 0)
+      fragments_sent++;
+
+    sender_beat[sender]++;
+    if (sender_beat[sender] == sender_rows[sender][fragment]) begin
+      sender_beat[sender] = 0;
+      sender_position[sender]++;
+      if (sender_position[sender] == sender_fragments[sender]) begin
+        if (sender_sent[sender] >= SENDER_BEATS)
+          sender_done[sender] = 1'b1;
+        else
+          new_datagram(sender);
+      end
+    end
+  endtask
+
+  task automatic build_fragmented();
+    int lanes [8];
+    int swap;
+    int pick;
+    int active [SENDERS];
+    int active_count;
+    for (int i = 0; i < 8; i++)
+      lanes[i] = i;
+    for (int i = 7; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = lanes[i];
+      lanes[i] = lanes[pick];
+      lanes[pick] = swap;
+    end
+    beat_total = 0;
+    record_total = 0;
+    egress_total = 0;
+    for (int sender = 0; sender < SENDERS; sender++) begin
+      sender_lane[sender] = lanes[sender];
+      sender_key[sender] = {32'd0, 32'($urandom)};
+      sender_sent[sender] = 0;
+      sender_done[sender] = 1'b0;
+      new_datagram(sender);
+    end
+
+    // one beat at a time from a random sender that has beats left
+    forever begin
+      active_count = 0;
+      for (int sender = 0; sender < SENDERS; sender++)
+        if (!sender_done[sender]) begin
+          active[active_count] = sender;
+          active_count++;
+        end
+      if (active_count == 0 || beat_total >= MAX_BEATS)
+        break;
+      sender_next(active[$urandom_range(active_count - 1)]);
+    end
+
+    segment_mem[0] = '0;
+    segment_mem[0][31:16] = 16'(beat_total);
+    segment_mem[0][63:48] = 16'(record_total);
+    segment_total = 1;
+
+    // expected counters
+    for (int k = 0; k < 12; k++)
+      counter_mem[k] = '0;
+    counter_mem[0] = beat_total;
+    counter_mem[1] = egress_total;
+    counter_mem[2] = record_total;
+    counter_mem[3 + EVT_FRAGMENT] = fragments_sent;
+    counter_mem[3 + EVT_COMPLETE] = record_total;
+    $display("fragmented workload: lanes %0d %0d %0d %0d, %0d beats, %0d fragments, %0d datagrams",
+             lanes[0], lanes[1], lanes[2], lanes[3], beat_total, fragments_sent, record_total);
+  endtask
+
+  task automatic test_fragmented();
+    longint start;
+    int taken;
+    real rate;
+    clear_trie_roots();
+    set_policy(POLICY_FIRST);
+    apb_write(ADDR_TIMEOUT, 32'h0);
+    test_stream();
+
+    // accepted beats over the window after the settling cycles
+    start = accept_cycle[0] + SETTLE_CYCLES;
+    if (accepted < beat_total || accept_cycle[beat_total - 1] < start + MEASURE_CYCLES) begin
+      fail("fragmented workload: the beats end before the measuring window");
+      return;
+    end
+    taken = 0;
+    for (int i = 0; i < beat_total; i++)
+      if (accept_cycle[i] >= start && accept_cycle[i] < start + MEASURE_CYCLES)
+        taken++;
+    rate = real'(taken) / real'(MEASURE_CYCLES);
+    $display("%0d beats accepted in the %0d cycles from cycle %0d", taken, MEASURE_CYCLES, start);
+    $display("FIGURE fragmented_beats_per_cycle %0.4f", rate);
+    if (rate < REQUIRED_RATE)
+      fail($sformatf("fragmented_beats_per_cycle %0.4f is below %0.2f", rate, REQUIRED_RATE));
+  endtask
+
   // TESTS
   task automatic test_stream();
     for (int s = 0; s < segment_total; s++)
@@ -1874,6 +2057,8 @@ module frag_resolver_tb;
       beat_total = 0;
       record_total = 0;
       segment_total = 0;
+    end else if (test == "fragmented") begin
+      build_fragmented();
     end else begin
       load_case();
     end
@@ -1894,6 +2079,7 @@ module frag_resolver_tb;
         test_late_beats();
         test_partial_granules();
       end
+      "fragmented": test_fragmented();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
