@@ -180,7 +180,8 @@ the next cycle. ``in_first`` is set on the low beat of a ``first`` ingress beat 
 A beat reaches its lane's input register at most 5 cycles after it is transferred when it
 does not wait in the dispatch queue, with the same latency for every lane. Sustained over
 exactly four lanes in random order, at least 0.99 beats per cycle are accepted
-(``FIGURE ingress_beats_per_cycle``).
+(``FIGURE ingress_beats_per_cycle``), also when every datagram comes in 2 to 6 fragments
+in random order (``FIGURE fragmented_beats_per_cycle``).
 
 Egress
 ------

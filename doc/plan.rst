@@ -926,6 +926,11 @@ each fault planted in a copy of them gives a counterexample that is now a lane b
 The lane bench (``frag_lane_tb``) and the top bench (``frag_resolver_tb``) are
 self-checking and written from this specification. The top workload spreads flows over
 exactly four lanes in random order and reports ``FIGURE ingress_beats_per_cycle``, which
-must be at least 0.99. It also gives the activity for power. The lane bench reports
-``FIGURE lane_beats_per_cycle``. The benches use the project's own macro models, which
-overwrite on a write, because the platform's models OR the data into the stored word.
+must be at least 0.99. It also gives the activity for power. The top's fragmented run
+has four senders on four lanes, each sending datagrams of 2 to 6 fragments of 64 to
+256 bytes at consecutive offsets from 0 in random fragment order, and offers the next beat
+of a sender picked at random in every cycle. It reports
+``FIGURE fragmented_beats_per_cycle`` over 20,000 cycles after 2,000 cycles of settling,
+which must also be at least 0.99. The lane bench reports ``FIGURE lane_beats_per_cycle``.
+The benches use the project's own macro models, which overwrite on a write, because the
+platform's models OR the data into the stored word.
