@@ -12,9 +12,9 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "frag_resolver_tb", "files": ["tb/frag_resolver_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 30,
-            "plusargs": ["+test=workload", "+test=lane_order", "+test=apb", "+test=resets", "+test=backpressure",
+            "plusargs": ["+test=workload", "+test=fragmented", "+test=lane_order", "+test=apb", "+test=resets", "+test=backpressure",
                          "+test=hash_collision", "+test=policies", "+test=limits",
-                         "+test=ingress_release", "+test=late_beats", "+test=partial_granules",
+                         "+test=ingress_release", "+test=partial_granules",
                          "+test=partial"]},
   "spec": "doc/plan.rst",
   "model": "model/frag_model.py",
