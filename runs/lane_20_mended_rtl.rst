@@ -85,3 +85,26 @@ the merge's per-byte write data (``last_q``) after the take decision. The conges
 was not read before the run ended; the next run starts from this stage with those three
 causes. Neither the lane's sign-off nor its views were made, so the top could not be
 built on the mended RTL either.
+
+Route after the repair
+----------------------
+
+We reran the global route stage of this run from its saved tree database with the repaired
+netlist routed twice: the incremental route as before, then a whole route of the same
+netlist. The incremental route again reported congestion (GRT-0115, GRT-0116), while the
+whole route had none:
+
+.. code-block:: text
+
+    whole route: 0 overflow, 32.75% of the resources used, 738,017 um of wire
+    6_groute SS: worst setup slack -87.0 ps, TNS -65.1 ns
+    6_groute FF: worst hold slack 2.3 ps
+    6_groute: clock insertion 417.1 ps at SS, 8 clock pins over 60 ps (worst 71.1 ps at clkbuf_leaf_85_clk/A)
+    6_groute: 63,966 cells, SLVT 15.1%
+
+The congestion was therefore a fault of the incremental route and not of the placement.
+The stage now lets the incremental route end congested and routes the whole netlist after
+it, which still fails on real overflow. The worst setup paths stayed in the aligner's beat
+register (``u_aligner.a_beat[99]/D``), the merge's ``last_q`` and the input buffer's clock
+gate enables, whose gates see an early clock. The stage took about 50 minutes at four
+threads, most of it in the timing repair.

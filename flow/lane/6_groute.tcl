@@ -61,7 +61,12 @@ repair_lane_hold $::env(LANE_GROUTE_HOLD_MARGIN)
 global_route -start_incremental
 pad_ingress_hold_buffers
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_timing.rpt
+# The incremental route after the timing repair reported overflow on lane run 20 (GRT-0116)
+# where a whole route of the same netlist had none, so it may end congested and a whole
+# route follows, which fails on real overflow.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $reports/6_groute_congestion_timing.rpt
 check_placement -verbose -report_file_name $reports/6_groute_legality.rpt
 global_connect
 check_supply_pins
