@@ -652,13 +652,16 @@ Where requests meet
      - Completion wins and one COMPLETE record is sent.
    * - lane beat for a context that completes in the same cycle
      - The beat is dropped as late, as after the completion.
-   * - ``first`` beat, or lane beat past 2 KB, for an open context that has taken a beat
-       of its final fragment and still has windows in flight
+   * - ``first`` beat for an open context that has taken a beat of its final fragment and
+       still has windows in flight
+     - The beat is taken, and the fragment's events are decided when its windows meet the
+       context in order. If the windows ahead of it complete the datagram (or meet the slot
+       limit), every beat of the fragment is dropped as late and the COMPLETE record is
+       sent. Otherwise the fragment counts ``evt_fragment`` when its first window issues.
+   * - lane beat past 2 KB, or the ``first`` beat that would get tag 255, for such a context
      - The beat is held at the head of the input buffer, with every beat behind it, until
-       those windows are past the completion check, because they may still complete the
-       datagram or meet the slot limit. The outcome is that of beats taken strictly in
-       order, so a beat that follows the completing fragment is dropped as late and the
-       COMPLETE record is sent.
+       those windows are past the completion check, and then meets the context as beats
+       taken strictly in order would leave it.
    * - lane beat for a context whose timeout falls in the same cycle
      - One TIMEOUT record is sent either way. Whether the beat is taken (and counted in
        ``evt_fragment`` if it is a ``first`` beat) and then writes nothing, or is dropped

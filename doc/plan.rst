@@ -155,12 +155,17 @@ Rules that the benches check:
   the context is left in flight, so the last window is written before the readout.
 - A window can close its context (completion, or the slot limit below) several cycles
   after the context table has taken later beats. Once a context has taken a beat of its
-  final fragment, a ``first`` beat or a lane beat past 2 KB for that open context therefore
+  final fragment, a ``first`` beat that joins it while a window of the context is before or
+  in the completion check is taken speculatively. Its fragment's events are then decided at
+  the granule map, where its windows meet the context in order. If the context is still
+  open at the fragment's first window, the fragment counts ``evt_fragment`` there. If it
+  has closed, every beat of the fragment is dropped there with one ``evt_late``. A lane beat
+  past 2 KB, or the ``first`` beat that would get tag 255, closes the context itself, so it
   waits at the head of the input buffer until no window of the context is left before or
-  in the completion check, and then meets the context as beats taken strictly in order
-  would leave it. Windows close a context only after a final fragment has come, so in a
-  datagram whose final fragment comes last only a beat past 2 KB in that fragment waits,
-  for the windows before it.
+  in the completion check. Either way the outcome is that of beats taken strictly in
+  order. Windows close a context only after a final fragment has come, so in a datagram
+  whose final fragment comes last only a beat past 2 KB in that fragment waits, for the
+  windows before it.
 - A lane beat whose last byte lies past byte 2047 closes the context as oversize. One
   status-only OVERSIZE record is sent and the context then stays in discard until its
   timeout, so that the later fragments of the datagram are dropped as late.

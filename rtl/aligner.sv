@@ -19,6 +19,7 @@ module aligner #(
   input  logic                beat_first,
   input  logic                beat_last,
   input  logic                beat_final,
+  input  logic                beat_spec,
 
   output logic                win_valid,
   input  logic                win_take,
@@ -32,6 +33,7 @@ module aligner #(
   output logic                win_head,
   output logic                win_last,
   output logic                win_final,
+  output logic                win_spec,
   output logic [11:0]         win_end,
 
   output logic [CONTEXTS-1:0] busy
@@ -40,7 +42,7 @@ module aligner #(
   // BEAT REGISTERS
   // A spare register takes a beat while the aligner waits, so the context table's ready is a
   // flop and the window stall does not reach into its decision.
-  localparam int BEAT_W = CTX_W + 8 + 8 + 256 + 2 + 8 + 12 + 3;
+  localparam int BEAT_W = CTX_W + 8 + 8 + 256 + 2 + 8 + 12 + 4;
 
   logic              a_valid;
   logic              a_phase;
@@ -65,9 +67,10 @@ module aligner #(
   logic              a_first;
   logic              a_last;
   logic              a_final;
+  logic              a_spec;
 
   assign incoming = {beat_ctx, beat_start, beat_tag, beat_data, beat_size, beat_granule, beat_end,
-                     beat_first, beat_last, beat_final};
+                     beat_first, beat_last, beat_final, beat_spec};
 
   assign a_fill     = !a_valid || consume;
   assign a_load     = a_fill && (spare_valid || beat_load);
@@ -96,7 +99,7 @@ module aligner #(
     a_beat <= spare_valid ? spare_beat : incoming;
   end
 
-  assign {a_ctx, a_start, a_tag, a_data, a_size, a_granule, a_end, a_first, a_last, a_final} = a_beat;
+  assign {a_ctx, a_start, a_tag, a_data, a_size, a_granule, a_end, a_first, a_last, a_final, a_spec} = a_beat;
 
   // CARRY REGISTERS
   logic [191:0] carry_data  [CONTEXTS];
@@ -238,6 +241,7 @@ module aligner #(
     win_start <= a_start;
     win_tag   <= a_tag;
     win_final <= a_final;
+    win_spec  <= a_spec;
     win_end   <= a_end;
     if (a_phase) begin
       win_index <= window + 6'd1;

@@ -27,6 +27,7 @@ module ctx_table #(
   output logic [CTX_W-1:0]    beat_ctx,
   output logic [7:0]          beat_start,
   output logic [7:0]          beat_tag,
+  output logic                beat_spec,      // decided at its first window
 
   output logic                clear,
   output logic [CTX_W-1:0]    clear_ctx,
@@ -85,6 +86,7 @@ module ctx_table #(
   logic        tag_full       [CONTEXTS];
   logic [7:0]  frag_start     [CONTEXTS];
   logic [7:0]  frag_tag       [CONTEXTS];
+  logic        frag_spec      [CONTEXTS];
   logic [15:0] timer          [CONTEXTS];
   logic        expired        [CONTEXTS];
   logic [11:0] length         [CONTEXTS];
@@ -225,11 +227,15 @@ module ctx_table #(
   end
 
   // A window may close its context after later beats were taken, but only once a beat of the
-  // final fragment has been taken. A first or oversize beat waits while such windows of its
-  // context are in flight, so that it sees the close as if beats were taken in order.
+  // final fragment has been taken. A first beat that joins while such windows are in flight is
+  // taken speculatively, and its events and those of its later beats are decided at the granule
+  // map, where its windows meet the context in order. A beat that would close the context itself
+  // (past 2 KB, or the first beat that would get tag 255) waits for those windows instead.
   logic [CONTEXTS-1:0] final_taken;
   logic [CONTEXTS-1:0] close_in_flight;   // a cycle late, like in_flight
+  logic [CONTEXTS-1:0] close_wait;
   logic                flight_wait;
+  logic                speculative;
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_flight
     logic this_load;
@@ -249,11 +255,14 @@ module ctx_table #(
         close_in_flight[c] <= final_next && (close_busy[c] || this_load);
       end
     end
+
+    assign close_wait[c] = ctx_open[c] && close_in_flight[c] && (head_oversize || (head_first && tag_full[c]));
   end
 
   // Built from flops only, so a completion in this cycle holds the beat for one more cycle,
   // after which it is dropped as late.
-  assign flight_wait = (head_first || head_oversize) && |(full_hit & ctx_open & close_in_flight);
+  assign flight_wait = |(full_hit & close_wait);
+  assign speculative = head_first ? |(full_hit & close_in_flight) : frag_spec[hit_idx];
 
   assign join_tag = tag_next[hit_idx];
 
@@ -300,6 +309,7 @@ module ctx_table #(
   assign beat_ctx   = target;
   assign beat_start = head_first ? head_granule : frag_start[hit_idx];
   assign beat_tag   = do_alloc ? 8'd0 : (head_first ? join_tag : frag_tag[hit_idx]);
+  assign beat_spec  = speculative;
 
   assign alloc     = act && do_alloc;
   assign alloc_ctx = free_idx;
@@ -415,6 +425,7 @@ module ctx_table #(
       if (this_first) begin
         frag_start[c] <= head_granule;
         frag_tag[c]   <= beat_tag;
+        frag_spec[c]  <= beat_spec;
       end
       if (this_complete) begin
         length[c]   <= complete_length;
@@ -469,7 +480,7 @@ module ctx_table #(
   assign lookup_v6      = ctx_v6[lookup_ctx];
 
   // EVENTS
-  assign evt_fragment   = act && head_first && (do_alloc || (do_join && !frag_limit));
+  assign evt_fragment   = act && head_first && (do_alloc || (do_join && !frag_limit && !speculative));
   assign evt_collision  = head_valid && do_collision;
   assign evt_no_context = head_valid && do_no_context;
   assign evt_late       = head_valid && do_late && !flight_wait;

@@ -134,6 +134,7 @@ module frag_lane #(
   logic [CTX_W-1:0]    beat_ctx;
   logic [7:0]          beat_start;
   logic [7:0]          beat_tag;
+  logic                beat_spec;
   logic                clear;
   logic [CTX_W-1:0]    clear_ctx;
   logic [CONTEXTS-1:0] ctx_open;
@@ -190,6 +191,7 @@ module frag_lane #(
     .beat_ctx        (beat_ctx),
     .beat_start      (beat_start),
     .beat_tag        (beat_tag),
+    .beat_spec       (beat_spec),
     .clear           (clear),
     .clear_ctx       (clear_ctx),
     .ctx_open        (ctx_open),
@@ -235,6 +237,7 @@ module frag_lane #(
   logic                win_head;
   logic                win_last;
   logic                win_final;
+  logic                win_spec;
   logic [11:0]         win_end;
   logic [CONTEXTS-1:0] aligner_busy;
 
@@ -254,6 +257,7 @@ module frag_lane #(
     .beat_first   (head_first),
     .beat_last    (head_last),
     .beat_final   (head_final),
+    .beat_spec    (beat_spec),
     .win_valid    (win_valid),
     .win_take     (win_take),
     .win_ctx      (win_ctx),
@@ -266,6 +270,7 @@ module frag_lane #(
     .win_head     (win_head),
     .win_last     (win_last),
     .win_final    (win_final),
+    .win_spec     (win_spec),
     .win_end      (win_end),
     .busy         (aligner_busy)
   );
@@ -291,6 +296,7 @@ module frag_lane #(
   logic [1:0][2:0]  slot_last;
   logic [15:0]      slot_record;
   logic [15:0]      slot_owner;
+  logic             window_fragment_pulse;
   logic             overlap_pulse;
   logic             window_late_pulse;
 
@@ -311,6 +317,7 @@ module frag_lane #(
     .win_head           (win_head),
     .win_last           (win_last),
     .win_final          (win_final),
+    .win_spec           (win_spec),
     .win_end            (win_end),
     .issue_ready        (issue_ready),
     .issue_load         (issue_load),
@@ -338,6 +345,7 @@ module frag_lane #(
     .limit_req          (limit_req),
     .limit_ctx          (limit_ctx),
     .check_ctx_busy     (check_busy),
+    .evt_fragment       (window_fragment_pulse),
     .evt_overlap        (overlap_pulse),
     .evt_late           (window_late_pulse)
   );
@@ -495,28 +503,36 @@ module frag_lane #(
   );
 
   // EVENT MERGE
-  // The context table and the granule map can each report a late beat or a fragment limit
-  // in the same cycle. The second of a pair is sent in a later cycle. The granule map
-  // reports at most the few beats that the aligner held at a close, so the counts stay small.
+  // The context table and the granule map can each report a fragment, a late beat or a
+  // fragment limit in the same cycle. The second of a pair is sent in a later cycle. The
+  // granule map reports only beats that were in the aligner when their context closed, or
+  // that the context table took speculatively, so the counts stay small.
+  logic       fragment_any;
   logic       late_any;
   logic       limit_any;
+  logic [2:0] fragment_owed;
   logic [2:0] late_owed;
   logic [2:0] limit_owed;
+  logic [3:0] fragment_sum;
   logic [3:0] late_sum;
   logic [3:0] limit_sum;
 
-  assign late_sum  = 4'(late_pulse) + 4'(window_late_pulse) + 4'(late_owed);
-  assign limit_sum = 4'(frag_limit_pulse) + 4'(limit_req) + 4'(limit_owed);
-  assign late_any  = late_sum != 4'd0;
-  assign limit_any = limit_sum != 4'd0;
+  assign fragment_sum = 4'(fragment_pulse) + 4'(window_fragment_pulse) + 4'(fragment_owed);
+  assign late_sum     = 4'(late_pulse) + 4'(window_late_pulse) + 4'(late_owed);
+  assign limit_sum    = 4'(frag_limit_pulse) + 4'(limit_req) + 4'(limit_owed);
+  assign fragment_any = fragment_sum != 4'd0;
+  assign late_any     = late_sum != 4'd0;
+  assign limit_any    = limit_sum != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
-      late_owed  <= 3'd0;
-      limit_owed <= 3'd0;
+      fragment_owed <= 3'd0;
+      late_owed     <= 3'd0;
+      limit_owed    <= 3'd0;
     end else begin
-      late_owed  <= late_any ? 3'(late_sum - 4'd1) : 3'd0;
-      limit_owed <= limit_any ? 3'(limit_sum - 4'd1) : 3'd0;
+      fragment_owed <= fragment_any ? 3'(fragment_sum - 4'd1) : 3'd0;
+      late_owed     <= late_any ? 3'(late_sum - 4'd1) : 3'd0;
+      limit_owed    <= limit_any ? 3'(limit_sum - 4'd1) : 3'd0;
     end
   end
 
@@ -533,7 +549,7 @@ module frag_lane #(
       evt_timeout    <= 1'b0;
       evt_frag_limit <= 1'b0;
     end else begin
-      evt_fragment   <= fragment_pulse;
+      evt_fragment   <= fragment_any;
       evt_complete   <= complete_pulse;
       evt_overlap    <= overlap_pulse;
       evt_collision  <= collision_pulse;

@@ -21,6 +21,7 @@ module granule_map #(
   input  logic                win_head,
   input  logic                win_last,
   input  logic                win_final,
+  input  logic                win_spec,
   input  logic [11:0]         win_end,
 
   input  logic                issue_ready,
@@ -53,6 +54,7 @@ module granule_map #(
   output logic [CTX_W-1:0]    limit_ctx,
   output logic [CONTEXTS-1:0] check_ctx_busy,
 
+  output logic                evt_fragment,
   output logic                evt_overlap,
   output logic                evt_late
 );
@@ -234,8 +236,11 @@ module granule_map #(
   assign evt_overlap = (issue_load || limit_req) && |(win_mask & issue_present);
 
   // The beats taken behind a window that met the limit are dropped here, one late event for
-  // each, as if they had come after the close.
-  assign evt_late = win_valid && !check_busy && !open && win_head && !win_first && limit_closed[win_ctx];
+  // each, as if they had come after the close. So are the beats that the context table took
+  // speculatively, and their fragment counts here when its first window finds the context open.
+  assign evt_late     = win_valid && !check_busy && !open && win_head
+                     && (win_spec || (!win_first && limit_closed[win_ctx]));
+  assign evt_fragment = (issue_load || limit_req) && win_spec && win_first;
 
   // MAP UPDATE
   // The granule where a final fragment ends becomes whole only when it was whole already.
