@@ -55,9 +55,9 @@ made on the present RTL.
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL, which neither level has been laid out on |
 | hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL, which neither level has been laid out on |
-| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9922 (RTL; 0.9972 before the held beat of 3b51f22) | top bench, workload run (ea07df6) | met |
-| ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9627 (RTL; 0.9619 to 0.9688 with seeds 2 to 4) | top bench, fragmented run (7b7fe40) | open |
-| lane throughput | at least 0.5 lane beats per cycle | 0.8227 (RTL; 0.8318 before 3b51f22) | lane bench, workload run (ea07df6) | met |
+| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top bench, workload run (fc8b813) | met |
+| ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9929 (RTL) | top bench, fragmented run (fc8b813) | met |
+| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane bench, workload run (fc8b813) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
 | clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), lane run 19 (c4fb341) | open |
@@ -218,12 +218,6 @@ Open (the next work):
   [16,22)F [16,29)F [8,16) [0,22)F under first and [8,14)F [8,12)F [16,20)F [0,16) under
   last. The lane's policies run and the top's partial_granules run expect the hosts'
   COMPLETE records for them (22 and 20 bytes), so both runs fail (c096229, bb9ceb5).
-- Fragmented traffic over four lanes reads 0.9627 beats per cycle against 0.99 (top
-  bench, fragmented run, 7b7fe40), so that run fails.
-- The held beat takes the four-lane ingress figure from 0.9972 to 0.9922 beats per cycle
-  (the target is 0.99). It holds a `first` beat while any window of a context that has
-  taken a final fragment is before or in the completion check; holding only on the
-  aligner's windows gave 0.9972 but would miss a close from the check.
 - Clock insertion over both levels: 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF
   against 595 ps (project's check on top back 22). The trunk reaches the lane pins at
   567.3 to 603.0 ps at SS against its 420 ps share, and the lane's own tree takes 304 to
