@@ -638,8 +638,9 @@ Where requests meet
    * - ``first`` beat with no free context and none draining
      - The beat waits at the head of the input buffer until the windows of the beats
        before it have been written, so that a datagram that they complete counts as
-       draining. If still none drains, the beat is dropped (``evt_no_context``) and the
-       later beats of its fragment are dropped as late.
+       draining, and a context that times out meanwhile drains too. If still none drains,
+       the beat is dropped (``evt_no_context``) and the later beats of its fragment are
+       dropped as late.
    * - fragment reaching past 2 KB
      - The lane beat whose last byte lies past byte 2047 starts one OVERSIZE record
        (``evt_oversize``) and puts the context in discard. It and every later beat of the
@@ -655,13 +656,14 @@ Where requests meet
    * - ``first`` beat for an open context that has taken a beat of its final fragment and
        still has windows in flight
      - The beat is taken, and the fragment's events are decided when its windows meet the
-       context in order. If the windows ahead of it complete the datagram (or meet the slot
-       limit), every beat of the fragment is dropped as late and the COMPLETE record is
-       sent. Otherwise the fragment counts ``evt_fragment`` when its first window issues.
+       context in order. If the windows ahead of it complete the datagram, every beat of
+       the fragment is dropped as late and the COMPLETE record is sent (the FRAGLIMIT
+       record, if they meet the slot limit). Otherwise the fragment counts
+       ``evt_fragment``, also when the context's timeout falls before its first window.
    * - lane beat past 2 KB, or the ``first`` beat that would get tag 255, for such a context
      - The beat is held at the head of the input buffer, with every beat behind it, until
        those windows are past the completion check, and then meets the context as beats
-       taken strictly in order would leave it.
+       taken strictly in order would leave it. The context's timeout waits for it.
    * - lane beat for a context whose timeout falls in the same cycle
      - One TIMEOUT record is sent either way. Whether the beat is taken (and counted in
        ``evt_fragment`` if it is a ``first`` beat) and then writes nothing, or is dropped

@@ -151,7 +151,9 @@ the first window, the second window, a fragment from the second window past the 
 one starting past the limit, and the fragment limit is two. Without them, at most one
 window is in flight. The model does not cover the aligner and its carry (beats are whole
 windows), lengths set by more than one final fragment, trie walks and their stalls (the
-policy is fixed per run), and the real timeout counter.
+policy is fixed per run), and the real timeout counter. It takes beats strictly in order,
+so the lane's speculative ``first`` beats and the beats that wait for the completion check
+are outside it, and the lane bench checks their events.
 
 Decisions we took in writing it, which the specification states:
 

@@ -158,12 +158,14 @@ Rules that the benches check:
   final fragment, a ``first`` beat that joins it while a window of the context is before or
   in the completion check is taken speculatively. Its fragment's events are then decided at
   the granule map, where its windows meet the context in order. If the context is still
-  open at the fragment's first window, the fragment counts ``evt_fragment`` there. If it
-  has closed, every beat of the fragment is dropped there with one ``evt_late``. A lane beat
-  past 2 KB, or the ``first`` beat that would get tag 255, closes the context itself, so it
-  waits at the head of the input buffer until no window of the context is left before or
-  in the completion check. Either way the outcome is that of beats taken strictly in
-  order. Windows close a context only after a final fragment has come, so in a datagram
+  open at the fragment's first window, or has been closed by its timeout since, the
+  fragment counts ``evt_fragment`` there. If the windows ahead closed it (completion or the
+  slot limit), every beat of the fragment that the context table took is dropped there with
+  one ``evt_late``. A lane beat past 2 KB, or the ``first`` beat that would get tag 255,
+  closes the context itself, so it waits at the head of the input buffer until no window
+  of the context is left before or in the completion check. The context's timeout is
+  deferred while such a beat waits. Either way the outcome is that of beats taken strictly
+  in order. Windows close a context only after a final fragment has come, so in a datagram
   whose final fragment comes last only a beat past 2 KB in that fragment waits, for the
   windows before it.
 - A lane beat whose last byte lies past byte 2047 closes the context as oversize. One
@@ -186,14 +188,16 @@ Rules that the benches check:
   or FRAGLIMIT goes on to discard, so it does not count as draining. Before the beat is
   dropped it waits until no window of any context is in flight, because those windows may
   still complete a datagram whose last beat came before it. The outcome is therefore the
-  one of beats taken strictly in order.
+  one of beats taken strictly in order, except that a timeout that falls during the wait
+  can give the beat a context.
 
 ``cfg_timeout`` counts in units of 16 ``clk`` cycles. A context takes the value T in force
 when it is allocated. Its timeout falls at the T-th tick of a 16-cycle tick shared by the
 whole lane, so at the lane's ports the ``evt_timeout`` pulse follows the ``evt_fragment``
 pulse of the allocating beat by 16 x (T - 1) + 2 to 16 x T + 1 cycles. Contexts that
 expire at the same tick close one per cycle, lowest context number first, which adds up
-to ``CONTEXTS`` - 1 cycles. A later change of ``cfg_timeout`` applies to contexts allocated
+to ``CONTEXTS`` - 1 cycles, and a beat that waits to close the context (see above) defers
+it until that beat is taken. A later change of ``cfg_timeout`` applies to contexts allocated
 after it. T = 0 disables the
 timeout. Note that a discarding context is then held until ``rst_n``, so T = 0 is meant for
 tests only. The reset value 0x1000 gives about 58 us.
@@ -577,8 +581,8 @@ these cases:
   window two stages ahead in the same bank, and the later window waits a cycle
 - once the final fragment has been seen, the next window of the same context waits up to
   two cycles after each fragment end for the completion check
-- once a beat of the final fragment has been taken, the next ``first`` beat of the same
-  context, and a beat past 2 KB, wait at the head of the input buffer until that context's
+- once a beat of the final fragment has been taken, a beat past 2 KB, or the ``first``
+  beat that would get tag 255, waits at the head of the input buffer until that context's
   windows are past the completion check (the aligner, the issue and the check's two
   cycles, and one more cycle because the wait is taken from flops)
 - a window that meets a slot, or that ends inside a granule while its context holds a

@@ -32,6 +32,7 @@ module ctx_table #(
   output logic                clear,
   output logic [CTX_W-1:0]    clear_ctx,
   output logic [CONTEXTS-1:0] ctx_open,
+  output logic [CONTEXTS-1:0] ctx_timed_out,
   input  logic [CONTEXTS-1:0] ctx_busy,
   input  logic [CONTEXTS-1:0] close_busy,   // windows not yet past the completion check
 
@@ -164,7 +165,7 @@ module ctx_table #(
     assign free_vec[c]   = state[c] == FREE;
     assign drain_vec[c]  = state[c] == CLOSED && !discard_after[c];
     assign ctx_open[c]   = state[c] == OPEN;
-    assign expire_vec[c] = state[c] == OPEN && expired[c];
+    assign ctx_timed_out[c] = state[c] == CLOSED && status[c] == TIMEOUT;
   end
 
   logic [CTX_W-1:0] free_idx;
@@ -262,6 +263,12 @@ module ctx_table #(
   // Built from flops only, so a completion in this cycle holds the beat for one more cycle,
   // after which it is dropped as late.
   assign flight_wait = |(full_hit & close_wait);
+
+  // A beat that waits to close its context defers that context's timeout, so that it closes
+  // the context as it would have done had it been taken at once.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_expire
+    assign expire_vec[c] = state[c] == OPEN && expired[c] && !(head_valid && full_hit[c] && close_wait[c]);
+  end
   assign speculative = head_first ? |(full_hit & close_in_flight) : frag_spec[hit_idx];
 
   assign join_tag = tag_next[hit_idx];

@@ -138,6 +138,7 @@ module frag_lane #(
   logic                clear;
   logic [CTX_W-1:0]    clear_ctx;
   logic [CONTEXTS-1:0] ctx_open;
+  logic [CONTEXTS-1:0] ctx_timed_out;
   logic [CONTEXTS-1:0] ctx_busy;
   logic [CONTEXTS-1:0] close_busy;
   logic [CONTEXTS-1:0] check_busy;
@@ -195,6 +196,7 @@ module frag_lane #(
     .clear           (clear),
     .clear_ctx       (clear_ctx),
     .ctx_open        (ctx_open),
+    .ctx_timed_out   (ctx_timed_out),
     .ctx_busy        (ctx_busy),
     .close_busy      (close_busy),
     .complete_req    (complete_req),
@@ -307,6 +309,7 @@ module frag_lane #(
     .clear              (clear),
     .clear_ctx          (clear_ctx),
     .ctx_open           (ctx_open),
+    .ctx_timed_out      (ctx_timed_out),
     .win_valid          (win_valid),
     .win_take           (win_take),
     .win_ctx            (win_ctx),

@@ -10,6 +10,7 @@ module granule_map #(
   input  logic                clear,
   input  logic [CTX_W-1:0]    clear_ctx,
   input  logic [CONTEXTS-1:0] ctx_open,
+  input  logic [CONTEXTS-1:0] ctx_timed_out,
 
   input  logic                win_valid,
   output logic                win_take,
@@ -237,10 +238,16 @@ module granule_map #(
 
   // The beats taken behind a window that met the limit are dropped here, one late event for
   // each, as if they had come after the close. So are the beats that the context table took
-  // speculatively, and their fragment counts here when its first window finds the context open.
+  // speculatively when the windows ahead closed the context. A speculative fragment counts its
+  // fragment here, at its first window, when the context is still open or closed only by its
+  // timeout, since the beats were taken before the timeout.
+  logic timed_out;
+
+  assign timed_out    = ctx_timed_out[win_ctx];
   assign evt_late     = win_valid && !check_busy && !open && win_head
-                     && (win_spec || (!win_first && limit_closed[win_ctx]));
-  assign evt_fragment = (issue_load || limit_req) && win_spec && win_first;
+                     && ((win_spec && !timed_out) || (!win_first && limit_closed[win_ctx]));
+  assign evt_fragment = win_spec && win_first
+                     && (issue_load || limit_req || (win_valid && !check_busy && !open && timed_out));
 
   // MAP UPDATE
   // The granule where a final fragment ends becomes whole only when it was whole already.
