@@ -150,6 +150,7 @@ def check_partial_ends(rng, trials):
     """Sets with several final fragments that end inside granules. Where the lane meets no
     slot limit its record must be the host's. Returns the number of failures."""
     limits = {policy: [0, 0, 0, 0] for policy in POLICIES}
+    closed_early = {policy: 0 for policy in POLICIES}
     complete = {policy: 0 for policy in POLICIES}
     differences = {policy: [] for policy in POLICIES}
     current_start = 0
@@ -159,6 +160,7 @@ def check_partial_ends(rng, trials):
             lane = lane_run(policy, fragments)
             if lane.limit_conditions:
                 limits[policy][lane.limit_conditions[0]] += 1
+                closed_early[policy] += partial_host(policy, fragments) is not None
                 continue
             records = [r for r in lane.records if r.status == STATUS_COMPLETE]
             result = (records[0].length, records[0].data) if records else None
@@ -171,15 +173,16 @@ def check_partial_ends(rng, trials):
 
     failures = 0
     print(f"random sets with final fragments ending inside granules: {trials}")
-    print(f"  {'policy':10} {'limit met':>16} {'by condition':>14} {'compared':>9} "
-          f"{'complete':>9} {'differences':>12}")
+    print(f"  {'policy':10} {'limit met':>16} {'by condition':>14} {'host completes':>15} "
+          f"{'compared':>9} {'complete':>9} {'differences':>12}")
     for policy in POLICIES:
         met = sum(limits[policy])
         compared = trials - met
         by_condition = " ".join(str(count) for count in limits[policy][1:])
         found = differences[policy]
         print(f"  {POLICY_NAMES[policy]:10} {met:>7} ({100 * met / trials:4.1f}%) "
-              f"{by_condition:>14} {compared:>9} {complete[policy]:>9} {len(found):>12}")
+              f"{by_condition:>14} {closed_early[policy]:>15} {compared:>9} {complete[policy]:>9} "
+              f"{len(found):>12}")
         for fragments, host, result in found[:3]:
             print(f"    {ranges_text(fragments)}: host {host and host[1].hex()} "
                   f"lane {result and result[1].hex()}")

@@ -332,6 +332,10 @@ class LaneModel:
         if overlap:
             self.events["overlap"] += 1
 
+        # The limit depends on the policy only where the window meets present bytes.
+        if overlap and context.policy is None:
+            context.policy = self.lookup(context.key, context.v6)
+
         condition = self._meets_limit(context, cover)
         if condition:
             self.limit_conditions.append(condition)
@@ -339,26 +343,30 @@ class LaneModel:
             self._close(context, DISCARD, STATUS_FRAGLIMIT)
             return False
 
-        if overlap and context.policy is None:
-            context.policy = self.lookup(context.key, context.v6)
         for granule, covered in cover:
             base = granule * GRANULE
             self._write_granule(context, granule, data[base - offset:base - offset + covered])
         return True
 
     def _meets_limit(self, context, cover):
-        """Number of the slot limit condition that the window meets, or 0."""
+        """Number of the slot limit condition that the window meets, or 0. Under first and
+        last no later decision reads who owns a present byte, so their slots never have a
+        second owner and a whole granule needs no slot."""
         fragment = context.fragment
+        single = context.policy in (POLICY_FIRST, POLICY_LAST)
+        right = context.policy == POLICY_BSD_RIGHT
         for granule, covered in cover:
             slot = context.partial.get(granule)
             if slot is None:
-                if covered < GRANULE and len(context.partial) == PARTIAL_SLOTS:
+                if (covered < GRANULE and len(context.partial) == PARTIAL_SLOTS
+                        and not (single and context.present[granule])):
                     return 1
                 continue
             if slot.prefix < slot.present:
-                if covered < slot.present:
+                if (covered < slot.present and covered != slot.prefix
+                        and (not right or slot.second_start <= fragment.start)):
                     return 2
-                if covered > slot.present and fragment.start < slot.second_start:
+                if covered > slot.present and right and fragment.start < slot.second_start:
                     return 3
         return 0
 
@@ -395,17 +403,19 @@ class LaneModel:
             new_prefix = covered
         elif take_prefix:
             new_prefix = covered
-            if covered < present:
+            if covered < prefix:
                 second = (context.owner_start[granule], context.owner_tag[granule])
             elif prefix < present and not take_second:
                 raise AssertionError("a fragment took a granule's prefix but not its second owner")
         else:
             new_prefix = prefix
-            if (covered > present if prefix == present else take_second):
+            if (covered > present if prefix == present else take_second and covered > prefix):
                 second = (fragment.start, fragment.tag)
         if present == 0 or take_prefix:
             context.owner_start[granule] = fragment.start
             context.owner_tag[granule] = fragment.tag
+        if context.policy in (POLICY_FIRST, POLICY_LAST):
+            new_prefix = new_present
 
         if new_present < GRANULE or new_prefix < GRANULE:
             context.partial[granule] = _Partial(new_present, new_prefix, *second)

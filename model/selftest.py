@@ -1,7 +1,7 @@
 import sys
 
 import model.frag_model as frag_model
-from model.check_policies import FIXED_CASES, to_fragments, compare, payload
+from model.check_policies import FIXED_CASES, to_fragments, compare, payload, partial_host
 from model.frag_model import (LaneModel, TopModel, POLICIES, POLICY_NAMES, POLICY_FIRST,
                               POLICY_LAST, POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX,
                               STATUS_COMPLETE, STATUS_OVERSIZE, STATUS_TIMEOUT,
@@ -120,18 +120,56 @@ PARTIAL_CASES = {
     "linux anchor": (POLICY_LINUX, [(8, 20, True), (16, 32, False), (24, 32, False),
                                     (32, 40, True), (0, 8, False)],
                      [(0, 8, 4), (8, 20, 0), (20, 32, 1), (32, 40, 3)]),
+    # final fragments that end at different bytes, whose owners no later decision reads
+    "first shared end": (POLICY_FIRST, [(16, 22, True), (16, 29, True), (8, 16, False),
+                                        (0, 22, True)],
+                         [(0, 8, 3), (8, 16, 2), (16, 22, 0)]),
+    "last shared end": (POLICY_LAST, [(8, 14, True), (8, 12, True), (16, 20, True),
+                                      (0, 16, False)],
+                        [(0, 16, 3), (16, 20, 2)]),
+    "first inside second owner": (POLICY_FIRST, [(8, 12, True), (8, 14, True), (8, 13, True),
+                                                 (0, 8, False)],
+                                  [(0, 8, 3), (8, 12, 0), (12, 13, 1)]),
+    "bsd past second owner": (POLICY_BSD, [(8, 12, True), (8, 14, True), (0, 15, True),
+                                           (0, 8, False)],
+                              [(0, 15, 2)]),
+    # both slots taken and a final fragment that ends inside a whole granule
+    "first whole granule": (POLICY_FIRST, [(8, 12, True), (24, 28, True), (32, 40, False),
+                                           (32, 36, True), (0, 32, False)],
+                            [(0, 8, 4), (8, 12, 0), (12, 24, 4), (24, 28, 1), (28, 32, 4),
+                             (32, 36, 2)]),
+    "last whole granule": (POLICY_LAST, [(8, 12, True), (24, 28, True), (32, 40, False),
+                                         (32, 36, True), (0, 32, False)],
+                           [(0, 32, 4), (32, 36, 3)]),
+    # A window that ends at the second owner's first byte leaves that owner in place, so the
+    # Linux anchor of the last fragment is fragment 1 whether or not the record changed.
+    "linux end at second owner": (POLICY_LINUX, [(16, 28, True), (24, 40, False), (8, 28, True),
+                                                 (32, 40, True), (0, 8, False)],
+                                  [(0, 8, 4), (8, 28, 2), (28, 40, 1)]),
+    "linux kept at second owner": (POLICY_LINUX, [(16, 28, True), (24, 40, False),
+                                                  (24, 28, True), (32, 40, True),
+                                                  (0, 16, False)],
+                                   [(0, 16, 4), (16, 28, 0), (28, 40, 1)]),
+    # BSD-right: a start before the second owner's takes none of the granule's bytes
+    "bsd_right before second owner": (POLICY_BSD_RIGHT, [(16, 20, True), (8, 22, True),
+                                                         (0, 18, True)],
+                                      [(0, 8, 2), (8, 16, 1), (16, 18, 0)]),
 }
 
-# Each set meets the slot limit condition given under every policy, at the fragment given,
-# and the fragments after it are late. Under first and BSD the fragment before meets it in
-# the set for condition 2. In the second set the window would free the slot of granule 1,
-# but granule 2 needs one when the window issues.
+# Each set meets the slot limit condition given under the policies listed, at the fragment
+# given, and the fragments after it are late. Under BSD the fragment before meets it in the
+# set for condition 2. In the second set the window would free the slot of granule 1, but
+# granule 2 needs one when the window issues. Under the other policies the set gives the
+# host's record.
 LIMIT_CASES = [
-    (1, 2, [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)]),
-    (1, 2, [(8, 12, True), (40, 44, True), (0, 20, True)]),
-    (2, 3, [(8, 12, True), (8, 15, True), (8, 10, True), (8, 11, True), (0, 8, False)]),
+    (1, 2, [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)], POLICIES),
+    (1, 2, [(8, 12, True), (40, 44, True), (0, 20, True)], POLICIES),
+    (1, 3, [(8, 12, True), (24, 28, True), (32, 40, False), (32, 36, True), (0, 32, False)],
+     (POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX)),
+    (2, 3, [(8, 12, True), (8, 15, True), (8, 10, True), (8, 11, True), (0, 8, False)],
+     (POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX)),
     (3, 4, [(8, 12, True), (8, 15, True), (24, 31, True), (24, 28, True), (0, 32, False),
-            (0, 8, False)]),
+            (0, 8, False)], (POLICY_BSD_RIGHT,)),
 ]
 # A window that takes the record owner's bytes of a shared granule but ends before its
 # second owner's would leave three owners, so it meets the second condition.
@@ -142,7 +180,7 @@ THIRD_OWNER_CASES = [
                         (24, 28, True), (16, 40, True), (0, 8, False)]),
 ]
 PARTIAL_RANGES = ([ranges for _, ranges, _ in PARTIAL_CASES.values()]
-                  + [ranges for _, _, ranges in LIMIT_CASES])
+                  + [ranges for _, _, ranges, _ in LIMIT_CASES])
 
 
 def send_ranges(policy, ranges):
@@ -173,11 +211,20 @@ def partial_scenarios():
         if found != wanted or (sources and lane.records[0].length != len(wanted[0][1])):
             errors.append(f"partial {name}")
 
-    for condition, closing, ranges in LIMIT_CASES:
+    for condition, closing, ranges, limited in LIMIT_CASES:
         for policy in POLICIES:
             lane = send_ranges(policy, ranges)
+            if policy not in limited:
+                fragments = [(start, payload(number, end - start), final)
+                             for number, (start, end, final) in enumerate(ranges)]
+                host = partial_host(policy, fragments)
+                lane.expire_open()
+                if (lane.limit_conditions or host is None
+                        or [(r.status, r.data) for r in lane.records] != [(STATUS_COMPLETE, host)]):
+                    errors.append(f"limit {condition} {POLICY_NAMES[policy]} against the host")
+                continue
             counted = closing + 1
-            if condition == 2 and policy in (POLICY_FIRST, POLICY_BSD):
+            if condition == 2 and policy == POLICY_BSD:
                 counted -= 1
             good = ([r.status for r in lane.records] == [STATUS_FRAGLIMIT]
                     and lane.limit_conditions == [condition]
