@@ -289,10 +289,19 @@ module frag_lane #(
   logic [1:0][2:0]  issue_slot_owned;
   logic [1:0][2:0]  issue_slot_last;
   logic [1:0]       issue_slot_before;
+  logic             issue_partial;
+  logic [1:0]       issue_partial_position;
+  logic [2:0]       issue_partial_last;
+  logic [CONTEXTS-1:0] policy_known;
+  logic [CONTEXTS-1:0] policy_single;
+  logic [CONTEXTS-1:0] policy_right;
+  logic             policy_req;
+  logic [CTX_W-1:0] policy_req_ctx;
   logic [1:0]       slot_write;
   logic [CTX_W-1:0] slot_write_ctx;
   logic [1:0]       slot_take;
   logic [1:0]       slot_second;
+  logic             slot_single;
   logic [1:0][2:0]  slot_last;
   logic [15:0]      slot_record;
   logic [15:0]      slot_owner;
@@ -307,6 +316,11 @@ module frag_lane #(
     .clear              (clear),
     .clear_ctx          (clear_ctx),
     .ctx_open           (ctx_open),
+    .policy_known       (policy_known),
+    .policy_single      (policy_single),
+    .policy_right       (policy_right),
+    .policy_req         (policy_req),
+    .policy_req_ctx     (policy_req_ctx),
     .win_valid          (win_valid),
     .win_take           (win_take),
     .win_ctx            (win_ctx),
@@ -332,10 +346,14 @@ module frag_lane #(
     .issue_slot_owned   (issue_slot_owned),
     .issue_slot_last    (issue_slot_last),
     .issue_slot_before  (issue_slot_before),
+    .issue_partial      (issue_partial),
+    .issue_partial_position (issue_partial_position),
+    .issue_partial_last (issue_partial_last),
     .slot_write         (slot_write),
     .slot_write_ctx     (slot_write_ctx),
     .slot_take          (slot_take),
     .slot_second        (slot_second),
+    .slot_single        (slot_single),
     .slot_last          (slot_last),
     .slot_record        (slot_record),
     .slot_owner         (slot_owner),
@@ -389,9 +407,17 @@ module frag_lane #(
     .issue_slot_owned   (issue_slot_owned),
     .issue_slot_last    (issue_slot_last),
     .issue_slot_before  (issue_slot_before),
+    .issue_partial      (issue_partial),
+    .issue_partial_position (issue_partial_position),
+    .issue_partial_last (issue_partial_last),
     .issue_start        (win_start),
     .issue_tag          (win_tag),
     .issue_first        (win_first),
+    .policy_known       (policy_known),
+    .policy_single      (policy_single),
+    .policy_right       (policy_right),
+    .policy_req         (policy_req),
+    .policy_req_ctx     (policy_req_ctx),
     .walk_req           (walk_req),
     .walk_ctx           (walk_ctx),
     .walk_cancel        (walk_cancel),
@@ -412,6 +438,7 @@ module frag_lane #(
     .slot_write_ctx     (slot_write_ctx),
     .slot_take          (slot_take),
     .slot_second        (slot_second),
+    .slot_single        (slot_single),
     .slot_last          (slot_last),
     .slot_record        (slot_record),
     .slot_owner         (slot_owner),

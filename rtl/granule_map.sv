@@ -10,6 +10,11 @@ module granule_map #(
   input  logic                clear,
   input  logic [CTX_W-1:0]    clear_ctx,
   input  logic [CONTEXTS-1:0] ctx_open,
+  input  logic [CONTEXTS-1:0] policy_known,
+  input  logic [CONTEXTS-1:0] policy_single,
+  input  logic [CONTEXTS-1:0] policy_right,
+  output logic                policy_req,
+  output logic [CTX_W-1:0]    policy_req_ctx,
 
   input  logic                win_valid,
   output logic                win_take,
@@ -37,11 +42,15 @@ module granule_map #(
   output logic [1:0][2:0]     issue_slot_owned,
   output logic [1:0][2:0]     issue_slot_last,
   output logic [1:0]          issue_slot_before,
+  output logic                issue_partial,
+  output logic [1:0]          issue_partial_position,
+  output logic [2:0]          issue_partial_last,
 
   input  logic [1:0]          slot_write,
   input  logic [CTX_W-1:0]    slot_write_ctx,
   input  logic [1:0]          slot_take,
   input  logic [1:0]          slot_second,
+  input  logic                slot_single,
   input  logic [1:0][2:0]     slot_last,
   input  logic [15:0]         slot_record,
   input  logic [15:0]         slot_owner,
@@ -104,6 +113,21 @@ module granule_map #(
   assign partial_position = win_end[4:3];
   assign partial_last     = win_end[2:0] - 3'd1;
 
+  assign issue_partial          = partial;
+  assign issue_partial_position = partial_position;
+  assign issue_partial_last     = partial_last;
+
+  // Policy of the window's context. Under first and last no later decision reads who owns a
+  // present byte, so their slots keep one owner. Under BSD and Linux a window always takes
+  // a second owner's bytes, and under BSD-right only from a start at or after that owner's.
+  logic known;
+  logic single;
+  logic right;
+
+  assign known  = policy_known[win_ctx];
+  assign single = policy_single[win_ctx];
+  assign right  = policy_right[win_ctx];
+
   // SLOT LOOKUP
   logic [1:0] in_window;
   logic [1:0] hit;
@@ -111,6 +135,7 @@ module granule_map #(
   logic [1:0] at_before;
   logic [1:0] busy_slot;
   logic [1:0] limit_slot;
+  logic [1:0] second_before;
   logic [3:0] slot_map;
 
   for (genvar i = 0; i < 2; i++) begin : g_lookup
@@ -137,14 +162,17 @@ module granule_map #(
     assign end_last = hit_partial[i] ? partial_last : 3'd7;
     assign split    = owned_last < present_last;
 
-    // A window that ends inside the second owner's bytes, or that passes them from an
-    // earlier start, would need a third owner.
+    // A window that ends inside the second owner's bytes, or that passes them under
+    // BSD-right from an earlier start, can leave a third owner. Only first and last keep
+    // no second owner, and a split slot means that the policy is known.
     assign limit_slot[i] = hit[i] && split
-                        && (end_last < present_last || (end_last > present_last && win_start < second_start));
+                        && ((end_last < present_last && end_last != owned_last && (!right || second_before[i]))
+                         || (right && end_last > present_last && !second_before[i]));
 
+    assign second_before[i]     = second_start <= win_start;
     assign issue_slot_present[i] = present_last;
     assign issue_slot_owned[i]   = owned_last;
-    assign issue_slot_before[i]  = second_start <= win_start;
+    assign issue_slot_before[i]  = second_before[i];
   end
 
   // A granule with a slot holds bytes even where its map bit is 0, so its records and
@@ -158,17 +186,39 @@ module granule_map #(
   assign issue_prev_second = |at_before;
   assign issue_prev_tag    = at_before[1] ? slot_tag[win_ctx][1] : slot_tag[win_ctx][0];
 
-  // A partial granule without a slot takes a free one.
+  // A partial granule without a slot takes a free one. With both slots taken, a window that
+  // ends inside a whole granule goes on without one under first and last, and otherwise
+  // meets the limit, so it waits for its policy.
   logic       need_slot;
+  logic       slots_full;
+  logic       whole_end;
   logic [1:0] alloc_slot;
+  logic       policy_wait;
   logic       decide_wait;
   logic       decide_limit;
 
   assign need_slot  = partial && !(|hit_partial);
-  assign alloc_slot = !need_slot ? 2'b00 : (slot_valid[win_ctx][0] ? 2'b10 : 2'b01);
+  assign slots_full = slot_valid[win_ctx][0] && slot_valid[win_ctx][1];
+  assign whole_end  = row_window[partial_position];
+  assign alloc_slot = !need_slot ? 2'b00
+                    : (!slot_valid[win_ctx][0] ? 2'b01 : (!slot_valid[win_ctx][1] ? 2'b10 : 2'b00));
 
-  assign decide_wait  = |busy_slot || (need_slot && (slot_pending[win_ctx][0] || slot_pending[win_ctx][1]));
-  assign decide_limit = |limit_slot || (need_slot && slot_valid[win_ctx][0] && slot_valid[win_ctx][1]);
+  assign policy_wait  = need_slot && slots_full && whole_end && !known;
+  assign decide_wait  = |busy_slot || (need_slot && (slot_pending[win_ctx][0] || slot_pending[win_ctx][1])) || policy_wait;
+  assign decide_limit = |limit_slot || (need_slot && slots_full && !(whole_end && single));
+
+  // The walk request is registered to keep the slot lookup off the walker's inputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      policy_req <= 1'b0;
+    end else begin
+      policy_req <= win_valid && policy_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    policy_req_ctx <= win_ctx;
+  end
 
   // SLOT CHECK
   // A window that meets a slot, or ends inside a granule of a context that holds one,
@@ -324,12 +374,13 @@ module granule_map #(
     assign old_owned   = slot_owned[slot_write_ctx][i];
 
     assign new_present[i] = (slot_last[i] > old_present) ? slot_last[i] : old_present;
-    assign new_owned[i]   = slot_take[i] ? slot_last[i] : old_owned;
+    assign new_owned[i]   = slot_single ? new_present[i] : (slot_take[i] ? slot_last[i] : old_owned);
     assign new_valid[i]   = !(new_present[i] == 3'd7 && new_owned[i] == 3'd7);
 
     // A second owner is written only when it changes: the old record's owner when the new
-    // fragment takes the prefix, otherwise the new fragment.
-    assign new_second[i] = slot_take[i] || slot_second[i];
+    // fragment takes part of the prefix, otherwise the new fragment. A window that ends at
+    // the second owner's first byte leaves that owner in place.
+    assign new_second[i] = (slot_take[i] && slot_last[i] < old_owned) || slot_second[i];
     assign {second_start[i], second_tag[i]} = slot_take[i] ? slot_record : slot_owner;
   end
 

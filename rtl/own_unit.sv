@@ -27,9 +27,18 @@ module own_unit #(
   input  logic [1:0][2:0]     issue_slot_owned,
   input  logic [1:0][2:0]     issue_slot_last,
   input  logic [1:0]          issue_slot_before,
+  input  logic                issue_partial,
+  input  logic [1:0]          issue_partial_position,
+  input  logic [2:0]          issue_partial_last,
   input  logic [7:0]          issue_start,
   input  logic [7:0]          issue_tag,
   input  logic                issue_first,
+
+  output logic [CONTEXTS-1:0] policy_known,
+  output logic [CONTEXTS-1:0] policy_single,
+  output logic [CONTEXTS-1:0] policy_right,
+  input  logic                policy_req,
+  input  logic [CTX_W-1:0]    policy_req_ctx,
 
   output logic                walk_req,
   output logic [CTX_W-1:0]    walk_ctx,
@@ -53,6 +62,7 @@ module own_unit #(
   output logic [CTX_W-1:0]    slot_write_ctx,
   output logic [1:0]          slot_take,
   output logic [1:0]          slot_second,
+  output logic                slot_single,
   output logic [1:0][2:0]     slot_last,
   output logic [15:0]         slot_record,
   output logic [15:0]         slot_owner,
@@ -90,6 +100,11 @@ module own_unit #(
         policy[c] <= walk_policy;
       end
     end
+
+    // codes 5 to 7 act as first
+    assign policy_known[c]  = policy_valid[c];
+    assign policy_single[c] = !(policy[c] == BSD || policy[c] == BSD_RIGHT || policy[c] == LINUX);
+    assign policy_right[c]  = policy[c] == BSD_RIGHT;
   end
 
   // ISSUE STAGE
@@ -108,6 +123,9 @@ module own_unit #(
   logic [1:0][2:0]  m0_slot_owned;
   logic [1:0][2:0]  m0_slot_last;
   logic [1:0]       m0_slot_before;
+  logic             m0_partial;
+  logic [1:0]       m0_partial_position;
+  logic [2:0]       m0_partial_last;
   logic [7:0]       m0_start;
   logic [7:0]       m0_tag;
   logic             m0_first;
@@ -139,6 +157,9 @@ module own_unit #(
       m0_slot_owned    <= issue_slot_owned;
       m0_slot_last     <= issue_slot_last;
       m0_slot_before   <= issue_slot_before;
+      m0_partial       <= issue_partial;
+      m0_partial_position <= issue_partial_position;
+      m0_partial_last  <= issue_partial_last;
       m0_start         <= issue_start;
       m0_tag           <= issue_tag;
       m0_first         <= issue_first;
@@ -254,13 +275,20 @@ module own_unit #(
 
   // WALK PICK
   // A window waiting for its policy goes first and stops a background walk of another
-  // context, which stays wanted. A walk of a context that is allocated again is stopped too,
-  // because its key has changed.
+  // context, which stays wanted. The window here goes ahead of one that waits in the slot
+  // check. A walk of a context that is allocated again is stopped too, because its key has
+  // changed.
   logic                walk_demand;
+  logic                slot_demand;
+  logic                demand;
+  logic [CTX_W-1:0]    demand_ctx;
   logic [CONTEXTS-1:0] walk_pending;
   logic [CTX_W-1:0]    pending_idx;
 
   assign walk_demand  = m0_valid && overlap && !policy_valid[m0_ctx];
+  assign slot_demand  = policy_req && !policy_valid[policy_req_ctx];
+  assign demand       = walk_demand || slot_demand;
+  assign demand_ctx   = walk_demand ? m0_ctx : policy_req_ctx;
   assign walk_pending = walk_want & ctx_open;
 
   always_comb begin
@@ -272,9 +300,9 @@ module own_unit #(
     end
   end
 
-  assign walk_req    = walk_demand || |walk_pending;
-  assign walk_ctx    = walk_demand ? m0_ctx : pending_idx;
-  assign walk_cancel = walk_busy && ((walk_demand && m0_ctx != walk_done_ctx)
+  assign walk_req    = demand || |walk_pending;
+  assign walk_ctx    = demand ? demand_ctx : pending_idx;
+  assign walk_cancel = walk_busy && ((demand && demand_ctx != walk_done_ctx)
                                   || (clear && clear_ctx == walk_done_ctx));
 
   // BYTE MASKS
@@ -298,7 +326,8 @@ module own_unit #(
     // the new fragment becomes the second owner when the record's owner keeps its prefix
     assign slot_second_m0[i] = m0_slot_hit[i]
                             && ((m0_slot_owned[i] == m0_slot_present[i] && m0_slot_last[i] > m0_slot_present[i])
-                             || (m0_slot_owned[i] < m0_slot_present[i] && take_second[i]));
+                             || (m0_slot_owned[i] < m0_slot_present[i] && take_second[i]
+                                 && m0_slot_last[i] > m0_slot_owned[i]));
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_bytes
@@ -316,7 +345,7 @@ module own_unit #(
 
     assign present_last = !in_slot ? 3'd7 : (on_first ? m0_slot_present[0] : m0_slot_present[1]);
     assign owned_last   = !in_slot ? 3'd7 : (on_first ? m0_slot_owned[0] : m0_slot_owned[1]);
-    assign end_last     = on_first ? m0_slot_last[0] : (on_second ? m0_slot_last[1] : 3'd7);
+    assign end_last     = (m0_partial && m0_partial_position == 2'(k)) ? m0_partial_last : 3'd7;
     assign give_second  = on_first ? take_second[0] : take_second[1];
 
     // byte ranges
@@ -571,6 +600,7 @@ module own_unit #(
       slot_take[0] <= write_new[m1_slot_position[0]];
       slot_take[1] <= write_new[m1_slot_position[1]];
       slot_second  <= m1_slot_second;
+      slot_single  <= !(m1_policy == BSD || m1_policy == BSD_RIGHT || m1_policy == LINUX);
       slot_last    <= m1_slot_last;
       slot_record  <= own_old[16*m1_slot_position[record_slot] +: 16];
       slot_owner   <= {m1_start, m1_tag};

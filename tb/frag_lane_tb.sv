@@ -37,6 +37,7 @@ module frag_lane_tb;
   localparam int POLICY_FIRST = 0;
   localparam int POLICY_LAST = 1;
   localparam int POLICY_BSD = 2;
+  localparam int POLICY_BSD_RIGHT = 3;
   localparam int POLICY_LINUX = 4;
   localparam int EVT_FRAGMENT = 0;
   localparam int EVT_COMPLETE = 1;
@@ -799,12 +800,40 @@ module frag_lane_tb;
 
       // ownership limits: a third partly present granule, a window that ends inside the
       // second owner's bytes, and one that starts before the second owner and ends past it
+      // under BSD-right
       partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [0,8)",
                    STATUS_FRAGLIMIT, "", 0, 3);
+      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,15)F [8,10)F [8,11)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 2, 3);
+      partial_case("BSD-right", POLICY_BSD_RIGHT, gap, "[8,12)F [8,15)F [24,31)F [24,28)F [0,32) [0,8)",
+                   STATUS_FRAGLIMIT, "", 3, 5);
+
+      // Under first later fragments take no present byte, so [8,13) needs no third owner.
+      // Under BSD [0,15) takes the bytes of both owners of granule 1.
       partial_case("first", POLICY_FIRST, gap, "[8,12)F [8,14)F [8,13)F [0,8)",
-                   STATUS_FRAGLIMIT, "", 2, 3);
-      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,14)F [0,15)F [0,8)",
-                   STATUS_FRAGLIMIT, "", 2, 3);
+                   STATUS_COMPLETE, "3333333300001", 2, -1);
+      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,14)F [0,15)F",
+                   STATUS_COMPLETE, "222222222222222", 2, -1);
+
+      // Both slots taken and a final fragment that ends inside the whole granule 4: first
+      // and last need no slot for it, BSD does.
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
+                   STATUS_COMPLETE, "444444440000444444444444111144442222", 2, -1);
+      partial_case("last", POLICY_LAST, gap, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
+                   STATUS_COMPLETE, "444444444444444444444444444444443333", 2, -1);
+      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
+                   STATUS_FRAGLIMIT, "", 1, 4);
+
+      // A window that ends at byte 4 of granule 3, where B = [24,40) owns bytes 4 to 7,
+      // leaves B the second owner, which the Linux anchor of [32,40) then names.
+      partial_case("Linux", POLICY_LINUX, gap, "[16,28)F [24,40) [8,28)F [32,40)F [0,8)",
+                   STATUS_COMPLETE, "4444444422222222222222222222111111111111", 3, -1);
+      partial_case("Linux", POLICY_LINUX, gap, "[16,28)F [24,40) [24,28)F [32,40)F [0,16)",
+                   STATUS_COMPLETE, "4444444444444444000000000000111111111111", 3, -1);
+
+      // Under BSD-right [0,18) starts before B = [8,22) and keeps none of granule 2.
+      partial_case("BSD-right", POLICY_BSD_RIGHT, gap, "[16,20)F [8,22)F [0,18)F",
+                   STATUS_COMPLETE, "222222221111111100", 2, -1);
     end
 
     // Final fragments that end at different bytes of one granule. Under first [0,22) takes

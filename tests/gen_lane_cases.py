@@ -37,6 +37,7 @@ RESET_CYCLES = 16
 LANE_BEAT = 32
 GRANULE = 8
 DRAIN_LIMIT = 6000
+SLOT_WALK_BOUND = 60
 
 
 def lane_contexts():
@@ -1182,6 +1183,7 @@ def case_partial():
             case.drain()
     shared_slots(case)
     freed_slot_check(case)
+    slot_policy_wait(case)
     case.config(timeout=0)
     return case
 
@@ -1272,6 +1274,34 @@ def freed_slot_check(case):
         if outcomes != [(c, STATUS_COMPLETE) for c in range(CONTEXTS)]:
             raise ValueError("freed slots: every context must complete")
         case.drain()
+
+
+def slot_policy_wait(case, bound=SLOT_WALK_BOUND):
+    """Seven IPv6 datagrams on a path of 16 levels take contexts 0 to 6, so that their walks
+    run in the background ahead of the eighth's. The eighth holds both slots when its final
+    fragment [32,36) ends inside the whole granule 4. Under first that window needs no slot,
+    but the slot check cannot tell before the policy is known, so it waits, and its walk
+    goes ahead of the background walks. The datagram completes within `bound` cycles of its
+    last beat, and the others then complete."""
+    rng = case.rng
+    key = (0x2001 << 48) | rng.getrandbits(48)
+    trie = Trie()
+    trie.add(True, key, 16, POLICY_FIRST)
+    case.trie(trie)
+    case.config(timeout=0, policy=POLICY_LAST)
+    others = [(case.new_flow()[0], key, True) for _ in range(CONTEXTS - 1)]
+    for flow in others:
+        case.fragment(flow, 0, case.payload(32), False)
+    flow = (case.new_flow()[0], key, True)
+    for start, end, final in ((8, 12, True), (24, 28, True), (32, 40, False), (32, 36, True),
+                              (0, 32, False)):
+        case.fragment(flow, start, case.payload(end - start), final)
+    if [r.status for r in case.model.records[case.segment_records:]] != [STATUS_COMPLETE]:
+        raise ValueError("slot policy wait: the eighth datagram must complete")
+    case.wait_event("complete", 1, limit=bound)
+    for flow in others:
+        case.fragment(flow, 32, case.payload(8), True)
+    case.drain()
 
 
 CASES = {
