@@ -1076,12 +1076,32 @@ module frag_resolver_tb;
 
     // ownership limits: a third partly present granule, a window that ends inside the
     // second owner's bytes, and one that starts before the second owner and ends past it
+    // under BSD-right
     partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [0,8)",
                  STATUS_FRAGLIMIT, "", 0, 3);
+    partial_case("BSD", POLICY_BSD, "[8,12)F [8,15)F [8,10)F [8,11)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 2, 3);
+    partial_case("BSD-right", POLICY_BSD_RIGHT, "[8,12)F [8,15)F [24,31)F [24,28)F [0,32) [0,8)",
+                 STATUS_FRAGLIMIT, "", 3, 5);
+
+    // Under first [8,13) takes no present byte and under BSD [0,15) takes the bytes of both
+    // owners of granule 1, so neither leaves a third owner.
     partial_case("first", POLICY_FIRST, "[8,12)F [8,14)F [8,13)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 2, 3);
-    partial_case("BSD", POLICY_BSD, "[8,12)F [8,14)F [0,15)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 2, 3);
+                 STATUS_COMPLETE, "3333333300001", 2, -1);
+    partial_case("BSD", POLICY_BSD, "[8,12)F [8,14)F [0,15)F",
+                 STATUS_COMPLETE, "222222222222222", 2, -1);
+
+    // Both slots taken and a final fragment that ends inside the whole granule 4: last
+    // needs no slot for it, Linux does.
+    partial_case("last", POLICY_LAST, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
+                 STATUS_COMPLETE, "444444444444444444444444444444443333", 2, -1);
+    partial_case("Linux", POLICY_LINUX, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
+                 STATUS_FRAGLIMIT, "", 1, 4);
+
+    // [8,28) ends where B = [24,40) starts to own granule 3, so B stays its second owner and
+    // is the Linux anchor of [32,40).
+    partial_case("Linux", POLICY_LINUX, "[16,28)F [24,40) [8,28)F [32,40)F [0,8)",
+                 STATUS_COMPLETE, "4444444422222222222222222222111111111111", 3, -1);
 
     // second owners that a later fragment keeps: B = [8,20) owns byte 23 as the Linux
     // anchor of N = [24,32), and under BSD-right B = [8,22) keeps bytes 20 and 21 against
@@ -1140,15 +1160,16 @@ module frag_resolver_tb;
   endtask
 
   // A slot limit met in the middle of a fragment, and lane beats past 2 KB behind beats
-  // whose windows are still in flight. The beats after the window that meets the limit are
-  // late, also those already taken, while the windows in flight before a beat past 2 KB
-  // are not.
+  // whose windows are still in flight. Under BSD-right [0,128) starts before B = [32,46),
+  // the second owner of granule 5, and passes it in its second window. The beats after the
+  // window that meets the limit are late, also those already taken, while the windows in
+  // flight before a beat past 2 KB are not.
   task automatic limit_inside_fragment();
-    set_policy(POLICY_FIRST);
+    set_policy(POLICY_BSD_RIGHT);
     directed_segment("slot limit and beats past 2 KB inside a fragment, lane 0", 0);
     expect_record(STATUS_FRAGLIMIT, 0);
     add_fragment(0, 40, 4, 1'b1, 0);
-    add_fragment(1, 40, 6, 1'b1, 0);
+    add_fragment(1, 32, 14, 1'b1, 0);
     add_fragment(2, 0, 128, 1'b0, 0);
     use_flow(directed_flow(0));
     expect_record(STATUS_OVERSIZE, 0);
