@@ -12,7 +12,8 @@ top's local reset synchronizers and the extra credit register were added, gave c
 J. A fourth review, of the plan's byte-exact handling of final fragments that end
 inside a granule, the beat held until the completion check and the APB wait after a
 ``clk`` reset, was made on the plan as first written for them and gave cases K to O. It
-found no fault in the RTL or the model beyond the wording of the plan.
+found no fault in the RTL or the model beyond the wording of the plan. The slot limit was
+later made to depend on the context's policy, and that change has not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +203,9 @@ found no fault in the RTL or the model beyond the wording of the plan.
        name one of them, and the fifth fragment then takes bytes 24-31 that the host gives
        the third. BSD-right fails alike.
      - serious for the plan, none in the RTL
-     - The RTL and the model close the context (FRAGLIMIT) at any window that ends before
-       byte ``p`` of a slot with ``q < p``, which the plan now states.
+     - The RTL and the model close the context (FRAGLIMIT) at a window that ends before
+       byte ``p``, and not at byte ``q``, of a slot with ``q < p`` (under BSD-right from a
+       start at or after the second owner's), which the plan now states.
      - model self-test (both cases, second limit condition)
    * - L
      - A final fragment taken right behind a fragment whose last window is still in

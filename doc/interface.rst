@@ -217,9 +217,9 @@ same ``tid`` and ``tuser``.
    * - 3
      - FRAGLIMIT
      - 0
-     - the datagram's 256th fragment arrived, or its final fragments ended inside more
-       granules, or at more places in one granule, than the lane keeps (the specification's
-       slot limit)
+     - the datagram's 256th fragment arrived, or a window met the slot limit of final
+       fragments that end inside granules (see the row on final fragments that end inside
+       granules at different bytes)
 
 Records of different datagrams interleave beat by beat, and the beats of one record keep
 their order. The datagram bytes are those that the host of the context's policy keeps.
@@ -613,11 +613,21 @@ Where requests meet
        inside a granule. The datagram length is set by the end of the last final fragment
        seen. Completion is checked at its end.
    * - final fragments that end inside granules at different bytes
-     - The bytes and the completion are those of the host of the policy, until the lane's
-       slots for such granules run out. The window that would need a third slot, or a
-       third owner in one granule, starts one FRAGLIMIT record (``evt_frag_limit``) and
-       puts the context in discard. The later beats of its fragment count as late, also
-       those that the lane had already taken. The specification states the limit exactly.
+     - The bytes and the completion are those of the host of the policy, unless a window
+       meets the slot limit. A context keeps two slots. A slot holds a granule in which a
+       final fragment ended and that is not yet whole, or, under BSD, BSD-right and Linux,
+       a whole granule whose bytes two fragments own. Let the granule's present bytes be 0
+       to ``p - 1``, its first owner's bytes 0 to ``q - 1`` and the second owner's ``q`` to
+       ``p - 1``, starting at granule ``s2``. A window of a fragment starting at granule
+       ``s`` that covers bytes 0 to ``e - 1`` of the granule meets the limit when it ends
+       inside a granule without a slot while both slots hold other granules (under first
+       and last only when that granule is not whole), or, in a granule with ``q < p``,
+       when ``e < p`` and ``e`` is not ``q`` (under BSD-right only when ``s2 <= s``), or
+       when ``e > p`` and ``s < s2`` under BSD-right. The window writes nothing, starts one
+       FRAGLIMIT record (``evt_frag_limit``) and puts the context in discard. The later
+       beats of its fragment count as late, also those that the lane had already taken.
+       Under BSD, BSD-right and Linux the limit is decided before the window's ownership
+       records are read, so a host may complete a datagram that meets it.
    * - duplicate final fragment, context closed or in readout
      - Every lane beat is dropped (``evt_late``) and the record is not changed.
    * - duplicate final fragment, context freed

@@ -83,10 +83,14 @@ fixed cases, the first of which is the design review's three overlapping fragmen
 also draws sets of two to four final fragments that end at different bytes, mostly inside
 granules, in any order, and compares byte for byte wherever the lane model meets no slot
 limit (see the specification, *Final fragments that end inside a granule*). Over 20,000
-such sets per policy no record differs and the limit is met in 4.1% (last) to 4.7%
-(first) of them. ``model/selftest.py`` checks the context rules on short scenarios, the
-final-fragment cases with their expected bytes and each slot limit condition
-and plants a swapped BSD and Linux table, which the comparison must see. With
+such sets per policy no record differs. For each policy it prints how many sets meet the
+limit, by condition, and in how many of those the host completes the datagram. The
+specification gives these figures. The lane model looks the policy up before the limit
+check of a window that meets a present byte, because the limit depends on it.
+``model/selftest.py`` checks the context rules on short scenarios, the final-fragment
+cases with their expected bytes, each slot limit condition under the policies that meet
+it (and the host's record under the others), and plants a swapped BSD and Linux table,
+which the comparison must see. With
 ``--plant`` the swap stays in for the whole run and the self-test fails.
 
 .. list-table:: Policy comparison, 20,000 random fragment sets (``make model-python``)

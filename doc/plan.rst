@@ -313,13 +313,16 @@ granule in which a final fragment ends. Below ``e``, N takes
   BSD-right when ``s2 <= s``,
 - the bytes ``p`` to ``e - 1``, which are new, always.
 
-A window that reaches byte ``q`` and takes the record owner's bytes also takes the second
-owner's under every policy (under BSD-right ``s2 <= r.start``), and a window that ends
-before ``p`` in a slot with ``q < p`` meets the limit below. So ``s2`` and ``t2`` name the
-owner of byte ``q`` after every write, and under every policy but first that owner holds
-all of bytes ``q`` to ``p - 1``. A granule with a slot is present, and its record and
-payload word are read and merged as for a whole granule. The slots are cleared when the
-context is allocated. The anchors are
+Under first and last no later decision reads who owns a present byte (first never takes
+one and last always does), so their slots keep ``q = p`` after every write and a whole
+granule counts as having one owner. Under BSD, BSD-right and Linux a window that reaches
+byte ``q`` and takes the record owner's bytes also takes the second owner's (under
+BSD-right because ``s2 <= r.start``), a window that ends at byte ``q`` leaves the second
+owner in place, and the other windows that end before ``p`` in a slot with ``q < p`` either
+take nothing there or meet the limit below. So ``s2`` and ``t2`` name the owner of byte
+``q`` after every write, and that owner holds all of bytes ``q`` to ``p - 1``. A granule
+with a slot is present, and its record and payload word are read and merged as for a
+whole granule. The slots are cleared when the context is allocated. The anchors are
 byte owners. The BSD anchor is the owner of byte 0 of granule ``s``, which is its record.
 The Linux anchor is the owner of the last byte of granule ``s - 1``: none when that
 granule is not whole, ``t2`` when its slot has ``q < 8``, and otherwise its record. (Under
@@ -329,9 +332,18 @@ to 31 and owns byte 23, so N takes nothing, while the record of granule 2 names 
 The slots are the lane's limit here. When a window issues, the context is closed with a
 status-only FRAGLIMIT record and put in discard, as at the fragment limit, if the window
 
-- ends inside a granule that has no slot while both slots hold other granules,
-- ends before byte ``p`` in a slot with ``q < p``, or
-- reaches past ``p`` in a slot with ``q < p`` from a start ``s < s2``.
+- ends inside a granule that has no slot while both slots hold other granules, except under
+  first and last when that granule is whole,
+- ends before byte ``p`` and not at byte ``q`` in a slot with ``q < p``, under BSD and Linux,
+  and under BSD-right when ``s2 <= s``, or
+- reaches past ``p`` in a slot with ``q < p`` from a start ``s < s2``, under BSD-right.
+
+A slot never has ``q < p`` under first and last, so only the first condition applies to
+them, and it is the memory plan's limit: two slots per context, records of 16 bits and
+payload macros without a write mask cannot keep a third granule that is partly present.
+A window that ends inside a whole granule while both slots are taken needs the policy for
+the first condition. When its context's walk has not ended, the window waits in the slot
+check, and its walk goes first (see *Policy lookup*).
 
 The window that meets the limit writes nothing. Its fragment has already counted
 ``evt_fragment``, the window counts ``evt_overlap`` as any window of an open context, and
@@ -339,15 +351,42 @@ The window that meets the limit writes nothing. Its fragment has already counted
 the close are dropped at the granule map with one ``evt_late`` each, as if they had come
 after it. The limit wins over a timeout of the same context in the same cycle. When every
 final fragment ends at the same byte and no fragment reaches past it, no slot has a second
-owner and no limit is met. Datagrams with several final fragments that end at different bytes
-meet it. The checks are decided on the slots as they stand when the window issues, so they
-also close a context where the window would have freed a slot.
+owner and no limit is met.
 
-The Python reference model keeps the same slots, and the policy check compares it with
-byte-level hosts over random sets of two to four final fragments that end at different
-bytes. Where no limit is met its records equal the hosts'. Over 20,000 such sets per
-policy the limit was met in 4.1% to 4.7% of them. The Murphi models keep whole granules
-and do not cover this section.
+The checks are decided on the slots as they stand when the window issues, before its
+ownership records are read. They therefore also close a context where the window would
+have freed a slot, and under BSD, BSD-right and Linux where the per-granule decision on
+the record owner's bytes would have left no third owner.
+
+The Python reference model keeps the same slots and limit, and the policy check compares
+it with byte-level hosts over 20,000 random sets per policy of two to four final
+fragments that end at different bytes. Where no limit is met its records equal the
+hosts'. The limit is met in the sets below, and in most of them the host completes the
+datagram, so those records differ from the host's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - policy
+     - sets that meet the limit
+     - of which the host completes
+   * - first
+     - 140 (0.7%)
+     - 99
+   * - last
+     - 140 (0.7%)
+     - 99
+   * - BSD
+     - 872 (4.4%)
+     - 521
+   * - BSD-right
+     - 740 (3.7%)
+     - 441
+   * - Linux
+     - 839 (4.2%)
+     - 496
+
+The Murphi models keep whole granules and do not cover this section.
 
 Policy lookup
 =============
@@ -376,10 +415,14 @@ policy is needed only at a window that meets an owned granule, and only such a w
 waits, when its own context's policy is not known yet. Its walk then goes first, and a
 background walk of another context is stopped, to be started again later. A walk of a
 context that is freed and allocated again is stopped as well, because its key has changed.
-The waiting window goes on at most 10 cycles after its request for IPv4 and 18 for IPv6,
-plus one cycle when a background walk is stopped and one for every trie write that arrives
-during the walk. Windows behind it in the lane wait too. Most datagrams are long enough for
-their walk to end before the first overlap. Short overlapping datagrams can outrun the
+The window waits in the ownership stage, or in the slot check when it ends inside a whole
+granule while both slots of its context are taken. The slot check's request is registered,
+so it reaches the walker a cycle later, and a window waiting in the ownership stage goes
+ahead of it. The waiting window goes on at most 10 cycles after its request for IPv4 and
+18 for IPv6 (one more in the slot check, which decides from flops), plus one cycle when a
+background walk is stopped and one for every trie write that arrives during the walk.
+Windows behind it in the lane wait too. Most datagrams are long enough for their walk to
+end before the first overlap. Short overlapping datagrams can outrun the
 walker: two-beat datagrams bring about five windows every 8 cycles at the lane's share, so
 the lane runs at about 8 / 18 of its share for IPv6 and 8 / 10 for IPv4. The difference is
 taken up by credits, so nothing is lost and the top slows only that lane.
@@ -583,7 +626,8 @@ these cases:
   cycles, and one more cycle because the wait is taken from flops)
 - a window that meets a slot, or that ends inside a granule while its context holds a
   slot, spends one cycle on the slot check, and waits while an earlier window of its
-  context will still change a slot that it reads
+  context will still change a slot that it reads, or, when it ends inside a whole granule
+  while both slots are taken, until its context's policy is known
 - a window that needs a walk waits for it (see *Policy lookup*)
 
 The ownership and payload banks alternate between consecutive windows, which allows up to
