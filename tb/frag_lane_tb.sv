@@ -32,6 +32,7 @@ module frag_lane_tb;
 
   // RECORDS, POLICIES AND EVENTS
   localparam logic [1:0] STATUS_COMPLETE = 2'd0;
+  localparam logic [1:0] STATUS_OVERSIZE = 2'd1;
   localparam logic [1:0] STATUS_TIMEOUT = 2'd2;
   localparam logic [1:0] STATUS_FRAGLIMIT = 2'd3;
   localparam int POLICY_FIRST = 0;
@@ -42,6 +43,7 @@ module frag_lane_tb;
   localparam int EVT_COMPLETE = 1;
   localparam int EVT_OVERLAP = 2;
   localparam int EVT_LATE = 5;
+  localparam int EVT_OVERSIZE = 6;
   localparam int EVT_TIMEOUT = 7;
   localparam int EVT_FRAG_LIMIT = 8;
   localparam int DIRECTED_DRAIN = 6000;
@@ -178,6 +180,7 @@ module frag_lane_tb;
   int   window_cycles;
   int   window_beats;
   int   beats_sent;
+  int   release_cycle;                // value of cycle at the first edge with rst_n high
   logic pace_armed;
   int   pace_first;
   int   pace_last;
@@ -313,6 +316,7 @@ module frag_lane_tb;
     cycle++;
     if (cycle > WATCHDOG_CYCLES) fatal("watchdog");
     if (rst_n) reset_edges = 0;
+    if (!rst_n) release_cycle = cycle + 1;
     if (judging) begin
       if ($isunknown({in_credit, out_avail, out_valid, out_last, events_now}))
         fail("control output unknown after reset");
@@ -822,6 +826,66 @@ module frag_lane_tb;
     end
   endtask
 
+  // TIMEOUT BEHIND A FINAL FRAGMENT
+  // The final fragment [32,64) opens the context with cfg_timeout 1, and the two beats of a
+  // later fragment follow on the next cycles, while the final fragment's window is still
+  // before the completion check. The allocating beat is sent at `phase` of the lane's 16-cycle
+  // tick, counted from the first edge with rst_n high, so that over the 16 phases the timeout
+  // falls at every point of the later fragment's way through the lane.
+  localparam logic [31:0] TICK_HASH = 32'h1234_5670;
+  localparam logic [63:0] TICK_KEY = 64'h0000_0000_0a00_0001;
+
+  task automatic send_at_phase(input int phase);
+    while ((cycle + 1 - release_cycle) % 16 != phase) next_cycle();
+  endtask
+
+  // [32,96) is taken behind the final fragment, so it counts as a fragment and none of its
+  // beats is late, and the datagram closes by its timeout. Whether its window issues before
+  // the close, and so counts an overlap, depends on the phase.
+  task automatic speculative_fragment_at_timeout(input int phase);
+    directed_segment(POLICY_FIRST, 1);
+    directed_hash = TICK_HASH;
+    directed_key = TICK_KEY;
+    expect_record(STATUS_TIMEOUT, 0);
+    expect_events(EVT_FRAGMENT, 2, 2);
+    expect_events(EVT_TIMEOUT, 1, 1);
+    expect_events(EVT_OVERLAP, 0, 1);
+    send_at_phase(phase);
+    send_fragment(0, 32, 32, 1'b1, 0);
+    send_fragment(1, 32, 64, 1'b0, 0);
+    wait_until_drained(DIRECTED_DRAIN);
+
+    // An evt_timeout 2 cycles after the allocating evt_fragment is the earliest that T = 1
+    // allows, and the timeout then falls in the cycle in which the lane takes the last beat,
+    // two behind the allocating one. Whether that beat is taken or dropped as late is free.
+    if (segment_first[EVT_TIMEOUT] - segment_first[EVT_FRAGMENT] == 2) expect_events(EVT_LATE, 0, 1);
+    $display("cycle %0d: [32,64)F [32,96), timeout 1, allocation at phase %0d", cycle, phase);
+    close_segment(1'b0);
+  endtask
+
+  // The beat at 2048 waits for the final fragment's window and defers the timeout, so it
+  // closes the context as oversize. The discarding context is then freed by its timeout
+  // without a record.
+  task automatic oversize_beat_at_timeout(input int phase);
+    directed_segment(POLICY_FIRST, 1);
+    directed_hash = TICK_HASH;
+    directed_key = TICK_KEY;
+    expect_record(STATUS_OVERSIZE, 0);
+    expect_events(EVT_FRAGMENT, 2, 2);
+    expect_events(EVT_OVERSIZE, 1, 1);
+    send_at_phase(phase);
+    send_fragment(0, 32, 32, 1'b1, 0);
+    send_fragment(1, 2016, 40, 1'b0, 0);
+    directed_drain($sformatf("[32,64)F [2016,2056), timeout 1, allocation at phase %0d", phase));
+  endtask
+
+  task automatic timeouts_behind_final();
+    restart_lane();
+    clear_trie_roots();
+    for (int phase = 0; phase < 16; phase++) speculative_fragment_at_timeout(phase);
+    for (int phase = 0; phase < 16; phase++) oversize_beat_at_timeout(phase);
+  endtask
+
   // CASE FILE
   // A case set numbers its segments from 0, so loading one starts the count again.
   task automatic load_case(input string name);
@@ -1013,6 +1077,7 @@ module frag_lane_tb;
     window_cycles = 0;
     window_beats = 0;
     beats_sent = 0;
+    release_cycle = 0;
     pace_armed = 1'b0;
     pace_first = -1;
     pace_last = -1;
@@ -1051,6 +1116,10 @@ module frag_lane_tb;
     case (test_name)
       "dup_final": late_after_completion();
       "fraglimit": late_after_last_tag();
+      "timeout_reuse": begin
+        check_segment_count("lane_timeout_reuse");
+        timeouts_behind_final();
+      end
       "policies": begin
         check_segment_count("lane_policies");
         // The partial-granule set was made for a lane fresh from reset, so the lane is reset
