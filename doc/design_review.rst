@@ -12,8 +12,10 @@ top's local reset synchronizers and the extra credit register were added, gave c
 J. A fourth review, of the plan's byte-exact handling of final fragments that end
 inside a granule, the beat held until the completion check and the APB wait after a
 ``clk`` reset, was made on the plan as first written for them and gave cases K to O. It
-found no fault in the RTL or the model beyond the wording of the plan. The slot limit was
-later made to depend on the context's policy, and that change has not been reviewed.
+found no fault in the RTL or the model beyond the wording of the plan. A fifth review, of
+the speculative ``first`` beat that replaced the held beat, was made on the RTL and the
+plan with a directed lane bench of its own and gave cases P to R. The slot limit was later
+made to depend on the context's policy, and that change has not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +244,32 @@ later made to depend on the context's policy, and that change has not been revie
      - The interface states the outcome as free, and the plan says that the wait ends as
        soon as the ``pclk`` side sees the reset end.
      - ``frag_resolver_tb +test=resets``
+   * - P
+     - ``cfg_timeout`` 1: a final fragment at bytes 32-63, then a fragment at 32-95 in two
+       beats on the next cycles. The second fragment is taken speculatively, and when the
+       timeout closes the context before its first window issues, the granule map dropped
+       both beats as late (``evt_fragment`` 1, ``evt_late`` 2) where beats taken in order
+       count ``evt_fragment`` 2 and no late beat.
+     - serious
+     - The context table tells the granule map which contexts its timeout closed, and a
+       speculative fragment of such a context counts its fragment at its first window and
+       no late beat.
+     - ``frag_lane_tb +test=timeout_reuse`` (every phase of the timeout tick)
+   * - Q
+     - ``cfg_timeout`` 1: a final fragment at bytes 32-63, then a fragment at 2016-2055 in
+       two beats. The beat past 2 KB waits for the windows ahead, the timeout closes the
+       context meanwhile, and a TIMEOUT record and one ``evt_late`` came out where an
+       OVERSIZE record is due.
+     - serious
+     - A beat that waits to close its context masks that context from the timeout pick, so
+       it is taken first, as for a beat and a timeout in one cycle.
+     - ``frag_lane_tb +test=timeout_reuse`` (every phase of the timeout tick)
+   * - R
+     - The documents still named the ``first`` beat among the beats that wait, said that
+       the COMPLETE record follows a slot limit, and left out the outcome of a timeout
+       during the wait of a ``first`` beat that finds no context. The message model takes
+       beats in order.
+     - minor
+     - Corrected in the plan, the interface and the models note (the timeout may give that
+       beat a context).
+     - none
