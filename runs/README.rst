@@ -544,6 +544,14 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 on the first route; congestion after the repair
      - not run
      - 63,970 cells
+   * - lane 21 (`the speculative first beat <lane_21_speculative_beat.rst>`__, aee6230)
+     - global route, stopped in detailed route when the RTL changed
+     - -114.3 ps (first global route); -143.4 ps after its repair
+     - -309.3 ns
+     - -24.5 ps (FF)
+     - 0
+     - not run
+     - 65,016 cells, 16.8% SLVT
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps
