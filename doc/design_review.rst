@@ -14,8 +14,11 @@ inside a granule, the beat held until the completion check and the APB wait afte
 ``clk`` reset, was made on the plan as first written for them and gave cases K to O. It
 found no fault in the RTL or the model beyond the wording of the plan. A fifth review, of
 the speculative ``first`` beat that replaced the held beat, was made on the RTL and the
-plan with a directed lane bench of its own and gave cases P to R. The slot limit was later
-made to depend on the context's policy, and that change has not been reviewed.
+plan with a directed lane bench of its own and gave cases P to R. A sixth review, of the
+slot limit that depends on the context's policy, was made on the plan, the model and the
+RTL by reading alone (no simulation) and gave cases S to U. It found no fragment set for
+which the design gives other bytes or another completion than the host, apart from the
+stated limit.
 
 .. list-table::
    :header-rows: 1
@@ -272,4 +275,29 @@ made to depend on the context's policy, and that change has not been reviewed.
      - minor
      - Corrected in the plan, the interface and the models note (the timeout may give that
        beat a context).
+     - none
+   * - S
+     - The interface implied that under first and last the slot limit is met only where
+       the host fails too. Under first, [8,12)F [16,20)F [24,28)F [0,8) [8,16) [16,24)
+       meets it at the third fragment, and the host completes 28 bytes.
+     - minor
+     - The interface says that under every policy a host may complete a datagram that
+       meets the limit.
+     - ``frag_lane_tb +test=policies``, ``frag_resolver_tb +test=partial_granules``
+   * - T
+     - IPv6 context A's window waits in the ownership stage for A's walk, and context C's
+       final window ends inside a whole granule with both slots taken before C's walk has
+       ended. A's walk goes first, so C's window goes on some 37 cycles after its request,
+       where the plan gave 19 as a bound.
+     - minor
+     - The plan counts the bound from the start of the window's own walk and says that a
+       window in the slot check can wait for another walk first.
+     - none
+   * - U
+     - A window that issues before its context's policy is known settles a new slot with
+       the previous datagram's policy flag (``policy`` is not cleared at allocation). Only
+       absent granules can be reached then, for which both branches give the same owners,
+       and a window that hits a slot or ends inside a whole granule waits for the policy.
+     - none
+     - No change. The flag is read only where the policy is known or does not matter.
      - none

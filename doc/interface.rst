@@ -626,8 +626,9 @@ Where requests meet
        when ``e > p`` and ``s < s2`` under BSD-right. The window writes nothing, starts one
        FRAGLIMIT record (``evt_frag_limit``) and puts the context in discard. The later
        beats of its fragment count as late, also those that the lane had already taken.
-       Under BSD, BSD-right and Linux the limit is decided before the window's ownership
-       records are read, so a host may complete a datagram that meets it.
+       Under every policy a host may complete a datagram that meets the limit, because two
+       slots cannot hold three partly present granules. Under BSD, BSD-right and Linux the
+       limit is also decided before the window's ownership records are read.
    * - duplicate final fragment, context closed or in readout
      - Every lane beat is dropped (``evt_late``) and the record is not changed.
    * - duplicate final fragment, context freed

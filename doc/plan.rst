@@ -422,9 +422,11 @@ context that is freed and allocated again is stopped as well, because its key ha
 The window waits in the ownership stage, or in the slot check when it ends inside a whole
 granule while both slots of its context are taken. The slot check's request is registered,
 so it reaches the walker a cycle later, and a window waiting in the ownership stage goes
-ahead of it. The waiting window goes on at most 10 cycles after its request for IPv4 and
-18 for IPv6 (one more in the slot check, which decides from flops), plus one cycle when a
-background walk is stopped and one for every trie write that arrives during the walk.
+ahead of it. The waiting window goes on at most 10 cycles after its own walk starts for
+IPv4 and 18 for IPv6 (one more in the slot check, which decides from flops), plus one
+cycle when a background walk is stopped and one for every trie write that arrives during
+the walk. A window in the slot check can first wait for the walk of a window in the
+ownership stage.
 Windows behind it in the lane wait too. Most datagrams are long enough for their walk to
 end before the first overlap. Short overlapping datagrams can outrun the
 walker: two-beat datagrams bring about five windows every 8 cycles at the lane's share, so
