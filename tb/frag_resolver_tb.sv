@@ -258,6 +258,8 @@ module frag_resolver_tb;
 
   // EGRESS CHECK
   bit record_seen [MAX_RECORDS];
+  longint record_cycle [MAX_RECORDS];    // cycle of the record's last beat
+  logic [6:0] record_tid [MAX_RECORDS];
   bit record_open [128];
   bit record_bad [128];          // a beat differed: skip to its tlast
   int record_beat [128];
@@ -364,6 +366,8 @@ module frag_resolver_tb;
     if (last) begin
       r = candidate[id][0];
       record_seen[r] = 1'b1;
+      record_cycle[r] = cycle;
+      record_tid[r] = id;
       records_received++;
       record_open[id] = 1'b0;
     end
@@ -1112,9 +1116,12 @@ module frag_resolver_tb;
                  STATUS_COMPLETE, "2222222211111111000011", 2, -1, 2);
 
     limit_inside_fragment();
+    closes_in_every_context();
     write_walk_chain();
     slot_behind_walk();
     second_owner_after_stall();
+    window_beside_walk();
+    apb_write(ADDR_TIMEOUT, PARTIAL_TIMEOUT);
 
     // Final fragments that end at different bytes of one granule. Under first [0,22) takes
     // none of the bytes that [16,22) owns, and under last [0,16) takes the whole granule, so
@@ -1183,6 +1190,115 @@ module frag_resolver_tb;
     expect_events(EVT_OVERSIZE, 2, 2);
     expect_events(EVT_LATE, 3, 3);
     run_directed();
+  endtask
+
+  // The contexts that a segment's records came from, as tid context numbers.
+  function automatic string record_contexts(int s);
+    string text;
+    text = "";
+    for (int r = seg_first_record(s); r < seg_first_record(s) + seg_records(s); r++)
+      text = {text, $sformatf(" %0d", record_tid[r][3:0])};
+    return text;
+  endfunction
+
+  // Eight datagrams in lane 0 meet the slot limit in the second window of [0,128), as in
+  // limit_inside_fragment, and then eight more reach past 2 KB in [1856,2112), whose seventh
+  // lane beat closes the context behind six that are still in flight. Each datagram stays in
+  // discard until its timeout, so the eight of a round take every context of the lane. The
+  // beats behind the limit are late, those ahead of the beat past 2 KB are not.
+  localparam int ROUND_TIMEOUT = 32;
+
+  task automatic closes_in_every_context();
+    set_policy(POLICY_BSD_RIGHT);
+    apb_write(ADDR_TIMEOUT, ROUND_TIMEOUT);
+    directed_segment("slot limit inside a fragment in every context of lane 0", 0);
+    for (int c = 0; c < 8; c++) begin
+      if (c > 0)
+        use_flow(directed_flow(0));
+      expect_record(STATUS_FRAGLIMIT, 0);
+      add_fragment(0, 40, 4, 1'b1, 10);
+      add_fragment(1, 32, 14, 1'b1, 0);
+      add_fragment(2, 0, 128, 1'b0, 0);
+    end
+    expect_events(EVT_FRAGMENT, 24, 24);
+    expect_events(EVT_OVERLAP, 16, 16);
+    expect_events(EVT_FRAG_LIMIT, 8, 8);
+    expect_events(EVT_LATE, 16, 16);
+    run_directed();
+    $display("slot limit records from contexts%s", record_contexts(current_segment));
+
+    // the first datagram waits for the timeouts of the round before
+    directed_segment("beats past 2 KB behind windows in flight in every context of lane 0", 0);
+    for (int c = 0; c < 8; c++) begin
+      if (c > 0)
+        use_flow(directed_flow(0));
+      expect_record(STATUS_OVERSIZE, 0);
+      add_fragment(0, 1856, 256, 1'b0, c == 0 ? 16 * ROUND_TIMEOUT + 64 : 10);
+    end
+    expect_events(EVT_FRAGMENT, 8, 8);
+    expect_events(EVT_OVERSIZE, 8, 8);
+    expect_events(EVT_LATE, 8, 8);
+    run_directed();
+    $display("past 2 KB records from contexts%s", record_contexts(current_segment));
+    repeat (16 * ROUND_TIMEOUT + 64) @(posedge clk);
+  endtask
+
+  // Under first, [24,28)F and [16,20)F take both slots of a context in lane 1, [8,16) fills
+  // granule 1 and [0,8) completes the datagram. The window of [0,8) reads the slots but covers
+  // no present granule and ends inside none, so it needs neither a slot nor the policy, and
+  // must not wait for the context's walk. In the second round seven IPv6 datagrams on the
+  // 16-level chain take contexts 0 to 6 just before, so the walk of the eighth has not
+  // started when [0,8) comes. The first round sends the same beats after every walk has
+  // ended and gives the reference time from the last beat of [0,8) to the record. Waiting for
+  // a walk of 16 levels costs at least 18 cycles (a cycle a level, one to start and one for
+  // the root read), so the second round may exceed the reference by at most 8.
+  localparam int WALK_SLACK = 8;
+
+  task automatic window_beside_walk();
+    longint reference;
+    set_policy(POLICY_FIRST);
+    apb_write(ADDR_TIMEOUT, 32'd0);
+    for (int round = 0; round < 2; round++) begin
+      int others [7];
+      int slotted;
+      int last_beat;
+      int record;
+      longint elapsed;
+      directed_segment(round == 0 ? "window beside the slots with the policy known, lane 1"
+                                  : "window beside the slots behind seven walks of 16 levels, lane 1", 1);
+      for (int i = 0; i < 7; i++) begin
+        others[i] = directed_flow(1, 1'b1);
+        use_flow(others[i]);
+        add_fragment(0, 0, 32, 1'b0, i == 0 ? 60 : 0);
+      end
+      slotted = directed_flow(1, round == 1);
+      use_flow(slotted);
+      add_fragment(0, 24, 4, 1'b1, round == 0 ? 300 : 20);
+      add_fragment(1, 16, 4, 1'b1, 0);
+      add_fragment(2, 8, 8, 1'b0, 0);
+      last_beat = beat_total;
+      add_fragment(3, 0, 8, 1'b0, 8);
+      owners_from("33333333222222221111");
+      record = record_total;
+      expect_record(STATUS_COMPLETE, 20);
+      for (int i = 0; i < 7; i++) begin
+        use_flow(others[i]);
+        add_fragment(1, 32, 8, 1'b1, i == 0 ? 60 : 0);
+        owners_from("0000000000000000000000000000000011111111");
+        expect_record(STATUS_COMPLETE, 40);
+      end
+      expect_events(EVT_FRAGMENT, 18, 18);
+      expect_events(EVT_COMPLETE, 8, 8);
+      run_directed();
+      elapsed = record_cycle[record] - accept_cycle[last_beat];
+      $display("%s: record %0d cycles after the last beat, context %0d", directed_name, elapsed,
+               record_tid[record][3:0]);
+      if (round == 0)
+        reference = elapsed;
+      else if (elapsed > reference + WALK_SLACK)
+        fail($sformatf("%s: record %0d cycles after the last beat, more than %0d + %0d", directed_name,
+                       elapsed, reference, WALK_SLACK));
+    end
   endtask
 
   // Under first, N = [8,14) extends the slot of A = [8,12) while a window of another
