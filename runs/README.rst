@@ -552,6 +552,14 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - not run
      - 65,016 cells, 16.8% SLVT
+   * - lane 22 (`the present RTL <lane_22_final_rtl.rst>`__, 3bcb488)
+     - global route, stopped in detailed route
+     - -130.2 ps (first global route); -165.1 ps after its repair
+     - -295.2 ns
+     - -8.1 ps (FF)
+     - 0
+     - not run
+     - 64,684 cells, 16.6% SLVT, 53.47% starting utilization
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps

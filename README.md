@@ -19,17 +19,20 @@ straps and routing, the top's M7 straps over them, and the spine's routing betwe
 rows.
 
 **The design is not signed off.** The present RTL (3bcb488) differs from the RTL that
-last passed sign-off at both levels (c4fb341 and 20988c2) by mends that each came with a
-bench test that fails on the earlier RTL: a beat after the fragment that completes its
-datagram is dropped as late; final fragments that end inside an 8-byte granule are kept
-byte by byte, with two slots per context for such granules and a slot limit that
-depends on the host policy; a `first` beat that meets a context whose windows are still
-before its completion check is taken speculatively and its events are decided where its
-windows meet the context; a beat past 2 KB that waits for those windows defers the
-context's timeout; and an APB access set up just after `rst_n` rises waits for the `clk`
-side. The lane's outline is 225 x 132.3 um for the slots, and the die 1004.8 x 374.8 um.
+last passed sign-off at both levels (c4fb341 and 20988c2) by these mends, each with a
+bench test that fails on the earlier RTL:
+- A beat after the fragment that completes its datagram is dropped as late.
+- Final fragments that end inside an 8-byte granule are kept byte by byte, with two slots
+  per context for such granules and a slot limit that depends on the host policy.
+- A `first` beat that meets a context whose windows are still before its completion check
+  is taken speculatively, and its events are decided where its windows meet the context.
+  A beat past 2 KB that waits for those windows defers the context's timeout.
+- An APB access set up just after `rst_n` rises waits for the `clk` side.
+
+The lane's outline is 225 x 132.3 um for the slots, and the die 1004.8 x 374.8 um.
 Neither level has been routed or signed off on the present RTL. The lane's build on it
-(lane run 22) LANE22_STATE. The top has not been built on it; its build takes about eight
+(lane run 22) reached its global route with no overflow and -165.1 ps of setup at SS, and
+was stopped there. The top has not been built on it, and its build takes about eight
 hours.
 
 ## Targets and results
@@ -71,10 +74,11 @@ Closed:
 - Python reference model and two Murphi models (`make model`, about 100 s each), and the
   bench cases generated from the model (`tests/cases/`).
 - RTL of both levels, with self-checking benches written from the specification. At
-  3bcb488 every bench run passes at both levels (12 lane runs, 12 top runs). Coverage is
+  3bcb488 every bench run passes at both levels (12 lane runs, 12 top runs, and again at
+  e71345d with the top's new cases). Coverage is
   99.58% of lines and 99.51% of branches in the lane, 99.77% and 99.48% at the top. The
-  mutant check catches 29 of 30 in the lane (control 20 of 20) and 28 of 30 at the top
-  (93.3%, control 19 of 20). The survivors that change no specified output are listed
+  mutant check catches 29 of 30 in the lane (control 20 of 20) and, with the top tests
+  of a6d8ac3, 29 of 30 at the top (96.7%, control 20 of 20). The survivors that change no specified output are listed
   with their reasons in `tb/mutant_survivors.rst`.
 - On the earlier RTL both levels passed sign-off: the lane in lane sign-off 10 (lane run
   19, c4fb341) and the top in top sign-off 13 (top back 22, 20988c2 with c4fb341), each
@@ -85,7 +89,12 @@ Closed:
   databases (72 top chains with the lanes', 136,100 scan flops).
 
 Open (the next work):
-- The lane on the present RTL (lane run 22, `runs/lane_22_final_rtl.rst`): LANE22_OPEN
+- The lane on the present RTL (lane run 22, `runs/lane_22_final_rtl.rst`): the global
+  route has no overflow, but setup at SS is -130.2 ps on the first global route and
+  -165.1 ps after its repair (TNS -295.2 ns), with the aligner's carry clock-gate enables
+  as the worst endpoints, and 64,684 cells after some 5,800 balance delay buffers and
+  3,123 hold buffers in the tree stage. The lane's routing, sign-off and views, and with
+  them the top, wait on closing this.
   On lane run 21 (the RTL before the policy-dependent slot limit) the global route after
   the repair had no overflow but -143.4 ps of setup at SS, with the aligner's beat
   register into the completion check and the readout registers as the worst paths, and
@@ -107,9 +116,6 @@ Open (the next work):
   them. An exact host result needs byte owners for any number of partial granules, which
   the memory plan (two 256 x 64 ownership SRAMs of 16-bit records, payload SRAMs without a
   write mask) cannot hold.
-- Top mutant survivors with no test: lane 0's `limit_closed` set condition inverted, and
-  the policy wait's `need_slot` stuck at 1 in lane 1 (control draw), which only adds
-  latency.
 - The review of the policy-dependent slot limit (`doc/design_review.rst`, cases S to U)
   was made by reading the plan, the model and the RTL; its fragment sets were not
   simulated.
