@@ -35,6 +35,8 @@ module aligner #(
   output logic                win_final,
   output logic                win_spec,
   output logic [11:0]         win_end,
+  output logic [CTX_W-1:0]    win_ctx_copy,
+  output logic [5:0]          win_index_copy,
 
   output logic [CONTEXTS-1:0] busy
 );
@@ -227,7 +229,15 @@ module aligner #(
   end
 
   // WINDOW REGISTER
+  // The window's context and index drive the granule map's selects. A copy of both feeds the
+  // ownership unit alone (its issue stage and its row compares), so that those loads do not
+  // lengthen the granule map's select tree; keep holds the copy apart in synthesis.
   logic win_clk;
+  (* keep *) logic [CTX_W-1:0] win_ctx_q2;
+  (* keep *) logic [5:0]       win_index_q2;
+
+  assign win_ctx_copy   = win_ctx_q2;
+  assign win_index_copy = win_index_q2;
 
   clock_gate u_window_gate (
     .clk         (clk),
@@ -237,21 +247,24 @@ module aligner #(
   );
 
   always_ff @(posedge win_clk) begin
-    win_ctx   <= a_ctx;
+    win_ctx    <= a_ctx;
+    win_ctx_q2 <= a_ctx;
     win_start <= a_start;
     win_tag   <= a_tag;
     win_final <= a_final;
     win_spec  <= a_spec;
     win_end   <= a_end;
     if (a_phase) begin
-      win_index <= window + 6'd1;
+      win_index    <= window + 6'd1;
+      win_index_q2 <= window + 6'd1;
       win_mask  <= spill_mask;
       win_data  <= rotated;
       win_first <= 1'b0;
       win_head  <= 1'b0;
       win_last  <= 1'b1;
     end else begin
-      win_index <= window;
+      win_index    <= window;
+      win_index_q2 <= window;
       win_mask  <= beat_mask | {1'b0, carry_use};
       win_data  <= joined;
       win_first <= a_first || first_wait[a_ctx];

@@ -231,6 +231,8 @@ module frag_lane #(
   logic                win_take;
   logic [CTX_W-1:0]    win_ctx;
   logic [5:0]          win_index;
+  logic [CTX_W-1:0]    win_ctx_own;
+  logic [5:0]          win_index_own;
   logic [3:0]          win_mask;
   logic [255:0]        win_data;
   logic [7:0]          win_start;
@@ -274,6 +276,8 @@ module frag_lane #(
     .win_final    (win_final),
     .win_spec     (win_spec),
     .win_end      (win_end),
+    .win_ctx_copy   (win_ctx_own),
+    .win_index_copy (win_index_own),
     .busy         (aligner_busy)
   );
 
@@ -396,8 +400,8 @@ module frag_lane #(
     .ctx_open           (ctx_open),
     .issue_ready        (issue_ready),
     .issue_load         (issue_load),
-    .issue_ctx          (win_ctx),
-    .issue_index        (win_index),
+    .issue_ctx          (win_ctx_own),
+    .issue_index        (win_index_own),
     .issue_mask         (win_mask),
     .issue_present      (issue_present),
     .issue_prev_whole   (issue_prev_whole),

@@ -247,14 +247,106 @@ module own_unit #(
   assign pay_write_m0 = pair ? {word_write[~row[0]], word_write[row[0]], 2'b00}
                              : {2'b00, word_write[~row[0]], word_write[row[0]]};
 
+  // ROW COMPARES A CYCLE AHEAD
+  // The issue stage's row is compared with the decision stage's row and with the rows last
+  // written to each bank in the cycle before, for both windows that the issue stage can hold
+  // then (the one that the granule map loads and the one that stays) and for both rows that
+  // each bank's last row can hold (the decision stage's, when it writes the bank, and the one
+  // that stays). Registered flags select the compare that applies, so the compares are off
+  // the path from the issue stage's row to go, which feeds the granule map's issue and the
+  // aligner's stall. The assertions below check the selected compares against the rows.
+  logic [ROW_W-1:0] in_row;
+  logic [ROW_W-1:0] in_prev_row;
+  logic             in_pair;
+  logic [ROW_W-1:0] in_address [2];
+  logic [1:0]       own_pending_same;
+  logic [1:0]       own_held_same;
+  logic             pay_pending_same;
+  logic [3:0]       pay_held_same;
+  logic             ahead_loaded;
+  logic [1:0]       ahead_own_written;
+  logic [3:0]       ahead_pay_written;
+  logic             pay_pending_q;
+
+  assign in_pair     = issue_index[0];
+  assign in_row      = {issue_ctx, issue_index[5:1]};
+  assign in_prev_row = {issue_ctx, 5'((issue_index - 6'd1) >> 1)};
+
+  for (genvar k = 0; k < 2; k++) begin : g_in_address
+    assign in_address[k] = (in_pair == 1'(k)) ? in_row : in_prev_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_loaded      <= 1'b0;
+      ahead_own_written <= 2'b00;
+      ahead_pay_written <= 4'b0000;
+    end else begin
+      ahead_loaded      <= issue_load;
+      ahead_own_written <= m1_valid ? {m1_pair, ~m1_pair} : 2'b00;
+      ahead_pay_written <= m1_valid ? m1_pay_write : 4'b0000;
+    end
+  end
+
+  // Index of each held compare: {the bank's row is the decision stage's, the window is loaded}.
+  always_ff @(posedge clk) begin
+    pay_pending_q <= row == in_row;
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_own_ahead
+    logic       pending_q;
+    logic [3:0] held_q;
+
+    always_ff @(posedge clk) begin
+      pending_q <= row == in_address[k];
+      held_q    <= {m1_row == in_address[k], m1_row == own_address[k],
+                    own_last_row[k] == in_address[k], own_last_row[k] == own_address[k]};
+    end
+
+    assign own_pending_same[k] = pending_q;
+    assign own_held_same[k]    = held_q[{ahead_own_written[k], ahead_loaded}];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pay_ahead
+    logic [3:0] held_q;
+
+    always_ff @(posedge clk) begin
+      held_q <= {m1_row == in_row, m1_row == row, pay_last_row[k] == in_row, pay_last_row[k] == row};
+    end
+
+    assign pay_held_same[k] = held_q[{ahead_pay_written[k], ahead_loaded}];
+  end
+
+  // A decision stage that is valid took the issue stage's window of the cycle before, so the
+  // issue stage now holds the window that was loaded then.
+  assign pay_pending_same = pay_pending_q;
+
+  for (genvar k = 0; k < 2; k++) begin : g_own_check
+    always_ff @(posedge clk) begin
+      if (rst_n && m0_valid) begin
+        assert (!(m1_valid && m1_pair == 1'(k)) || own_pending_same[k] == (m1_row == own_address[k]));
+        assert (!own_last_valid[k] || own_held_same[k] == (own_last_row[k] == own_address[k]));
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pay_check
+    always_ff @(posedge clk) begin
+      if (rst_n && m0_valid) begin
+        assert (!(m1_valid && m1_pay_write[k]) || pay_pending_same == (m1_row == row));
+        assert (!pay_last_valid[k] || pay_held_same[k] == (pay_last_row[k] == row));
+      end
+    end
+  end
+
   for (genvar k = 0; k < 2; k++) begin : g_own_hit
     logic pending;
     logic held;
 
     assign own_request[k] = (pair == 1'(k)) ? need_main : need_prev;
     assign own_address[k] = (pair == 1'(k)) ? row : prev_row;
-    assign pending        = m1_valid && m1_pair == 1'(k) && m1_row == own_address[k];
-    assign held           = !(m1_valid && m1_pair == 1'(k)) && own_last_valid[k] && own_last_row[k] == own_address[k];
+    assign pending        = m1_valid && m1_pair == 1'(k) && own_pending_same[k];
+    assign held           = !(m1_valid && m1_pair == 1'(k)) && own_last_valid[k] && own_held_same[k];
     assign own_hit[k]     = pending || held;
     assign own_read[k]    = own_request[k] && !own_hit[k];
   end
@@ -263,8 +355,8 @@ module own_unit #(
     logic pending;
     logic held;
 
-    assign pending          = m1_valid && m1_pay_write[k] && m1_row == row;
-    assign held             = !(m1_valid && m1_pay_write[k]) && pay_last_valid[k] && pay_last_row[k] == row;
+    assign pending          = m1_valid && m1_pay_write[k] && pay_pending_same;
+    assign held             = !(m1_valid && m1_pay_write[k]) && pay_last_valid[k] && pay_held_same[k];
     assign pay_hit[k]       = pending || held;
     assign pay_read_need[k] = pay_request[k] && !pay_hit[k];
   end

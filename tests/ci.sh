@@ -39,6 +39,9 @@ step model_policies python3 -m model.check_policies --trials 2000
 step xprop_lane bash tests/xprop/frag_lane_xprop.sh
 step xprop_top bash tests/xprop/frag_resolver_xprop.sh
 
+# LANE BENCH WITH THE RTL'S ASSERTIONS
+step assert_lane env ASSERT_JOBS="$jobs" sh tests/assert/frag_lane_assert.sh
+
 # BENCHES AND MUTANTS
 step lane_function signoff run signoff/frag_lane.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/signoff_lane
 step top_function signoff run signoff/frag_resolver.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/signoff_top

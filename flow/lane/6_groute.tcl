@@ -55,8 +55,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_groute_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns $::env(LANE_GROUTE_TNS_PERCENT) \
-  -max_utilization $::env(LANE_MAX_UTILIZATION)
+# Setup repair on the global routes made the lane's worst slack and TNS worse on lane runs
+# 21 and 22 (-114.3 to -143.4 ps and -130.2 to -165.1 ps at SS, after the routes that follow
+# it) and gained 2.9 ps on lane run 20, so it runs only where LANE_GROUTE_SETUP_REPAIR is 1;
+# the routed lane's ECO repairs setup on its extraction.
+if {$::env(LANE_GROUTE_SETUP_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN) -repair_tns $::env(LANE_GROUTE_TNS_PERCENT) \
+    -max_utilization $::env(LANE_MAX_UTILIZATION)
+}
 repair_lane_hold $::env(LANE_GROUTE_HOLD_MARGIN)
 global_route -start_incremental
 pad_ingress_hold_buffers
