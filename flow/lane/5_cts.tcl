@@ -267,6 +267,10 @@ detailed_placement
 # between it and its own registers instead. Delayed at its input, it
 # delayed its leaves a second time, and one such branch reached 437 ps
 # against 373 ps elsewhere (lane run 17's first tree).
+# The ownership macros keep the arrival of their own buffer, ahead of the
+# registers, since their read data starts the lane's longest path (the
+# policy decision into the merge's write data, -29.9 ps at placement with
+# ideal clocks).
 proc leaf_arrivals {} {
   set groups [dict create]
   set sinks [dict create]
@@ -310,6 +314,10 @@ for {set round 1} {$round <= 2} {incr round} {
   set added 0
   set split 0
   dict for {name times} $groups {
+    if {[string match clkbuf_sram_* $name]
+        && [string match *u_own_unit* [get_full_name [lindex [dict get $sinks $name] 0]]]} {
+      continue
+    }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set count [expr {min(4, int(($target - $mean) / $step + 0.5))}]
     if {$count < 1} continue
