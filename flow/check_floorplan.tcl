@@ -21,13 +21,10 @@ proc um {value} {
 }
 
 # UTILIZATION
-set target $::env(LANE_UTILIZATION)
-set tolerance $::env(LANE_UTILIZATION_TOLERANCE)
+# The starting utilization is judged on the floorplan (lane_utilization.tcl);
+# the placed figure is reported.
 lassign [lane_utilization $::env(LANE_MACRO_HALO)] cell_area free_area utilization
-puts "utilization [format %.2f $utilization]% (target $target% +/- $tolerance)"
-if {abs($utilization - $target) > $tolerance} {
-  fail "utilization [format %.2f $utilization]% is outside $target% +/- $tolerance"
-}
+puts "placed utilization [format %.2f $utilization]%"
 
 # MACROS
 set halo [expr {round($::env(LANE_MACRO_HALO) * $dbu)}]

@@ -44,10 +44,11 @@ LANE_INGRESS_DENSITY := 45
 LANE_MAX_ROUTING_LAYER := M6
 
 # CHECKS
-# The floorplan is sized at 53% with the scan flops counted. The check
-# reads the placed lane, where the scan enable tree and the repairs have
-# added two to three points, so it allows three either way.
-LANE_UTILIZATION_TOLERANCE := 3
+# The floorplan is sized at 53% with the scan flops counted, and its
+# starting utilization is held to that within one point. The placed lane,
+# where the scan enable tree and the repairs add two to three points, is
+# reported beside it.
+LANE_UTILIZATION_TOLERANCE := 1
 LANE_CHECK_DB := $(LANE_BUILD)/4_place.odb
 
 # VIEWS
@@ -154,6 +155,10 @@ $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/views.sum
 lane-checks: $(LANE_BUILD)/4_place.odb
 	$(call lane_run,check_sdc_func,LANE_MODE=func LANE_CHECK_SOURCE=4_place $(LANE_OPENROAD) flow/lane/check_sdc.tcl)
 	$(call lane_run,check_sdc_shift,LANE_MODE=shift LANE_CHECK_SOURCE=4_place $(LANE_OPENROAD) flow/lane/check_sdc.tcl)
+	$(call lane_run,check_utilization,CHECKS_DB=$(LANE_BUILD)/2_floorplan.odb CHECKS_UTILIZATION=$(LANE_UTILIZATION) \
+	  CHECKS_UTILIZATION_TOLERANCE=$(LANE_UTILIZATION_TOLERANCE) CHECKS_MACRO_HALO=$(LANE_MACRO_HALO) \
+	  $(LANE_OPENROAD) flow/checks/lane_utilization.tcl)
+	@tail -2 $(LANE_LOGS)/check_utilization.log
 	$(call lane_run,check_floorplan,$(LANE_OPENROAD) flow/check_floorplan.tcl)
 	@tail -3 $(LANE_LOGS)/check_floorplan.log
 
