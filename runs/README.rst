@@ -560,6 +560,14 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - not run
      - 64,684 cells, 16.6% SLVT, 53.47% starting utilization
+   * - lane 23 (`the present RTL routed, not closed <lane_23_routed_present_rtl.rst>`__, ae3b09e)
+     - detailed route; ECO stopped in its repair; final stage, views and lane sign-off 11 of the detailed route
+     - -125.2 ps (first global route); -121.4 ps (end of the global route stage); -172.1 ps (detailed route, extracted, and sign-off)
+     - -199.0 ns
+     - -0.8 ps (FF, flow's report); the sign-off's hold items pass
+     - 0
+     - 0 after 10 passes of the detailed route
+     - 65,105 cells after the tree, 15.2% SLVT, 53.63% starting utilization
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps
