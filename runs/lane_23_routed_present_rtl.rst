@@ -83,3 +83,27 @@ What the next run needs: registers that synthesis cannot merge (a copy that diff
 load condition, or a netlist attribute that survives ``opt_merge``), a pipeline stage or
 skid between the granule map's issue and the aligner's stall, and the macro launch taken
 back into the balance if the decision path no longer needs it.
+
+Sign-off of the detailed route (lane sign-off 11)
+-------------------------------------------------
+
+``signoff run signoff/frag_lane.toml -j 7`` on the final stage of the detailed route
+(``LANE_ROUTED_SOURCE=7_route``), 2,319 s:
+
+.. code-block:: text
+
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 112 pins over; worst _69037_/A1 0.4253 ns (at most 0.32)
+            fail port_buffers: 5 ports meet logic with no buffer or pad between: rst_n, scan_out[1], scan_out[2], scan_out[4], scan_out[5]
+    FAIL  slack        41 of 42 items passed
+            fail setup/func/SS: -0.17207 ns (at least 0), pay_pair$_DFFE_PP_/QN to u_merge.g_bank[3].last_q[93]$_DFF_P_/D; 4839 of 33698 endpoints miss, by 199 ns in all
+    FAIL  record       10 of 18 items passed
+    figures: ... synth_cells=52153 ... cell_area_um2=11184 ... power_mw=71.092 period_ns=0.889 setup_slack_ns=-0.17207 hold_slack_ns=0.000998 ...
+    SIGNOFF FAIL frag_lane (not signed off): 26 passed; failed: slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passes on this route, among them DRC, LVS, IR drop, the gate-level
+bench, equivalence, hold in every mode and corner (+1.0 ps), the clock checks, coverage
+and mutants. The slew and port-buffer items are what the skipped ECO round repairs on
+every earlier lane. The record item compares with lane sign-off 10 (the earlier RTL), which
+``runs/signoff.csv`` keeps, since a failing run is not recorded. Power (71.1 mW) rests on
+the abstract SRAM models and is an estimate.

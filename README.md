@@ -98,8 +98,9 @@ Open (the next work):
   route (TNS -199.0 ns, 4,839 endpoints), worst from the ownership unit's decision stage
   into the merge's write data. The ECO and threshold-voltage rounds were not run (the ECO's
   repair was stopped on 5,332 failing endpoints), so lane sign-off 11 of the detailed route
-  fails on setup, on slew (112 pins over 320 ps at SS) and on five unbuffered ports; its
-  other checks, run in the same sign-off, pass or are listed in `signoff/pending`. The
+  fails on setup, on slew (112 pins over 320 ps at SS), on five unbuffered ports and on the
+  record of lane sign-off 10; its other 26 checks pass in the same run (DRC, LVS, IR drop,
+  gate-level bench, equivalence, hold at +1.0 ps, clocks, coverage and mutants among them). The
   causes that the run shows: synthesis merges the window context's copy with the original
   register, and the ownership unit's issue row with the completion check's context, so one
   register drives the granule map's selects and the completion check's row select; the
