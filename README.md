@@ -149,7 +149,8 @@ OpenROAD and OpenSTA, the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME
 Verilator, Icarus Verilog, Python 3, KLayout (pictures), and rumur for `make model`.
 
 Test command (what CI runs): `bash tests/ci.sh`. It checks the lock, the reference model,
-the four-state reset runs of both levels, `signoff run --only lock,design,bench,coverage,mutants`
+the four-state reset runs of both levels, the lane bench with the RTL's assertions enabled
+(`tests/assert/frag_lane_assert.sh`), `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the lane through global placement with its floorplan and scan checks and
 its early sign-off check, and the top's synthesis with its early check.
 
