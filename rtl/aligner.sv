@@ -230,8 +230,8 @@ module aligner #(
 
   // WINDOW REGISTER
   // The window's context and index drive the granule map's selects. A copy of both feeds the
-  // ownership unit alone (its issue stage and its row compares), so that those loads do not
-  // lengthen the granule map's select tree; keep holds the copy apart in synthesis.
+  // ownership unit (its issue stage and its row compares). Yosys merges the copy with the
+  // original register despite keep, so in the netlist one register drives both.
   logic win_clk;
   (* keep *) logic [CTX_W-1:0] win_ctx_q2;
   (* keep *) logic [5:0]       win_index_q2;
