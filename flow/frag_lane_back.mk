@@ -2,7 +2,8 @@
 # The tree is held to the specification's share of the clock budget
 # inside the lane: 150 ps of insertion and 40 ps of skew.
 # The back-end stages run on twelve threads (their results repeat at a
-# fixed count): at eight, the lane took about four hours to its GDS.
+# fixed count). At eight, the tree and global route stages of lane run 22
+# alone took 88 minutes.
 LANE_BACK_THREADS := 12
 # SLVT buffers throughout, and the strong buffer at the root too, since
 # the root now stands at the clock pin and the port's driver sees only
