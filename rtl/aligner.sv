@@ -24,6 +24,7 @@ module aligner #(
   output logic                win_valid,
   input  logic                win_take,
   output logic [CTX_W-1:0]    win_ctx,
+  output logic [CONTEXTS-1:0] win_ctx_hot,
   output logic [5:0]          win_index,
   output logic [3:0]          win_mask,
   output logic [255:0]        win_data,
@@ -153,12 +154,15 @@ module aligner #(
   assign second     = a_last && reach > 3'd4;
 
   // STAGE CONTROL
+  // The aligner stalls on a full skid register, a flop, so the granule map's take reaches
+  // only the window and skid registers' enables.
   logic out_free;
   logic emit;
   logic advance_first;
   logic advance_second;
+  logic skid_valid;
 
-  assign out_free       = !win_valid || win_take;
+  assign out_free       = !skid_valid;
   assign advance_first  = a_valid && !a_phase && (!emit_first || out_free);
   assign advance_second = a_valid && a_phase && out_free;
   assign emit           = (advance_first && emit_first) || advance_second;
@@ -228,11 +232,50 @@ module aligner #(
     end
   end
 
-  // WINDOW REGISTER
-  // The window's context and index drive the granule map's selects. A copy of both feeds the
-  // ownership unit (its issue stage and its row compares). Yosys merges the copy with the
-  // original register despite keep, so in the netlist one register drives both.
-  logic win_clk;
+  // WINDOW AND SKID REGISTERS
+  // A window goes to the window register when it is free or taken, and otherwise to the skid
+  // register, which the window register takes next. The window's context and index drive the
+  // granule map's selects, and the context is also kept one-hot for the map's row selects. A
+  // copy of both feeds the ownership unit (its issue stage and its row compares); Yosys
+  // merges the copy with the original register despite keep, so in the netlist one register
+  // drives both.
+  localparam int WIN_W = CTX_W + 6 + 4 + 256 + 8 + 8 + 1 + 1 + 1 + 1 + 1 + 12;
+
+  logic [WIN_W-1:0] new_window;
+  logic [WIN_W-1:0] skid_window;
+  logic [WIN_W-1:0] next_window;
+  logic             win_load;
+  logic             skid_load;
+  logic             win_clk;
+  logic             skid_clk;
+
+  always_comb begin
+    if (a_phase) begin
+      new_window = {a_ctx, 6'(window + 6'd1), spill_mask, rotated, a_start, a_tag,
+                    1'b0, 1'b0, 1'b1, a_final, a_spec, a_end};
+    end else begin
+      new_window = {a_ctx, window, beat_mask | {1'b0, carry_use}, joined, a_start, a_tag,
+                    a_first || first_wait[a_ctx], 1'b1, a_last && !second, a_final, a_spec, a_end};
+    end
+  end
+
+  assign next_window = skid_valid ? skid_window : new_window;
+  assign win_load    = (skid_valid || emit) && (!win_valid || win_take);
+  assign skid_load   = emit && win_valid;
+
+  // The skid register takes every window emitted behind a valid one; it counts as full
+  // only when the window register was not taken.
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_window <= new_window;
+  end
+
   (* keep *) logic [CTX_W-1:0] win_ctx_q2;
   (* keep *) logic [5:0]       win_index_q2;
 
@@ -241,45 +284,41 @@ module aligner #(
 
   clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (emit),
+    .enable      (win_load),
     .test_enable (scan_en),
     .gated_clk   (win_clk)
   );
 
   always_ff @(posedge win_clk) begin
-    win_ctx    <= a_ctx;
-    win_ctx_q2 <= a_ctx;
-    win_start <= a_start;
-    win_tag   <= a_tag;
-    win_final <= a_final;
-    win_spec  <= a_spec;
-    win_end   <= a_end;
-    if (a_phase) begin
-      win_index    <= window + 6'd1;
-      win_index_q2 <= window + 6'd1;
-      win_mask  <= spill_mask;
-      win_data  <= rotated;
-      win_first <= 1'b0;
-      win_head  <= 1'b0;
-      win_last  <= 1'b1;
-    end else begin
-      win_index    <= window;
-      win_index_q2 <= window;
-      win_mask  <= beat_mask | {1'b0, carry_use};
-      win_data  <= joined;
-      win_first <= a_first || first_wait[a_ctx];
-      win_head  <= 1'b1;
-      win_last  <= a_last && !second;
-    end
+    {win_ctx, win_index, win_mask, win_data, win_start, win_tag,
+     win_first, win_head, win_last, win_final, win_spec, win_end} <= next_window;
+    win_ctx_q2   <= next_window[WIN_W-1 -: CTX_W];
+    win_index_q2 <= next_window[WIN_W-CTX_W-1 -: 6];
+    win_ctx_hot  <= CONTEXTS'(1) << next_window[WIN_W-1 -: CTX_W];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      win_valid <= 1'b0;
-    end else if (emit) begin
-      win_valid <= 1'b1;
-    end else if (win_take) begin
-      win_valid <= 1'b0;
+      win_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (win_load) begin
+        win_valid <= 1'b1;
+      end else if (win_take) begin
+        win_valid <= 1'b0;
+      end
+      if (skid_load && !win_take) begin
+        skid_valid <= 1'b1;
+      end else if (win_take) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(skid_valid && !win_valid));
+      assert (!(skid_valid && emit));
     end
   end
 
@@ -287,7 +326,8 @@ module aligner #(
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_busy
     assign busy[c] = (a_valid && a_ctx == CTX_W'(c))
                   || (spare_valid && spare_beat[BEAT_W-1 -: CTX_W] == CTX_W'(c))
-                  || (win_valid && win_ctx == CTX_W'(c));
+                  || (win_valid && win_ctx == CTX_W'(c))
+                  || (skid_valid && skid_window[WIN_W-1 -: CTX_W] == CTX_W'(c));
   end
 
 endmodule

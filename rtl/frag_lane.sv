@@ -230,6 +230,7 @@ module frag_lane #(
   logic                win_valid;
   logic                win_take;
   logic [CTX_W-1:0]    win_ctx;
+  logic [CONTEXTS-1:0] win_ctx_hot;
   logic [5:0]          win_index;
   logic [CTX_W-1:0]    win_ctx_own;
   logic [5:0]          win_index_own;
@@ -265,6 +266,7 @@ module frag_lane #(
     .win_valid    (win_valid),
     .win_take     (win_take),
     .win_ctx      (win_ctx),
+    .win_ctx_hot  (win_ctx_hot),
     .win_index    (win_index),
     .win_mask     (win_mask),
     .win_data     (win_data),
@@ -331,6 +333,7 @@ module frag_lane #(
     .win_valid          (win_valid),
     .win_take           (win_take),
     .win_ctx            (win_ctx),
+    .win_ctx_hot        (win_ctx_hot),
     .win_index          (win_index),
     .win_mask           (win_mask),
     .win_start          (win_start),
@@ -385,8 +388,8 @@ module frag_lane #(
   logic [ROW_W-1:0]    pay_row;
   logic [3:0]          pay_read;
   logic [3:0]          pay_write_next;
-  logic                pay_pair;
-  logic [1:0]          pay_use_last;
+  logic [3:0]          pay_old_last;
+  logic [3:0]          pay_old_read;
   logic [31:0]         pay_take;
   logic [3:0]          pay_write;
   logic [ROW_W-1:0]    pay_write_row;
@@ -436,8 +439,8 @@ module frag_lane #(
     .pay_row            (pay_row),
     .pay_read           (pay_read),
     .pay_write_next     (pay_write_next),
-    .pay_pair           (pay_pair),
-    .pay_use_last       (pay_use_last),
+    .pay_old_last       (pay_old_last),
+    .pay_old_read       (pay_old_read),
     .pay_take           (pay_take),
     .pay_write          (pay_write),
     .pay_write_row      (pay_write_row),
@@ -474,8 +477,8 @@ module frag_lane #(
     .pay_row         (pay_row),
     .pay_read        (pay_read),
     .pay_write_next  (pay_write_next),
-    .pay_pair        (pay_pair),
-    .pay_use_last    (pay_use_last),
+    .pay_old_last    (pay_old_last),
+    .pay_old_read    (pay_old_read),
     .pay_take        (pay_take),
     .pay_write       (pay_write),
     .pay_write_row   (pay_write_row),

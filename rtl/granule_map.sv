@@ -20,6 +20,7 @@ module granule_map #(
   input  logic                win_valid,
   output logic                win_take,
   input  logic [CTX_W-1:0]    win_ctx,
+  input  logic [CONTEXTS-1:0] win_ctx_hot,   // win_ctx one-hot, from registers of its own
   input  logic [5:0]          win_index,
   input  logic [3:0]          win_mask,
   input  logic [7:0]          win_start,
@@ -86,18 +87,45 @@ module granule_map #(
   logic [7:0]   slot_start   [CONTEXTS][2];
   logic [7:0]   slot_tag     [CONTEXTS][2];
 
+  // PENDING MAP UPDATE
+  // A window's granules are written to the map in the cycle after its issue, from registers,
+  // so that the issue decision reaches no map register. The lookups below add the pending
+  // granules to the map's row. The update of a context that is cleared in the cycle of the
+  // issue is dropped, as the clear would have removed it.
+  logic                upd_valid;
+  logic [CONTEXTS-1:0] upd_hot;
+  logic [5:0]          upd_index;
+  logic [3:0]          upd_mask;
+  logic [255:0]        upd_bits;
+
   // WINDOW LOOKUP
   logic [255:0] row;
   logic [3:0]   row_window;
   logic         row_before;
   logic         check_busy;
   logic         open;
+  logic         upd_same;
 
-  assign row  = present[win_ctx];
-  assign open = ctx_open[win_ctx];
+  always_comb begin
+    row = '0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      row |= win_ctx_hot[c] ? present[c] : 256'd0;
+    end
+  end
 
-  assign row_window = row[4*win_index +: 4];
-  assign row_before = (win_index != 6'd0) ? row[4*win_index - 1] : 1'b0;
+  assign open     = ctx_open[win_ctx];
+  assign upd_same = upd_valid && |(upd_hot & win_ctx_hot);
+
+  assign row_window = row[4*win_index +: 4] | ((upd_same && upd_index == win_index) ? upd_mask : 4'b0000);
+  assign row_before = (win_index != 6'd0)
+                    ? (row[4*win_index - 1] || (upd_same && upd_index == win_index - 6'd1 && upd_mask[3]))
+                    : 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && win_valid) begin
+      assert (win_ctx_hot == CONTEXTS'(1) << win_ctx);
+    end
+  end
 
   // The granule before the fragment start, read only on its first window.
   logic [7:0] before_start;
@@ -284,7 +312,14 @@ module granule_map #(
   assign limit_req   = go_ahead && limit;
   assign limit_ctx   = win_ctx;
 
-  assign evt_overlap = (issue_load || limit_req) && |(win_mask & issue_present);
+  // The overlap event is registered, since the lookup behind it is the lane's deepest logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_overlap <= 1'b0;
+    end else begin
+      evt_overlap <= (issue_load || limit_req) && |(win_mask & issue_present);
+    end
+  end
 
   // The beats taken behind a window that met the limit are dropped here, one late event for
   // each, as if they had come after the close. So are the beats that the context table took
@@ -301,39 +336,44 @@ module granule_map #(
 
   // MAP UPDATE
   // The granule where a final fragment ends becomes whole only when it was whole already.
-  logic [255:0] set_bits;
-
-  for (genvar i = 0; i < 256; i++) begin : g_set
-    assign set_bits[i] = win_index == 6'(i / 4) && win_mask[i % 4]
-                      && !(partial && partial_position == 2'(i % 4));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= issue_load && !(clear && clear_ctx == win_ctx);
+    end
   end
 
-  logic [255:0] issue_bits;
+  always_ff @(posedge clk) begin
+    upd_hot   <= win_ctx_hot;
+    upd_index <= win_index;
+    upd_mask  <= win_mask & ~(partial ? 4'b0001 << partial_position : 4'b0000);
+  end
 
-  assign issue_bits = issue_load ? set_bits : 256'd0;
+  for (genvar i = 0; i < 256; i++) begin : g_set
+    assign upd_bits[i] = upd_index == 6'(i / 4) && upd_mask[i % 4];
+  end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_ctx
     logic this_clear;
-    logic this_window;
+    logic this_update;
     logic this_issue;
     logic map_clk;
     logic [255:0] map_q;
 
     assign this_clear  = clear && clear_ctx == CTX_W'(c);
-    assign this_window = win_valid && win_ctx == CTX_W'(c);
+    assign this_update = upd_valid && upd_hot[c];
     assign this_issue  = issue_load && win_ctx == CTX_W'(c);
 
-    // The gate opens for any window of the context and the issue selects the data, so the
-    // slot lookup behind issue_load stays off the gate's enable, which sees an early clock.
     clock_gate u_map_gate (
       .clk         (clk),
-      .enable      (this_clear || this_window),
+      .enable      (this_clear || this_update),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
 
     always_ff @(posedge map_clk) begin
-      map_q <= this_clear ? 256'd0 : (map_q | issue_bits);
+      map_q <= this_clear ? 256'd0 : (map_q | upd_bits);
     end
 
     assign present[c] = map_q;
@@ -493,19 +533,27 @@ module granule_map #(
 
   // COMPLETION CHECK
   // The granule that holds the last byte is not checked: the final fragment that set the
-  // length holds every byte of it below the length.
-  logic             check_valid;
-  logic [CTX_W-1:0] check_ctx;
-  logic             result_valid;
-  logic [15:0]      group_full;
-  logic [255:0]     check_row;
-  logic [11:0]      check_length;
-  logic [8:0]       granules;
-  logic [255:0]     needed;
+  // length holds every byte of it below the length. The checked window's own granules are
+  // still pending then, so they are added to the row. The row is selected by one-hot flags
+  // and the length is taken at the issue, so no context number drives the check's selects.
+  logic                check_valid;
+  logic [CTX_W-1:0]    check_ctx;
+  logic [CONTEXTS-1:0] check_hot;
+  logic                result_valid;
+  logic [15:0]         group_full;
+  logic [255:0]        check_row;
+  logic [11:0]         check_length;
+  logic [8:0]          granules;
+  logic [255:0]        needed;
 
-  assign check_row    = present[check_ctx];
-  assign check_length = length[check_ctx];
-  assign granules     = 9'(check_length >> 3);
+  always_comb begin
+    check_row = upd_valid ? upd_bits : 256'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      check_row |= check_hot[c] ? present[c] : 256'd0;
+    end
+  end
+
+  assign granules = 9'(check_length >> 3);
 
   for (genvar i = 0; i < 256; i++) begin : g_need
     assign needed[i] = 9'(i) < granules;
@@ -523,7 +571,9 @@ module granule_map #(
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      check_ctx <= win_ctx;
+      check_ctx    <= win_ctx;
+      check_hot    <= win_ctx_hot;
+      check_length <= (win_last && win_final) ? win_end : length[win_ctx];
     end
     if (check_valid) begin
       complete_ctx    <= check_ctx;

@@ -98,15 +98,16 @@ module lane_input #(
   // BUFFER
   logic [ENTRY_W-1:0] fifo_entry [FIFO_DEPTH];
   logic [PTR_W-1:0]   write_ptr;
-  logic [PTR_W-1:0]   read_ptr;
+  logic [FIFO_DEPTH-1:0] read_hot;
+  logic               buffered;
   logic [CNT_W-1:0]   fill;
   logic               head_load;
   logic               fifo_push;
   logic               fifo_pop;
 
-  assign head_load = (!head_valid || head_pop) && (port_valid || fill != '0);
-  assign fifo_pop  = head_load && fill != '0;
-  assign fifo_push = port_valid && !(head_load && fill == '0);
+  assign head_load = (!head_valid || head_pop) && (port_valid || buffered);
+  assign fifo_pop  = head_load && buffered;
+  assign fifo_push = port_valid && !(head_load && !buffered);
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -129,20 +130,42 @@ module lane_input #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
-      read_ptr  <= '0;
+      read_hot  <= FIFO_DEPTH'(1);
       fill      <= '0;
+      buffered  <= 1'b0;
     end else begin
       if (fifo_push) begin
         write_ptr <= (write_ptr == PTR_W'(FIFO_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end
       if (fifo_pop) begin
-        read_ptr <= (read_ptr == PTR_W'(FIFO_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_hot <= {read_hot[FIFO_DEPTH-2:0], read_hot[FIFO_DEPTH-1]};
       end
       if (fifo_push && !fifo_pop) begin
-        fill <= fill + 1'b1;
+        fill     <= fill + 1'b1;
+        buffered <= 1'b1;
       end else if (fifo_pop && !fifo_push) begin
-        fill <= fill - 1'b1;
+        fill     <= fill - 1'b1;
+        buffered <= fill != CNT_W'(1);
       end
+    end
+  end
+
+  // The read pointer is one-hot and the buffer's fill has a flag of its own, so that each of
+  // the head register's selects is a flop of its own with a share of the fan-out. The
+  // assertions check both against the count.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot(read_hot));
+      assert (buffered == (fill != '0));
+    end
+  end
+
+  logic [ENTRY_W-1:0] buffer_head;
+
+  always_comb begin
+    buffer_head = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      buffer_head |= read_hot[i] ? fifo_entry[i] : '0;
     end
   end
 
@@ -159,7 +182,7 @@ module lane_input #(
 
   logic [ENTRY_W-1:0] next_entry;
 
-  assign next_entry = (fill != '0) ? fifo_entry[read_ptr] : port_entry;
+  assign next_entry = buffered ? buffer_head : port_entry;
 
   always_ff @(posedge head_clk) begin
     head_entry <= next_entry;

@@ -15,8 +15,8 @@ module merge #(
   input  logic [ROW_W-1:0] pay_row,
   input  logic [3:0]       pay_read,
   input  logic [3:0]       pay_write_next,
-  input  logic             pay_pair,
-  input  logic [1:0]       pay_use_last,
+  input  logic [3:0]       pay_old_last,  // one-hot with pay_old_read over the banks of a position
+  input  logic [3:0]       pay_old_read,
   input  logic [31:0]      pay_take,
   input  logic [3:0]       pay_write,
   input  logic [ROW_W-1:0] pay_write_row,
@@ -82,10 +82,13 @@ module merge #(
   logic [127:0] merged    [2];
 
   // One merge per bank position serves both pairs, since a window writes only its own pair.
+  // The old word comes from one of four sources, each selected by a flop of its own in the
+  // ownership unit's decision stage.
   for (genvar x = 0; x < 2; x++) begin : g_slot
     logic [127:0] old_data;
 
-    assign old_data = pay_use_last[x] ? last_data[2*pay_pair + x] : bank_read[2*pay_pair + x];
+    assign old_data = ({128{pay_old_last[x]}} & last_data[x]) | ({128{pay_old_read[x]}} & bank_read[x])
+                    | ({128{pay_old_last[2 + x]}} & last_data[2 + x]) | ({128{pay_old_read[2 + x]}} & bank_read[2 + x]);
 
     for (genvar b = 0; b < 16; b++) begin : g_byte
       assign merged[x][8*b +: 8] = pay_take[16*x + b] ? m1_data[x][8*b +: 8] : old_data[8*b +: 8];

@@ -52,8 +52,8 @@ module own_unit #(
   output logic [ROW_W-1:0]    pay_row,
   output logic [3:0]          pay_read,
   output logic [3:0]          pay_write_next,
-  output logic                pay_pair,
-  output logic [1:0]          pay_use_last,
+  output logic [3:0]          pay_old_last,   // by bank: the merge's old word is the bank's last written word
+  output logic [3:0]          pay_old_read,   // by bank: the merge's old word is the bank's read word
   output logic [31:0]         pay_take,
   output logic [3:0]          pay_write,
   output logic [ROW_W-1:0]    pay_write_row,
@@ -190,6 +190,12 @@ module own_unit #(
   logic [2:0]       m1_policy;
   logic [1:0]       m1_own_use_last;
   logic [3:0]       m1_pay_use_last;
+  logic [1:0]       m1_own_old_last;
+  logic [1:0]       m1_own_old_read;
+  logic [1:0]       m1_prev_old_last;
+  logic [1:0]       m1_prev_old_read;
+  logic [3:0]       m1_pay_old_last;
+  logic [3:0]       m1_pay_old_read;
   logic [3:0]       m1_pay_write;
 
   // WRITE STAGE REGISTERS
@@ -514,6 +520,16 @@ module own_unit #(
       m1_own_use_last  <= own_hit;
       m1_pay_use_last  <= pay_hit;
       m1_pay_write     <= pay_write_m0;
+      for (int k = 0; k < 2; k++) begin
+        m1_own_old_last[k]  <= pair == 1'(k) && own_hit[k];
+        m1_own_old_read[k]  <= pair == 1'(k) && !own_hit[k];
+        m1_prev_old_last[k] <= pair != 1'(k) && own_hit[k];
+        m1_prev_old_read[k] <= pair != 1'(k) && !own_hit[k];
+      end
+      for (int k = 0; k < 4; k++) begin
+        m1_pay_old_last[k] <= pair == 1'(k / 2) && pay_hit[k];
+        m1_pay_old_read[k] <= pair == 1'(k / 2) && !pay_hit[k];
+      end
     end
   end
 
@@ -522,8 +538,25 @@ module own_unit #(
   logic [7:0]  record_start [4];
   logic [7:0]  record_tag   [4];
 
-  assign own_old  = m1_own_use_last[m1_pair] ? own_last_data[m1_pair] : own_read_data[m1_pair];
-  assign prev_old_tag = m1_own_use_last[~m1_pair] ? own_last_data[~m1_pair][55:48] : own_read_data[~m1_pair][55:48];
+  // The old words are selected by one-hot flags, one for each source, so that the selects
+  // of the path from the ownership macros through the decision are flops of their own rather
+  // than one pair flop with the whole fan-out. The assertions check them against the pair.
+  assign own_old = ({64{m1_own_old_last[0]}} & own_last_data[0]) | ({64{m1_own_old_read[0]}} & own_read_data[0])
+                 | ({64{m1_own_old_last[1]}} & own_last_data[1]) | ({64{m1_own_old_read[1]}} & own_read_data[1]);
+  assign prev_old_tag = ({8{m1_prev_old_last[0]}} & own_last_data[0][55:48]) | ({8{m1_prev_old_read[0]}} & own_read_data[0][55:48])
+                      | ({8{m1_prev_old_last[1]}} & own_last_data[1][55:48]) | ({8{m1_prev_old_read[1]}} & own_read_data[1][55:48]);
+
+  always_ff @(posedge clk) begin
+    if (rst_n && m1_valid) begin
+      assert (own_old == (m1_own_use_last[m1_pair] ? own_last_data[m1_pair] : own_read_data[m1_pair]));
+      assert (prev_old_tag == (m1_own_use_last[~m1_pair] ? own_last_data[~m1_pair][55:48]
+                                                          : own_read_data[~m1_pair][55:48]));
+      for (int k = 0; k < 4; k++) begin
+        assert (m1_pay_old_last[k] == (m1_pair == 1'(k / 2) && m1_pay_use_last[k]));
+        assert (m1_pay_old_read[k] == (m1_pair == 1'(k / 2) && !m1_pay_use_last[k]));
+      end
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_record
     assign record_start[k] = own_old[16*k + 8 +: 8];
@@ -627,8 +660,8 @@ module own_unit #(
   for (genvar k = 0; k < 4; k++) begin : g_byte_take
     assign pay_take[8*k +: 8] = ({8{take_bank[k]}} & m1_prefix_bytes[8*k +: 8]) | m1_fixed_bytes[8*k +: 8];
   end
-  assign pay_pair     = m1_pair;
-  assign pay_use_last = m1_pair ? m1_pay_use_last[3:2] : m1_pay_use_last[1:0];
+  assign pay_old_last = m1_pay_old_last;
+  assign pay_old_read = m1_pay_old_read;
 
   // WRITE STAGE
   always_ff @(posedge clk) begin
