@@ -76,7 +76,8 @@ Lane pipeline
 - The aligner turns 8-byte-aligned lane beats into 32-byte windows aligned to the datagram
   offset. The unfinished window of each context waits in a per-context carry of up to
   24 bytes and is flushed at the fragment end. A window covers exactly one ownership word
-  and two payload words.
+  and two payload words. A skid register behind the window register takes a window that
+  the granule map does not take at once, so that the aligner stalls on a flop.
 - The ownership unit reads the window's four granule records (only when one of the four
   granules is already present), decides per granule whether the new fragment wins, and
   writes the records back. The decision is one cycle on the registered SRAM output. When
@@ -87,7 +88,9 @@ Lane pipeline
   bypass rule. Otherwise it is written without a read.
 - A per-context granule map (256 flops, one per 8-byte granule) records which granules
   are whole, and two slots per context describe granules that a final fragment ends inside
-  (see *Final fragments that end inside a granule*).
+  (see *Final fragments that end inside a granule*). A window's granules are written to
+  the map in the cycle after its issue, and the next window's lookup and the completion
+  check add them until then.
 - The readout reads a closed context row by row (64 bytes from all four payload banks)
   into a row buffer of four beats, pulses ``out_avail`` for each beat that is ready, and
   sends a beat on the 512-bit readout link ``OUT_LATENCY`` = 3 cycles after each
@@ -628,8 +631,8 @@ these cases:
   two cycles after each fragment end for the completion check
 - once a beat of the final fragment has been taken, a beat past 2 KB, or the ``first``
   beat that would get tag 255, waits at the head of the input buffer until that context's
-  windows are past the completion check (the aligner, the issue and the check's two
-  cycles, and one more cycle because the wait is taken from flops)
+  windows are past the completion check (the aligner and its skid register, the issue and
+  the check's two cycles, and one more cycle because the wait is taken from flops)
 - a window that meets a slot, or that ends inside a granule while its context holds a
   slot, spends one cycle on the slot check, and waits while an earlier window of its
   context will still change a slot that it reads, or, when it ends inside a whole granule

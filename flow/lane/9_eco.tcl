@@ -255,6 +255,29 @@ puts "9_eco: $slew_buffers buffers for slew on routed wires"
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -max_utilization $::env(LANE_MAX_UTILIZATION)
 repair_lane_hold $::env(LANE_ECO_HOLD_MARGIN)
+
+# Hold repair can put a delay cell on a port's own net, ahead of the port
+# buffer (in_hash[7] on lane run 24). Such a port gets a port buffer of its
+# own, which then drives the delay cell; the check under INPUTS below fails
+# on any port that is still left so.
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set net [$bterm getNet]
+  set loads {}
+  set delayed 0
+  foreach iterm [$net getITerms] {
+    lappend loads [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[string match HB* [[[$iterm getInst] getMaster] getName]]} {
+      set delayed 1
+    }
+  }
+  if {!$delayed} continue
+  insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+    -location [centre $loads] -buffer_name port_buffer_hold_$rebuffered
+  incr rebuffered
+}
+puts "9_eco: $rebuffered ports buffered again ahead of hold delay cells"
 report_corner_timing 9_eco_repaired
 puts "9_eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations left"
 
