@@ -18,7 +18,7 @@ The picture shows the routed top of top sign-off 13 (top back 22), on the RTL be
 straps and routing, the top's M7 straps over them, and the spine's routing between the
 rows.
 
-**The design is not signed off.** The present RTL (3d86676) differs from the RTL that
+**The design is not signed off.** The present RTL (d4df20b) differs from the RTL that
 last passed sign-off at both levels (c4fb341 and 20988c2) by these mends, each with a
 bench test that fails on the earlier RTL:
 - A beat after the fragment that completes its datagram is dropped as late.
@@ -29,15 +29,21 @@ bench test that fails on the earlier RTL:
   A beat past 2 KB that waits for those windows defers the context's timeout.
 - An APB access set up just after `rst_n` rises waits for the `clk` side.
 
-The ownership unit's row compares for its bank hazards are also formed a cycle ahead (for
-timing), and the lane bench runs with the RTL's assertions, which check them in every run.
+For timing, the ownership unit's row compares for its bank hazards are formed a cycle
+ahead, the selects of the decision's old words and of the input buffer's head are one-hot
+flags, the granule map writes a window's granules in the cycle after its issue (its readers
+add the pending ones), and a skid register stands behind the aligner. The lane bench runs
+with the RTL's assertions, which check each of these in every run.
 
 The lane's outline is 225 x 132.3 um for the slots, and the die 1004.8 x 374.8 um.
-The lane is routed on the present RTL (lane run 23, ae3b09e) with no router marker, but
-not closed: its detailed route reads -172.1 ps of setup at SS on its extraction, and its
-ECO and threshold-voltage rounds were not run, so lane sign-off 11 of that route fails on
-setup, slew and port buffers. The top has not been built on the present RTL, and its build
-takes about eight hours.
+On the present RTL the lane (lane run 24, d4df20b with the ECO stage of 18554d4) meets
+setup after its clock tree (+0.5 ps at SS) and is routed with no router marker; its
+detailed route reads -149.3 ps at SS on its extraction, and the ECO's repair on that
+extraction reaches +15.0 ps at SS and +5.3 ps of hold at FF. At this commit the ECO's whole
+route from its guides was running, so the lane's final stage and sign-off are not made on
+the present RTL; the last lane sign-off, 11 (lane run 23, ae3b09e, before the timing
+changes), failed. The top has
+not been built on the present RTL, and its build takes about eight hours.
 
 ## Targets and results
 
@@ -48,22 +54,22 @@ figures at c4fb341 and 20988c2 are of the earlier RTL and the 126.9 um lane.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane -172.1 ps (sign-off of the detailed route, no ECO) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane sign-off 11 (lane run 23, ae3b09e) | met on the earlier RTL; open on the present RTL |
-| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; present RTL: the lane's hold items pass in lane sign-off 11 | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane sign-off 11 (lane run 23, ae3b09e) | met on the earlier RTL and in the present RTL's lane; the top is open on the present RTL |
-| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9972 (RTL) | top bench, workload run (3d86676) | met |
-| ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9929 (RTL) | top bench, fragmented run (3d86676) | met |
-| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane bench, workload run (3d86676) | met |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane +15.0 ps after the ECO's repair on the extracted detailed route (flow's report; its route from the guides not finished), -149.3 ps on the detailed route before it | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (d4df20b, 18554d4) | met on the earlier RTL; open on the present RTL |
+| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; present RTL: lane +5.3 ps at FF after the ECO's repair (flow's report) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (d4df20b, 18554d4) | met on the earlier RTL; open on the present RTL (not signed off) |
+| ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9967 (RTL; 0.9972 at 3d86676, before the aligner's skid register) | top bench, workload run (d4df20b) | met; below the earlier 0.9972 (see the open items) |
+| ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9937 (RTL) | top bench, fragmented run (d4df20b) | met |
+| lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane bench, workload run (d4df20b) | met |
 | ingress port to lane input register | at most 5 cycles, equal for every lane | 4 cycles for the low half, 5 for the high half | top RTL (6d3e495) | met |
 | lane credit return | at most 4 cycles | 4 cycles | top RTL (a55fcac) | met |
 | clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), lane run 19 (c4fb341) | open |
 | clock skew over both levels | at most 100 ps (40 ps in a lane) | 98.5 ps at SS, 93.6 ps at TT and 96.4 ps at FF over both levels (project's check; 116.6, 101.5 and 101.7 ps on top back 20); the lane alone 44.4 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), top sign-off 12 (47c6829 with c4fb341), lane run 19 (c4fb341) | met over both levels; the lane's own share is exceeded |
 | SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 6.83% (project's check on the final database) | lane run 19 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| lane starting utilization | 53% | 53.63% at 225 x 132.3 um (project's check on the floorplan; 56.07% once placed) | lane run 23 (ae3b09e) | met (the project's check allows 1 point) |
+| lane starting utilization | 53% | 53.97% at 225 x 132.3 um (project's check on the floorplan) | lane run 24 (d4df20b) | met (the project's check allows 1 point) |
 | plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 13 (20988c2 with c4fb341) | met |
 | routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at their Liberty power, at least the requirements' 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| cells, estimates | lane 24,000, top 16,000 | lane 52,161 at synthesis, top 40,069 at synthesis (57,364 and 77,565 with buffers and the tree at the end of the earlier RTL's layouts, 65,105 in the present RTL's lane after its tree) | lane run 23 (ae3b09e), top synthesis (aee6230), lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL (lane sign-off 11 fails on setup, slew and port buffers; the top is not built) |
+| cells, estimates | lane 24,000, top 16,000 | lane 51,356 at synthesis, top 40,069 at synthesis (57,364 and 77,565 with buffers and the tree at the end of the earlier RTL's layouts, 63,348 in the present RTL's lane after its tree) | lane run 24 (d4df20b), top synthesis (aee6230), lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL (lane sign-off 11 of lane run 23 failed on setup, slew and port buffers; lane run 24 is not yet signed off; the top is not built) |
 
 The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
 10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
@@ -78,11 +84,11 @@ Closed:
 - Python reference model and two Murphi models (`make model`, about 100 s each), and the
   bench cases generated from the model (`tests/cases/`).
 - RTL of both levels, with self-checking benches written from the specification. At
-  3d86676 every bench run passes at both levels (12 lane runs, also with the RTL's
+  d4df20b every bench run passes at both levels (12 lane runs, also with the RTL's
   assertions enabled, and 12 top runs). Coverage is
-  99.60% of lines and 99.52% of branches in the lane, 99.78% and 99.49% at the top. The
-  mutant check catches 29 of 30 in the lane (control 20 of 20) and 29 of 30 at the top
-  (96.7%, control 20 of 20). The survivors that change no specified output are listed
+  99.62% of lines and 99.53% of branches in the lane, 99.78% and 99.50% at the top. The
+  mutant check catches 29 of 30 in the lane (control 20 of 20) and 28 of 30 at the top
+  (93.3%, control 20 of 20). The survivors that change no specified output are listed
   with their reasons in `tb/mutant_survivors.rst`.
 - On the earlier RTL both levels passed sign-off: the lane in lane sign-off 10 (lane run
   19, c4fb341) and the top in top sign-off 13 (top back 22, 20988c2 with c4fb341), each
@@ -93,20 +99,18 @@ Closed:
   databases (72 top chains with the lanes', 136,100 scan flops).
 
 Open (the next work):
-- The lane on the present RTL (lane run 23, `runs/lane_23_routed_present_rtl.rst`): routed
-  with no overflow and no router marker, setup -172.1 ps at SS on the extracted detailed
-  route (TNS -199.0 ns, 4,839 endpoints), worst from the ownership unit's decision stage
-  into the merge's write data. The ECO and threshold-voltage rounds were not run (the ECO's
-  repair was stopped on 5,332 failing endpoints), so lane sign-off 11 of the detailed route
-  fails on setup, on slew (112 pins over 320 ps at SS), on five unbuffered ports and on the
-  record of lane sign-off 10; its other 26 checks pass in the same run (DRC, LVS, IR drop,
-  gate-level bench, equivalence, hold at +1.0 ps, clocks, coverage and mutants among them). The
-  causes that the run shows: synthesis merges the window context's copy with the original
-  register, and the ownership unit's issue row with the completion check's context, so one
-  register drives the granule map's selects and the completion check's row select; the
-  aligner's gate enables follow the granule map's `win_take`; and the decision path from
-  the ownership macros into the merge. The top, its views and `make signoff` wait on
-  closing this.
+- The lane on the present RTL (lane run 24, `runs/lane_24_timing_rtl.rst`): setup met
+  after the tree (+0.5 ps at SS) for the first time on this RTL; the global route loses
+  115 ps (the merge's write data from the decision, 512 endpoints, and the aligner's window
+  data), the extracted detailed route reads -149.3 ps (TNS -71.6 ns), and the ECO's repair
+  on the extraction reaches +15.0 ps at SS with hold +5.3 ps at FF. Its whole route from the
+  guides, the threshold-voltage round, the final stage and the lane's sign-off were not
+  finished at this commit. The top, its views and `make signoff` wait on closing this.
+- The top bench's workload figure is 0.9967 on the present RTL against 0.9972 before the
+  aligner's skid register (one more one-cycle gap in 1,805 measured cycles). It meets the
+  0.99 target but is below the figure stated before. The RTL without the skid reads 0.9972
+  and -21.8 ps at placement against -3.2 ps with it (a trial build that was not taken to
+  the tree; lane run 24's record).
 - The top on the present RTL: not built past its power grid. The top's floorplan and grid
   were made for the 1004.8 x 374.8 um die on lane run 22's placed views (407c149), and
   the bump list (`signoff/frag_resolver.power.toml`, generated by
