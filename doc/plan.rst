@@ -292,9 +292,9 @@ Final fragments that end inside a granule
 
 Every fragment starts on a granule and only a final fragment may end inside one, so the
 present bytes of a granule are always a prefix of it. The hosts work byte by byte, and
-such a granule's bytes can belong to two fragments. A granule that is absent, or whole
+such a granule's bytes can belong to several fragments. A granule that is absent, or whole
 with one owner, needs only its map bit and record. Any other granule takes one of its
-context's two slots. The map bit is 1 only when all eight bytes are present, and a slot
+context's four slots. The map bit is 1 only when all eight bytes are present, and a slot
 is freed when its granule becomes whole with one owner.
 
 .. list-table::
@@ -308,90 +308,72 @@ is freed when its granule becomes whole with one owner.
      - bytes present, 1 to 8 (bytes 0 to ``p - 1``)
    * - ``q``
      - bytes of the record's owner, 1 to ``p`` (bytes 0 to ``q - 1``)
-   * - ``s2``, ``t2``
-     - start granule and tag of the owner of byte ``q``, when ``q < p``
+   * - ``q2``
+     - under BSD-right, end of the second owner's bytes ``q`` to ``q2 - 1``, ``q`` to ``p``
+   * - ``r``
+     - under BSD-right, the record owner's start granule
+   * - ``s2``
+     - under BSD-right, the start granule of the owner of bytes ``q`` to ``q2 - 1``
+   * - ``t2``
+     - under BSD and Linux, the tag of the owner of byte ``p - 1`` when ``q < p``; under
+       BSD-right, the start granule ``s3`` of the owner of bytes ``q2`` to ``p - 1``
 
 A window of N covers bytes 0 to ``e - 1`` of granule ``g``, where ``e`` = 8 except in the
 granule in which a final fragment ends. Below ``e``, N takes
 
 - the record owner's bytes (0 to ``q - 1``) under the per-granule rule,
-- the bytes ``q`` to ``p - 1`` never under first, always under last, BSD and Linux, since
-  their owner's current start lies inside the granule and after N's start, and under
-  BSD-right when ``s2 <= s``,
+- the bytes ``q`` to ``p - 1`` never under first and always under last, BSD and Linux,
+  and under BSD-right those of each owner whose start is at or before ``s``,
 - the bytes ``p`` to ``e - 1``, which are new, always.
 
-Under first and last no later decision reads who owns a present byte (first never takes
-one and last always does), so their slots keep ``q = p`` after every write and a whole
-granule counts as having one owner. Under BSD, BSD-right and Linux a window that reaches
-byte ``q`` and takes the record owner's bytes also takes the second owner's (under
-BSD-right because ``s2 <= r.start``), a window that ends at byte ``q`` leaves the second
-owner in place, and the other windows that end before ``p`` in a slot with ``q < p`` either
-take nothing there or meet the limit below. So ``s2`` and ``t2`` name the owner of byte
-``q`` after every write, and that owner holds all of bytes ``q`` to ``p - 1``. A granule
-with a slot is present, and its record and payload word are read and merged as for a
-whole granule. The slots are cleared when the context is allocated. The anchors are
-byte owners. The BSD anchor is the owner of byte 0 of granule ``s``, which is its record.
-The Linux anchor is the owner of the last byte of granule ``s - 1``: none when that
-granule is not whole, ``t2`` when its slot has ``q < 8``, and otherwise its record. (Under
-Linux, with A = bytes 8 to 19 final, then B = 16 to 31 and N = 24 to 31, B keeps bytes 20
-to 31 and owns byte 23, so N takes nothing, while the record of granule 2 names A.)
+Under BSD and Linux every owner of bytes ``q`` to ``p - 1`` has its current start inside
+the granule, after byte 0, and any later fragment that covers those bytes starts at or
+before the granule. So every later window takes them, their owners need not be told
+apart, and the slot keeps only the owner of byte ``p - 1`` for the Linux anchor. Under
+BSD-right the owners' starts never increase from byte 0 upwards, since a window takes
+every present byte whose owner started at or before it, so N takes a run of bytes that
+ends at ``p``. Under first and last no later decision reads who owns a present byte
+(first never takes one and last always does), so their slots keep ``q = p`` after every
+write and a whole granule needs no slot. A granule with a slot is present, and its record
+and payload word are read and merged as for a whole granule. The slots are cleared when
+the context is allocated. The anchors are byte owners. The BSD anchor is the owner of
+byte 0 of granule ``s``, which is its record. The Linux anchor is the owner of the last
+byte of granule ``s - 1``: none when that granule is not whole, ``t2`` when its slot has
+``q < 8``, and otherwise its record. (Under Linux, with A = bytes 8 to 19 final, then
+B = 16 to 31 and N = 24 to 31, B keeps bytes 20 to 31 and owns byte 23, so N takes
+nothing, while the record of granule 2 names A.)
 
 The slots are the lane's limit here. When a window issues, the context is closed with a
 status-only FRAGLIMIT record and put in discard, as at the fragment limit, if the window
 
-- ends inside a granule that has no slot while both slots hold other granules, except under
-  first and last when that granule is whole,
-- ends before byte ``p`` and not at byte ``q`` in a slot with ``q < p``, under BSD and Linux,
-  and under BSD-right when ``s2 <= s``, or
-- reaches past ``p`` in a slot with ``q < p`` from a start ``s < s2``, under BSD-right.
+- ends inside a granule that has no slot while all four slots hold other granules,
+  except under first and last when that granule is whole, or
+- would leave a fourth owner in a granule under BSD-right.
 
-A slot never has ``q < p`` under first and last, so only the first condition applies to
-them, and it is the memory plan's limit: two slots per context, records of 16 bits and
-payload macros without a write mask cannot keep a third granule that is partly present.
-A window that ends inside a whole granule while both slots are taken needs the policy for
-the first condition. When its context's walk has not ended, the window waits in the slot
-check, and its walk goes first (see *Policy lookup*).
+The first condition is the memory plan's limit: records of 16 bits and payload macros
+without a write mask keep no byte counts, so the partly present granules of a context
+must fit in its slots. A granule needs a slot only where a final fragment ends inside it,
+so a datagram meets this condition only with five or more final fragments that end in
+different granules. Under BSD, BSD-right and Linux a window that ends inside a whole
+granule with one owner needs a slot only when it takes the owner's bytes, which the
+record decides after the issue, so the condition counts it as needing one. A window that
+ends inside a whole granule while all slots are taken needs the policy for the first
+condition. When its context's walk has not ended, the window waits in the slot check, and
+its walk goes first (see *Policy lookup*). The second condition is decided exactly, from
+``r``, ``s2`` and ``s3``, and needs three final fragments that end in one granule.
 
 The window that meets the limit writes nothing. Its fragment has already counted
 ``evt_fragment``, the window counts ``evt_overlap`` as any window of an open context, and
 ``evt_frag_limit`` pulses once. Beats of the fragment that the context table took before
 the close are dropped at the granule map with one ``evt_late`` each, as if they had come
-after it. The limit wins over a timeout of the same context in the same cycle. When every
-final fragment ends at the same byte and no fragment reaches past it, no slot has a second
-owner and no limit is met.
-
-The checks are decided on the slots as they stand when the window issues, before its
-ownership records are read. They therefore also close a context where the window would
-have freed a slot, and under BSD, BSD-right and Linux where the per-granule decision on
-the record owner's bytes would have left no third owner.
+after it. The limit wins over a timeout of the same context in the same cycle.
 
 The Python reference model keeps the same slots and limit, and the policy check compares
-it with byte-level hosts over 20,000 random sets per policy of two to four final
-fragments that end at different bytes. Where no limit is met its records equal the
-hosts'. The limit is met in the sets below, and in most of them the host completes the
-datagram, so those records differ from the host's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - policy
-     - sets that meet the limit
-     - of which the host completes
-   * - first
-     - 140 (0.7%)
-     - 99
-   * - last
-     - 140 (0.7%)
-     - 99
-   * - BSD
-     - 872 (4.4%)
-     - 521
-   * - BSD-right
-     - 740 (3.7%)
-     - 441
-   * - Linux
-     - 839 (4.2%)
-     - 496
+it with byte-level hosts over 20,000 random sets per policy of two to four final fragments
+that end at different bytes, and 20,000 of five to eight. Where no limit is met its
+records equal the hosts'. The sets of two to four meet no limit. Of the sets of five to
+eight, the limit is met in 1 (first and last), 50 (BSD and Linux) and 54 (BSD-right),
+that is in at most 0.3%, and in about half of them the host completes the datagram.
 
 The Murphi models keep whole granules and do not cover this section.
 

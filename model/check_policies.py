@@ -64,12 +64,12 @@ def random_fragments(rng):
             return fragments
 
 
-def partial_ranges(rng, wide=0.2):
-    """[start, end) and final flag of two to four final fragments that end at different
-    bytes, most of them inside a granule, among fragments that end on granules, in any
-    order. A share `wide` of the sets spans several windows."""
+def partial_ranges(rng, wide=0.2, finals=(2, 4)):
+    """[start, end) and final flag of two to four (or `finals`) final fragments that end at
+    different bytes, most of them inside a granule, among fragments that end on granules, in
+    any order. A share `wide` of the sets spans several windows."""
     granules = rng.randint(8, 24) if rng.random() < wide else rng.randint(2, 10)
-    count = rng.randint(2, 4)
+    count = rng.randint(*finals)
     ends = set()
     while len(ends) < count or all(end % 8 == 0 for end in ends):
         if rng.random() < 0.8:
@@ -86,9 +86,9 @@ def partial_ranges(rng, wide=0.2):
     return ranges
 
 
-def random_partial_fragments(rng):
+def random_partial_fragments(rng, finals=(2, 4)):
     return [(start, payload(number, end - start), final)
-            for number, (start, end, final) in enumerate(partial_ranges(rng))]
+            for number, (start, end, final) in enumerate(partial_ranges(rng, finals=finals))]
 
 
 def lone_outcome(policy, ranges):
@@ -146,7 +146,7 @@ def as_record(data):
     return None if data is None else (len(data), data)
 
 
-def check_partial_ends(rng, trials):
+def check_partial_ends(rng, trials, finals=(2, 4)):
     """Sets with several final fragments that end inside granules. Where the lane meets no
     slot limit its record must be the host's. Returns the number of failures."""
     limits = {policy: [0, 0, 0, 0] for policy in POLICIES}
@@ -155,7 +155,7 @@ def check_partial_ends(rng, trials):
     differences = {policy: [] for policy in POLICIES}
     current_start = 0
     for _ in range(trials):
-        fragments = random_partial_fragments(rng)
+        fragments = random_partial_fragments(rng, finals)
         for policy in POLICIES:
             lane = lane_run(policy, fragments)
             if lane.limit_conditions:
@@ -172,7 +172,7 @@ def check_partial_ends(rng, trials):
                 current_start += as_record(host_reassemble(policy, fragments)) != result
 
     failures = 0
-    print(f"random sets with final fragments ending inside granules: {trials}")
+    print(f"random sets with {finals[0]} to {finals[1]} final fragments ending inside granules: {trials}")
     print(f"  {'policy':10} {'limit met':>16} {'by condition':>14} {'host completes':>15} "
           f"{'compared':>9} {'complete':>9} {'differences':>12}")
     for policy in POLICIES:
@@ -237,6 +237,8 @@ def main():
     failures += definition
 
     failures += check_partial_ends(rng, args.trials)
+    # more final fragments than the slots and owners that a context keeps
+    failures += check_partial_ends(rng, args.trials, finals=(5, 8))
 
     print("FAIL" if failures else "PASS")
     return 1 if failures else 0

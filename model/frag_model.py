@@ -26,7 +26,8 @@ LANE_BEAT = 32
 INGRESS_BEAT = 64
 EGRESS_BEAT = 64
 LANES = 8
-PARTIAL_SLOTS = 2
+PARTIAL_SLOTS = 4
+RIGHT_OWNERS = 3
 
 EVENTS = ("fragment", "complete", "overlap", "collision", "no_context", "late",
           "oversize", "timeout", "frag_limit")
@@ -70,29 +71,40 @@ def granule_takes(policy, owner_start, owner_tag, start, tag_at_start, tag_befor
     return owner_start <= start
 
 
-def second_takes(policy, second_start, start):
-    """Does the new fragment take the bytes of a granule's second owner? That owner's current
-    start lies inside the granule, after the new fragment's start, so only first keeps them,
-    and BSD-right, which compares original starts, keeps them from a fragment that starts
-    before the owner."""
+def later_takes(policy, owner_start, start):
+    """Does the new fragment take the bytes of a granule that belong to an owner other than
+    the record's? That owner's current start lies inside the granule, after the new
+    fragment's start, so only first keeps them, and BSD-right, which compares original
+    starts, keeps them from a fragment that starts before the owner."""
     policy = effective_policy(policy)
     if policy == POLICY_FIRST:
         return False
     if policy == POLICY_BSD_RIGHT:
-        return second_start <= start
+        return owner_start <= start
     return True
 
 
 class _Partial:
-    """Slot of a granule that is partly present or has two owners: bytes 0 .. prefix - 1
-    belong to the granule's record, bytes prefix .. present - 1 to {second_start,
-    second_tag}."""
+    """Slot of a granule that is partly present or has several owners: the owner {start,
+    tag} of each present byte, bytes 0 .. prefix - 1 being the record's."""
 
-    def __init__(self, present, prefix, second_start=None, second_tag=None):
-        self.present = present
-        self.prefix = prefix
-        self.second_start = second_start
-        self.second_tag = second_tag
+    def __init__(self, owners):
+        self.owners = owners
+
+    @property
+    def present(self):
+        return len(self.owners)
+
+    @property
+    def prefix(self):
+        count = 1
+        while count < len(self.owners) and self.owners[count] == self.owners[0]:
+            count += 1
+        return count
+
+    def segments(self):
+        """Number of runs of bytes with one owner."""
+        return 1 + sum(1 for a, b in zip(self.owners, self.owners[1:]) if a != b)
 
 
 class _Fragment:
@@ -145,7 +157,7 @@ class _Context:
         if present < GRANULE:
             return None
         if prefix < GRANULE:
-            return self.partial[granule].second_tag
+            return self.partial[granule].owners[-1][1]
         return self.owner_tag[granule]
 
     def matches(self, key, v6):
@@ -349,12 +361,13 @@ class LaneModel:
         return True
 
     def _meets_limit(self, context, cover):
-        """Number of the slot limit condition that the window meets, or 0. Under first and
-        last no later decision reads who owns a present byte, so their slots never have a
-        second owner and a whole granule needs no slot."""
-        fragment = context.fragment
+        """Number of the slot limit condition that the window meets, or 0: 1 when it ends
+        inside a granule that needs a slot while every slot holds another granule, 2 when
+        it would leave a fourth owner in a granule under BSD-right. Under first and last
+        no later decision reads who owns a present byte, so a whole granule needs no slot
+        there. Elsewhere a window that ends inside a whole granule is counted as needing
+        one, since it is decided before the granule's record is read."""
         single = context.policy in (POLICY_FIRST, POLICY_LAST)
-        right = context.policy == POLICY_BSD_RIGHT
         for granule, covered in cover:
             slot = context.partial.get(granule)
             if slot is None:
@@ -362,66 +375,54 @@ class LaneModel:
                         and not (single and context.present[granule])):
                     return 1
                 continue
-            if slot.prefix < slot.present:
-                if (covered < slot.present and covered != slot.prefix
-                        and (not right or slot.second_start <= fragment.start)):
+            if context.policy == POLICY_BSD_RIGHT:
+                owners, _ = self._granule_owners(context, granule, covered)
+                if _Partial(owners).segments() > RIGHT_OWNERS:
                     return 2
-                if covered > slot.present and right and fragment.start < slot.second_start:
-                    return 3
         return 0
 
-    def _write_granule(self, context, granule, chunk):
+    def _granule_owners(self, context, granule, covered):
+        """Owner {start, tag} of each present byte of a granule after the window of the open
+        fragment that covers its bytes 0 .. covered - 1, and the bytes that it takes."""
         fragment = context.fragment
-        covered = len(chunk)
-        present, prefix = context.extent(granule)
         slot = context.partial.get(granule)
-        base = granule * GRANULE
-
-        # bytes taken
-        if present == 0:
-            take_prefix = True
-            take_second = False
+        if slot is not None:
+            owners = list(slot.owners)
+        elif context.present[granule]:
+            owners = [(context.owner_start[granule], context.owner_tag[granule])] * GRANULE
         else:
-            take_prefix = granule_takes(context.policy, context.owner_start[granule],
-                                        context.owner_tag[granule], fragment.start,
-                                        fragment.tag_at_start, fragment.tag_before_start)
-            take_second = prefix < present and second_takes(context.policy, slot.second_start,
-                                                            fragment.start)
+            owners = []
+        record = owners[0] if owners else None
+        take_record = record is not None and granule_takes(
+            context.policy, record[0], record[1], fragment.start,
+            fragment.tag_at_start, fragment.tag_before_start)
         taken = []
-        if take_prefix:
-            taken.extend(range(min(prefix, covered)))
-        if take_second:
-            taken.extend(range(prefix, min(present, covered)))
-        taken.extend(range(present, covered))
+        for index in range(covered):
+            if index >= len(owners):
+                taken.append(index)
+            elif owners[index] == record:
+                if take_record:
+                    taken.append(index)
+            elif later_takes(context.policy, owners[index][0], fragment.start):
+                taken.append(index)
+        new_owners = owners + [None] * max(0, covered - len(owners))
+        for index in taken:
+            new_owners[index] = (fragment.start, fragment.tag)
+        return new_owners, taken
+
+    def _write_granule(self, context, granule, chunk):
+        base = granule * GRANULE
+        owners, taken = self._granule_owners(context, granule, len(chunk))
         for index in taken:
             context.payload[base + index] = chunk[index]
-
-        # new extent and owners
-        second = (slot.second_start, slot.second_tag) if slot is not None else (None, None)
-        new_present = max(present, covered)
-        if present == 0:
-            new_prefix = covered
-        elif take_prefix:
-            new_prefix = covered
-            if covered < prefix:
-                second = (context.owner_start[granule], context.owner_tag[granule])
-            elif prefix < present and not take_second:
-                raise AssertionError("a fragment took a granule's prefix but not its second owner")
-        else:
-            new_prefix = prefix
-            if (covered > present if prefix == present else take_second and covered > prefix):
-                second = (fragment.start, fragment.tag)
-        if present == 0 or take_prefix:
-            context.owner_start[granule] = fragment.start
-            context.owner_tag[granule] = fragment.tag
-        if context.policy in (POLICY_FIRST, POLICY_LAST):
-            new_prefix = new_present
-
-        if new_present < GRANULE or new_prefix < GRANULE:
-            context.partial[granule] = _Partial(new_present, new_prefix, *second)
+        context.owner_start[granule], context.owner_tag[granule] = owners[0]
+        slot = _Partial(owners)
+        single = context.policy in (POLICY_FIRST, POLICY_LAST)
+        if slot.present < GRANULE or (slot.prefix < GRANULE and not single):
+            context.partial[granule] = slot
         else:
             context.partial.pop(granule, None)
-        context.present[granule] = new_present == GRANULE
+        context.present[granule] = slot.present == GRANULE
 
     def _check_complete(self, context):
         if context.length is None:
