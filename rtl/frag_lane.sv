@@ -51,6 +51,7 @@ module frag_lane #(
 
   localparam int CTX_W = $clog2(CONTEXTS);
   localparam int ROW_W = CTX_W + 5;
+  localparam int SLOTS = 4;     // partial granule slots per context
 
   // RESET
   logic lane_rst_n;
@@ -290,13 +291,15 @@ module frag_lane #(
   logic             issue_prev_whole;
   logic             issue_prev_second;
   logic [7:0]       issue_prev_tag;
-  logic [1:0]       issue_slot_update;
-  logic [1:0]       issue_slot_hit;
-  logic [1:0][1:0]  issue_slot_position;
-  logic [1:0][2:0]  issue_slot_present;
-  logic [1:0][2:0]  issue_slot_owned;
-  logic [1:0][2:0]  issue_slot_last;
-  logic [1:0]       issue_slot_before;
+  logic [SLOTS-1:0]       issue_slot_update;
+  logic [SLOTS-1:0]       issue_slot_hit;
+  logic [SLOTS-1:0][1:0]  issue_slot_position;
+  logic [SLOTS-1:0][2:0]  issue_slot_present;
+  logic [SLOTS-1:0][2:0]  issue_slot_owned;
+  logic [SLOTS-1:0][2:0]  issue_slot_split;
+  logic [SLOTS-1:0][2:0]  issue_slot_last;
+  logic [SLOTS-1:0]       issue_slot_before;
+  logic [SLOTS-1:0]       issue_slot_third_before;
   logic             issue_partial;
   logic [1:0]       issue_partial_position;
   logic [2:0]       issue_partial_last;
@@ -305,19 +308,19 @@ module frag_lane #(
   logic [CONTEXTS-1:0] policy_right;
   logic             policy_req;
   logic [CTX_W-1:0] policy_req_ctx;
-  logic [1:0]       slot_write;
-  logic [CTX_W-1:0] slot_write_ctx;
-  logic [1:0]       slot_take;
-  logic [1:0]       slot_second;
-  logic             slot_single;
-  logic [1:0][2:0]  slot_last;
+  logic [SLOTS-1:0]       slot_write;
+  logic [CTX_W-1:0]       slot_write_ctx;
+  logic [SLOTS-1:0]       slot_take;
+  logic                   slot_single;
+  logic                   slot_right;
+  logic [SLOTS-1:0][2:0]  slot_last;
   logic [15:0]      slot_record;
   logic [15:0]      slot_owner;
   logic             window_fragment_pulse;
   logic             overlap_pulse;
   logic             window_late_pulse;
 
-  granule_map #(.CONTEXTS(CONTEXTS)) u_granule_map (
+  granule_map #(.CONTEXTS(CONTEXTS), .SLOTS(SLOTS)) u_granule_map (
     .clk                (clk),
     .rst_n              (lane_rst_n),
     .scan_en            (scan_en),
@@ -354,16 +357,18 @@ module frag_lane #(
     .issue_slot_position (issue_slot_position),
     .issue_slot_present (issue_slot_present),
     .issue_slot_owned   (issue_slot_owned),
+    .issue_slot_split   (issue_slot_split),
     .issue_slot_last    (issue_slot_last),
     .issue_slot_before  (issue_slot_before),
+    .issue_slot_third_before (issue_slot_third_before),
     .issue_partial      (issue_partial),
     .issue_partial_position (issue_partial_position),
     .issue_partial_last (issue_partial_last),
     .slot_write         (slot_write),
     .slot_write_ctx     (slot_write_ctx),
     .slot_take          (slot_take),
-    .slot_second        (slot_second),
     .slot_single        (slot_single),
+    .slot_right         (slot_right),
     .slot_last          (slot_last),
     .slot_record        (slot_record),
     .slot_owner         (slot_owner),
@@ -395,7 +400,7 @@ module frag_lane #(
   logic [ROW_W-1:0]    pay_write_row;
   logic [CONTEXTS-1:0] own_busy;
 
-  own_unit #(.CONTEXTS(CONTEXTS)) u_own_unit (
+  own_unit #(.CONTEXTS(CONTEXTS), .SLOTS(SLOTS)) u_own_unit (
     .clk                (clk),
     .rst_n              (lane_rst_n),
     .clear              (clear),
@@ -415,8 +420,10 @@ module frag_lane #(
     .issue_slot_position (issue_slot_position),
     .issue_slot_present (issue_slot_present),
     .issue_slot_owned   (issue_slot_owned),
+    .issue_slot_split   (issue_slot_split),
     .issue_slot_last    (issue_slot_last),
     .issue_slot_before  (issue_slot_before),
+    .issue_slot_third_before (issue_slot_third_before),
     .issue_partial      (issue_partial),
     .issue_partial_position (issue_partial_position),
     .issue_partial_last (issue_partial_last),
@@ -447,8 +454,8 @@ module frag_lane #(
     .slot_write         (slot_write),
     .slot_write_ctx     (slot_write_ctx),
     .slot_take          (slot_take),
-    .slot_second        (slot_second),
     .slot_single        (slot_single),
+    .slot_right         (slot_right),
     .slot_last          (slot_last),
     .slot_record        (slot_record),
     .slot_owner         (slot_owner),

@@ -1,6 +1,7 @@
 // Granule presence map and partial granule slots per context, window issue and completion check.
 module granule_map #(
   parameter int CONTEXTS = 8,
+  parameter int SLOTS = 4,
   localparam int CTX_W = $clog2(CONTEXTS)
 ) (
   input  logic                clk,
@@ -37,25 +38,27 @@ module granule_map #(
   output logic                issue_prev_whole,
   output logic                issue_prev_second,
   output logic [7:0]          issue_prev_tag,
-  output logic [1:0]          issue_slot_update,
-  output logic [1:0]          issue_slot_hit,
-  output logic [1:0][1:0]     issue_slot_position,
-  output logic [1:0][2:0]     issue_slot_present,
-  output logic [1:0][2:0]     issue_slot_owned,
-  output logic [1:0][2:0]     issue_slot_last,
-  output logic [1:0]          issue_slot_before,
+  output logic [SLOTS-1:0]        issue_slot_update,
+  output logic [SLOTS-1:0]        issue_slot_hit,
+  output logic [SLOTS-1:0][1:0]   issue_slot_position,
+  output logic [SLOTS-1:0][2:0]   issue_slot_present,
+  output logic [SLOTS-1:0][2:0]   issue_slot_owned,
+  output logic [SLOTS-1:0][2:0]   issue_slot_split,
+  output logic [SLOTS-1:0][2:0]   issue_slot_last,
+  output logic [SLOTS-1:0]        issue_slot_before,
+  output logic [SLOTS-1:0]        issue_slot_third_before,
   output logic                issue_partial,
   output logic [1:0]          issue_partial_position,
   output logic [2:0]          issue_partial_last,
 
-  input  logic [1:0]          slot_write,
-  input  logic [CTX_W-1:0]    slot_write_ctx,
-  input  logic [1:0]          slot_take,
-  input  logic [1:0]          slot_second,
-  input  logic                slot_single,
-  input  logic [1:0][2:0]     slot_last,
-  input  logic [15:0]         slot_record,
-  input  logic [15:0]         slot_owner,
+  input  logic [SLOTS-1:0]        slot_write,
+  input  logic [CTX_W-1:0]        slot_write_ctx,
+  input  logic [SLOTS-1:0]        slot_take,
+  input  logic                    slot_single,
+  input  logic                    slot_right,
+  input  logic [SLOTS-1:0][2:0]   slot_last,
+  input  logic [15:0]             slot_record,
+  input  logic [15:0]             slot_owner,
 
   output logic                complete_req,
   output logic [CTX_W-1:0]    complete_ctx,
@@ -71,21 +74,25 @@ module granule_map #(
 );
 
   // A granule's map bit says that all eight of its bytes are present. A slot describes a
-  // granule that is partly present (bytes 0 to P), or whose bytes 0 to Q belong to the
-  // record's owner and bytes Q + 1 to P to a second owner {start, tag}. P and Q are byte
-  // indices, so 7 means the whole granule.
+  // granule that is partly present (bytes 0 to P), or that has several owners: bytes 0 to Q
+  // belong to the record's owner. Under BSD and Linux the slot keeps the tag of the owner
+  // of byte P. Under BSD-right bytes Q + 1 to S belong to a second owner and bytes S + 1 to
+  // P to a third, and the slot keeps the start granules of the record's owner and of both.
+  // P, Q and S are byte indices, so 7 means the whole granule.
   logic [255:0] present      [CONTEXTS];
   logic         final_seen   [CONTEXTS];
   logic [11:0]  length       [CONTEXTS];
   logic         limit_closed [CONTEXTS];
 
-  logic         slot_valid   [CONTEXTS][2];
-  logic         slot_pending [CONTEXTS][2];
-  logic [7:0]   slot_granule [CONTEXTS][2];
-  logic [2:0]   slot_present [CONTEXTS][2];
-  logic [2:0]   slot_owned   [CONTEXTS][2];
-  logic [7:0]   slot_start   [CONTEXTS][2];
-  logic [7:0]   slot_tag     [CONTEXTS][2];
+  logic         slot_valid   [CONTEXTS][SLOTS];
+  logic         slot_pending [CONTEXTS][SLOTS];
+  logic [7:0]   slot_granule [CONTEXTS][SLOTS];
+  logic [2:0]   slot_present [CONTEXTS][SLOTS];
+  logic [2:0]   slot_owned   [CONTEXTS][SLOTS];
+  logic [2:0]   slot_split   [CONTEXTS][SLOTS];
+  logic [7:0]   slot_first   [CONTEXTS][SLOTS];   // record owner's start, BSD-right
+  logic [7:0]   slot_start   [CONTEXTS][SLOTS];   // second owner's start, BSD-right
+  logic [7:0]   slot_tag     [CONTEXTS][SLOTS];   // last byte's owner tag, or third owner's start
 
   // PENDING MAP UPDATE
   // A window's granules are written to the map in the cycle after its issue, from registers,
@@ -148,7 +155,8 @@ module granule_map #(
 
   // Policy of the window's context. Under first and last no later decision reads who owns a
   // present byte, so their slots keep one owner. Under BSD and Linux a window always takes
-  // a second owner's bytes, and under BSD-right only from a start at or after that owner's.
+  // the bytes past the record owner's, and under BSD-right the bytes of each owner that
+  // started at or before it.
   logic known;
   logic single;
   logic right;
@@ -158,82 +166,145 @@ module granule_map #(
   assign right  = policy_right[win_ctx];
 
   // SLOT LOOKUP
-  logic [1:0] in_window;
-  logic [1:0] hit;
-  logic [1:0] hit_partial;
-  logic [1:0] at_before;
-  logic [1:0] busy_slot;
-  logic [1:0] limit_slot;
-  logic [1:0] second_before;
-  logic [3:0] slot_map;
+  logic [SLOTS-1:0] in_window;
+  logic [SLOTS-1:0] hit;
+  logic [SLOTS-1:0] hit_partial;
+  logic [SLOTS-1:0] at_before;
+  logic [SLOTS-1:0] busy_slot;
+  logic [SLOTS-1:0] limit_slot;
+  logic [SLOTS-1:0] valid_all;
+  logic [3:0]       slot_map;
 
-  for (genvar i = 0; i < 2; i++) begin : g_lookup
+  for (genvar i = 0; i < SLOTS; i++) begin : g_lookup
     logic       valid;
     logic [7:0] granule;
-    logic [2:0] present_last;
-    logic [2:0] owned_last;
-    logic [7:0] second_start;
-    logic [2:0] end_last;
-    logic       split;
+    logic [3:0] present_count;
+    logic [3:0] owned_count;
+    logic [3:0] split_count;
+    logic [3:0] end_count;
+    logic       first_before;
+    logic       second_before;
+    logic       third_before;
 
-    assign valid        = slot_valid[win_ctx][i];
-    assign granule      = slot_granule[win_ctx][i];
-    assign present_last = slot_present[win_ctx][i];
-    assign owned_last   = slot_owned[win_ctx][i];
-    assign second_start = slot_start[win_ctx][i];
+    assign valid         = slot_valid[win_ctx][i];
+    assign granule       = slot_granule[win_ctx][i];
+    assign present_count = 4'(slot_present[win_ctx][i]) + 4'd1;
+    assign owned_count   = 4'(slot_owned[win_ctx][i]) + 4'd1;
+    assign split_count   = 4'(slot_split[win_ctx][i]) + 4'd1;
+    assign first_before  = slot_first[win_ctx][i] <= win_start;
+    assign second_before = slot_start[win_ctx][i] <= win_start;
+    assign third_before  = slot_tag[win_ctx][i] <= win_start;
 
+    assign valid_all[i]   = valid;
     assign in_window[i]   = valid && granule[7:2] == win_index;
     assign hit[i]         = in_window[i] && win_mask[granule[1:0]];
     assign hit_partial[i] = hit[i] && partial && granule[1:0] == partial_position;
     assign at_before[i]   = valid && win_first && win_start != 8'd0 && granule == before_start;
     assign busy_slot[i]   = slot_pending[win_ctx][i] && (hit[i] || at_before[i]);
+    assign end_count      = hit_partial[i] ? 4'(partial_last) + 4'd1 : 4'd8;
 
-    assign end_last = hit_partial[i] ? partial_last : 3'd7;
-    assign split    = owned_last < present_last;
+    // BSD-RIGHT OWNER COUNT
+    // Owners' starts never rise from byte 0 up, so the window takes the bytes from the first
+    // owner that started at or before it to its end. The owners before that run, the
+    // window and the owners past its end must number three at most.
+    logic       has_second;
+    logic       has_third;
+    logic [3:0] taken_from;
+    logic [1:0] kept_before;
+    logic [1:0] kept_after;
 
-    // A window that ends inside the second owner's bytes, or that passes them under
-    // BSD-right from an earlier start, can leave a third owner. Only first and last keep
-    // no second owner, and a split slot means that the policy is known.
-    assign limit_slot[i] = hit[i] && split
-                        && ((end_last < present_last && end_last != owned_last && (!right || second_before[i]))
-                         || (right && end_last > present_last && !second_before[i]));
+    assign has_second = owned_count < split_count;
+    assign has_third  = split_count < present_count;
 
-    assign second_before[i]     = second_start <= win_start;
-    assign issue_slot_present[i] = present_last;
-    assign issue_slot_owned[i]   = owned_last;
-    assign issue_slot_before[i]  = second_before[i];
+    always_comb begin
+      if (first_before) begin
+        taken_from  = 4'd0;
+        kept_before = 2'd0;
+      end else if (has_second && second_before) begin
+        taken_from  = owned_count;
+        kept_before = 2'd1;
+      end else if (has_third && third_before) begin
+        taken_from  = split_count;
+        kept_before = 2'd2;
+      end else begin
+        taken_from  = present_count;
+        kept_before = 2'd1 + 2'(has_second) + 2'(has_third);
+      end
+    end
+
+    assign kept_after = 2'(end_count < owned_count) + 2'(has_second && end_count < split_count)
+                      + 2'(has_third && end_count < present_count);
+
+    assign limit_slot[i] = hit[i] && right && end_count > taken_from
+                        && 3'(kept_before) + 3'(kept_after) > 3'd2;
+
+    assign issue_slot_present[i]      = slot_present[win_ctx][i];
+    assign issue_slot_owned[i]        = slot_owned[win_ctx][i];
+    assign issue_slot_split[i]        = slot_split[win_ctx][i];
+    assign issue_slot_before[i]       = second_before;
+    assign issue_slot_third_before[i] = third_before;
   end
 
   // A granule with a slot holds bytes even where its map bit is 0, so its records and
   // payload word are read and kept also when the window does not cover it.
-  for (genvar k = 0; k < 4; k++) begin : g_slot_map
-    assign slot_map[k] = (in_window[0] && slot_granule[win_ctx][0][1:0] == 2'(k))
-                      || (in_window[1] && slot_granule[win_ctx][1][1:0] == 2'(k));
+  always_comb begin
+    slot_map = 4'b0000;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (in_window[i]) begin
+        slot_map[slot_granule[win_ctx][i][1:0]] = 1'b1;
+      end
+    end
+  end
+
+  logic [7:0] prev_tag;
+
+  always_comb begin
+    prev_tag = 8'd0;
+    for (int i = 0; i < SLOTS; i++) begin
+      prev_tag |= at_before[i] ? slot_tag[win_ctx][i] : 8'd0;
+    end
   end
 
   assign issue_present     = row_window | slot_map;
   assign issue_prev_second = |at_before;
-  assign issue_prev_tag    = at_before[1] ? slot_tag[win_ctx][1] : slot_tag[win_ctx][0];
+  assign issue_prev_tag    = prev_tag;
 
-  // A partial granule without a slot takes a free one. With both slots taken, a window that
+  // A partial granule without a slot takes a free one. With every slot taken, a window that
   // ends inside a whole granule goes on without one under first and last, and otherwise
   // meets the limit, so it waits for its policy.
-  logic       need_slot;
-  logic       slots_full;
-  logic       whole_end;
-  logic [1:0] alloc_slot;
-  logic       policy_wait;
-  logic       decide_wait;
-  logic       decide_limit;
+  logic             need_slot;
+  logic             slots_full;
+  logic             whole_end;
+  logic [SLOTS-1:0] alloc_slot;
+  logic             policy_wait;
+  logic             decide_wait;
+  logic             decide_limit;
 
   assign need_slot  = partial && !(|hit_partial);
-  assign slots_full = slot_valid[win_ctx][0] && slot_valid[win_ctx][1];
+  assign slots_full = &valid_all;
   assign whole_end  = row_window[partial_position];
-  assign alloc_slot = !need_slot ? 2'b00
-                    : (!slot_valid[win_ctx][0] ? 2'b01 : (!slot_valid[win_ctx][1] ? 2'b10 : 2'b00));
+
+  always_comb begin
+    alloc_slot = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (!valid_all[i]) begin
+        alloc_slot = '0;
+        alloc_slot[i] = need_slot;
+      end
+    end
+  end
+
+  logic any_pending;
+
+  always_comb begin
+    any_pending = 1'b0;
+    for (int i = 0; i < SLOTS; i++) begin
+      any_pending |= slot_pending[win_ctx][i];
+    end
+  end
 
   assign policy_wait  = need_slot && slots_full && whole_end && !known;
-  assign decide_wait  = |busy_slot || (need_slot && (slot_pending[win_ctx][0] || slot_pending[win_ctx][1])) || policy_wait;
+  assign decide_wait  = |busy_slot || (need_slot && any_pending) || policy_wait;
   assign decide_limit = |limit_slot || (need_slot && slots_full && !(whole_end && single));
 
   // The walk request is registered to keep the slot lookup off the walker's inputs.
@@ -255,23 +326,23 @@ module granule_map #(
   // lookup out of the issue enables. The decision stays true for that cycle, since it is
   // taken only when no slot that it reads is pending. A context without slots gives slot 0
   // straight away, as at the end of an ordinary datagram.
-  logic       any_slot;
-  logic       fresh_slot;
-  logic       touch;
-  logic       slot_checked;
-  logic       checked_limit;
-  logic [1:0] checked_hit;
-  logic [1:0] checked_alloc;
-  logic [1:0] take_slot;
-  logic       slot_wait;
-  logic       limit;
+  logic             any_slot;
+  logic             fresh_slot;
+  logic             touch;
+  logic             slot_checked;
+  logic             checked_limit;
+  logic [SLOTS-1:0] checked_hit;
+  logic [SLOTS-1:0] checked_alloc;
+  logic [SLOTS-1:0] take_slot;
+  logic             slot_wait;
+  logic             limit;
 
-  assign any_slot   = slot_valid[win_ctx][0] || slot_valid[win_ctx][1];
+  assign any_slot   = |valid_all;
   assign fresh_slot = partial && !any_slot;
   assign touch      = (partial && any_slot) || |in_window || |at_before;
   assign slot_wait  = touch && !slot_checked;
   assign limit      = slot_checked && checked_limit;
-  assign take_slot  = slot_checked ? checked_alloc : {1'b0, fresh_slot};
+  assign take_slot  = slot_checked ? checked_alloc : SLOTS'(fresh_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,10 +362,10 @@ module granule_map #(
     end
   end
 
-  assign issue_slot_hit    = slot_checked ? checked_hit : 2'b00;
+  assign issue_slot_hit    = slot_checked ? checked_hit : '0;
   assign issue_slot_update = issue_slot_hit | take_slot;
 
-  for (genvar i = 0; i < 2; i++) begin : g_issue_slot
+  for (genvar i = 0; i < SLOTS; i++) begin : g_issue_slot
     assign issue_slot_position[i] = take_slot[i] ? partial_position : slot_granule[win_ctx][i][1:0];
     assign issue_slot_last[i]     = (take_slot[i] || hit_partial[i]) ? partial_last : 3'd7;
   end
@@ -405,41 +476,216 @@ module granule_map #(
   // SLOT UPDATE
   // A slot is taken at the issue of the window that ends inside its granule and is settled
   // a cycle after that window's decision, which tells whether the record's owner kept or
-  // lost its bytes. It is freed once the granule is whole with one owner.
-  logic [2:0] new_present [2];
-  logic [2:0] new_owned   [2];
-  logic [1:0] new_valid;
-  logic [1:0] new_second;
-  logic [7:0] second_start [2];
-  logic [7:0] second_tag   [2];
+  // lost its bytes. It is freed once the granule is whole with one owner. Counts below are
+  // of bytes, 0 to 8.
+  logic [2:0] new_present [SLOTS];
+  logic [2:0] new_owned   [SLOTS];
+  logic [2:0] new_split   [SLOTS];
+  logic [7:0] new_first   [SLOTS];
+  logic [7:0] new_start   [SLOTS];
+  logic [7:0] new_tag     [SLOTS];
+  logic [SLOTS-1:0] new_valid;
 
-  for (genvar i = 0; i < 2; i++) begin : g_settle
-    logic [2:0] old_present;
-    logic [2:0] old_owned;
+  for (genvar i = 0; i < SLOTS; i++) begin : g_settle
+    logic [3:0] present_count;
+    logic [3:0] owned_count;
+    logic [3:0] split_count;
+    logic [3:0] end_count;
+    logic [3:0] total;
+    logic [7:0] old_first;
+    logic [7:0] old_start;
+    logic [7:0] old_tag;
+    logic [7:0] owner_start;
+    logic [7:0] owner_tag;
 
-    assign old_present = slot_present[slot_write_ctx][i];
-    assign old_owned   = slot_owned[slot_write_ctx][i];
+    assign present_count = 4'(slot_present[slot_write_ctx][i]) + 4'd1;
+    assign owned_count   = 4'(slot_owned[slot_write_ctx][i]) + 4'd1;
+    assign split_count   = 4'(slot_split[slot_write_ctx][i]) + 4'd1;
+    assign end_count     = 4'(slot_last[i]) + 4'd1;
+    assign total         = (end_count > present_count) ? end_count : present_count;
+    assign old_start     = slot_start[slot_write_ctx][i];
+    assign old_tag       = slot_tag[slot_write_ctx][i];
+    assign {owner_start, owner_tag} = slot_owner;
 
-    assign new_present[i] = (slot_last[i] > old_present) ? slot_last[i] : old_present;
-    assign new_owned[i]   = slot_single ? new_present[i] : (slot_take[i] ? slot_last[i] : old_owned);
-    assign new_valid[i]   = !(new_present[i] == 3'd7 && new_owned[i] == 3'd7);
+    // Only the granule where a final fragment ends can keep part of its old record, and the
+    // write stage passes that record. It also names the record's owner of a slot just taken
+    // on a whole granule.
+    assign old_first = (slot_last[i] != 3'd7) ? slot_record[15:8] : slot_first[slot_write_ctx][i];
 
-    // A second owner is written only when it changes: the old record's owner when the new
-    // fragment takes part of the prefix, otherwise the new fragment. A window that ends at
-    // the second owner's first byte leaves that owner in place.
-    assign new_second[i] = (slot_take[i] && slot_last[i] < old_owned) || slot_second[i];
-    assign {second_start[i], second_tag[i]} = slot_take[i] ? slot_record : slot_owner;
+    // BSD and Linux: the new fragment's bytes end at the end count, after its own start
+    // or after the record's bytes that it left. The owner of the last byte changes only
+    // when the fragment reaches it.
+    logic [3:0] shared_owned;
+    logic [7:0] shared_tag;
+
+    always_comb begin
+      shared_owned = owned_count;
+      shared_tag   = old_tag;
+      if (slot_take[i]) begin
+        shared_owned = end_count;
+        if (end_count >= present_count) begin
+          shared_owned = total;
+        end else if (owned_count == present_count) begin
+          shared_tag = slot_record[7:0];
+        end
+      end else if (end_count > owned_count && end_count >= present_count) begin
+        shared_tag = owner_tag;
+      end
+    end
+
+    // BSD-right: up to three runs of bytes with one owner each, before the window's run,
+    // the window's own, and after it.
+    logic       second_taken;
+    logic       third_taken;
+    logic [3:0] taken_from;
+    logic [3:0] run_end   [4];
+    logic [7:0] run_start [4];
+    logic [3:0] run_valid;
+    logic [3:0] right_end   [3];
+    logic [7:0] right_start [3];
+    logic [2:0] right_valid;
+
+    assign second_taken = old_start <= owner_start;
+    assign third_taken  = old_tag <= owner_start;
+
+    always_comb begin
+      if (slot_take[i]) begin
+        taken_from = 4'd0;
+      end else if (owned_count < split_count && second_taken) begin
+        taken_from = owned_count;
+      end else if (split_count < present_count && third_taken) begin
+        taken_from = split_count;
+      end else begin
+        taken_from = present_count;
+      end
+    end
+
+    // The runs in byte order, the window's own in place of the bytes that it takes.
+    always_comb begin
+      run_valid = 4'b0000;
+      for (int r = 0; r < 4; r++) begin
+        run_end[r]   = 4'd0;
+        run_start[r] = 8'd0;
+      end
+      if (end_count <= taken_from) begin
+        run_valid    = {1'b0, split_count < present_count, owned_count < split_count, 1'b1};
+        run_end[0]   = owned_count;
+        run_start[0] = old_first;
+        run_end[1]   = split_count;
+        run_start[1] = old_start;
+        run_end[2]   = present_count;
+        run_start[2] = old_tag;
+      end else begin
+        // kept before the window
+        run_valid[0] = taken_from != 4'd0;
+        run_end[0]   = owned_count;
+        run_start[0] = old_first;
+        run_valid[1] = taken_from > owned_count && owned_count < split_count;
+        run_end[1]   = split_count;
+        run_start[1] = old_start;
+        run_valid[2] = taken_from > split_count && split_count < present_count;
+        run_end[2]   = present_count;
+        run_start[2] = old_tag;
+        // the window
+        run_valid[3] = 1'b1;
+        run_end[3]   = end_count;
+        run_start[3] = owner_start;
+      end
+    end
+
+    // Bytes past the window's end keep their owners.
+    logic [2:0] after_valid;
+    logic [3:0] after_end   [3];
+    logic [7:0] after_start [3];
+
+    assign after_valid[0] = end_count > taken_from && end_count < owned_count;
+    assign after_end[0]   = owned_count;
+    assign after_start[0] = old_first;
+    assign after_valid[1] = end_count > taken_from && end_count < split_count && owned_count < split_count;
+    assign after_end[1]   = split_count;
+    assign after_start[1] = old_start;
+    assign after_valid[2] = end_count > taken_from && end_count < present_count && split_count < present_count;
+    assign after_end[2]   = present_count;
+    assign after_start[2] = old_tag;
+
+    // Pack the runs: kept ones (0 to 2), the window (3), then those after it. The slot check
+    // closed the context of a window that would leave a fourth.
+    logic [2:0] run_count;
+
+    always_comb begin
+      logic [3:0] list_end   [7];
+      logic [7:0] list_start [7];
+      logic [6:0] list_valid;
+      int         count;
+
+      list_end   = '{run_end[0], run_end[1], run_end[2], run_end[3], after_end[0], after_end[1], after_end[2]};
+      list_start = '{run_start[0], run_start[1], run_start[2], run_start[3], after_start[0], after_start[1], after_start[2]};
+      list_valid = {after_valid, run_valid};
+      for (int r = 0; r < 3; r++) begin
+        right_end[r]   = total;
+        right_start[r] = 8'd0;
+      end
+      right_valid = 3'b000;
+      count = 0;
+      for (int r = 0; r < 7; r++) begin
+        if (list_valid[r] && count < 3) begin
+          right_end[count]   = list_end[r];
+          right_start[count] = list_start[r];
+          right_valid[count] = 1'b1;
+        end
+        if (list_valid[r]) begin
+          count++;
+        end
+      end
+      run_count = 3'(count);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && slot_write[i] && slot_right && !slot_single) begin
+        assert (run_count <= 3'd3);
+      end
+    end
+
+    // new state
+    always_comb begin
+      logic [3:0] owned_next;
+      logic [3:0] split_next;
+
+      if (slot_single) begin
+        owned_next   = total;
+        split_next   = total;
+        new_first[i] = owner_start;
+        new_start[i] = old_start;
+        new_tag[i]   = old_tag;
+      end else if (slot_right) begin
+        owned_next   = right_end[0];
+        split_next   = right_valid[2] ? right_end[1] : total;
+        new_first[i] = right_start[0];
+        new_start[i] = right_start[1];
+        new_tag[i]   = right_start[2];
+      end else begin
+        owned_next   = shared_owned;
+        split_next   = total;
+        new_first[i] = owner_start;
+        new_start[i] = old_start;
+        new_tag[i]   = shared_tag;
+      end
+      new_present[i] = 3'(total - 4'd1);
+      new_owned[i]   = 3'(owned_next - 4'd1);
+      new_split[i]   = 3'(split_next - 4'd1);
+      new_valid[i]   = !(total == 4'd8 && owned_next == 4'd8);
+    end
   end
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_slot_ctx
-    for (genvar i = 0; i < 2; i++) begin : g_slot
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
       logic this_clear;
       logic this_alloc;
       logic this_hit;
       logic this_settle;
       logic granule_clk;
       logic state_clk;
-      logic second_clk;
+      logic owner_clk;
 
       assign this_clear  = clear && clear_ctx == CTX_W'(c);
       assign this_alloc  = issue_load && win_ctx == CTX_W'(c) && take_slot[i];
@@ -451,6 +697,8 @@ module granule_map #(
       logic [7:0] granule_q;
       logic [2:0] present_q;
       logic [2:0] owned_q;
+      logic [2:0] split_q;
+      logic [7:0] first_q;
       logic [7:0] start_q;
       logic [7:0] tag_q;
 
@@ -490,11 +738,11 @@ module granule_map #(
         .gated_clk   (state_clk)
       );
 
-      clock_gate u_second_gate (
+      clock_gate u_owner_gate (
         .clk         (clk),
-        .enable      (this_settle && new_second[i]),
+        .enable      (this_settle),
         .test_enable (scan_en),
-        .gated_clk   (second_clk)
+        .gated_clk   (owner_clk)
       );
 
       always_ff @(posedge granule_clk) begin
@@ -504,21 +752,25 @@ module granule_map #(
       end
 
       // Settling and taking a slot never fall in one cycle, so the early settle strobe
-      // selects the data. A granule that was whole keeps its record's owner on all eight
-      // bytes until the decision settles it.
+      // selects the data. A granule that was absent is the window's alone, and one that was
+      // whole keeps its record's owner on all eight bytes until the decision settles it.
       always_ff @(posedge state_clk) begin
         if (this_settle) begin
           present_q <= new_present[i];
           owned_q   <= new_owned[i];
+          split_q   <= new_split[i];
+          first_q   <= new_first[i];
         end else if (this_alloc) begin
           present_q <= row_window[partial_position] ? 3'd7 : partial_last;
-          owned_q   <= 3'd7;
+          owned_q   <= row_window[partial_position] ? 3'd7 : partial_last;
+          split_q   <= row_window[partial_position] ? 3'd7 : partial_last;
+          first_q   <= win_start;
         end
       end
 
-      always_ff @(posedge second_clk) begin
-        start_q <= second_start[i];
-        tag_q   <= second_tag[i];
+      always_ff @(posedge owner_clk) begin
+        start_q <= new_start[i];
+        tag_q   <= new_tag[i];
       end
 
       assign slot_valid[c][i]   = valid_q;
@@ -526,6 +778,8 @@ module granule_map #(
       assign slot_granule[c][i] = granule_q;
       assign slot_present[c][i] = present_q;
       assign slot_owned[c][i]   = owned_q;
+      assign slot_split[c][i]   = split_q;
+      assign slot_first[c][i]   = first_q;
       assign slot_start[c][i]   = start_q;
       assign slot_tag[c][i]     = tag_q;
     end

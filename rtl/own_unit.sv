@@ -1,6 +1,7 @@
 // Granule ownership records, overlap policy decision and window issue to the payload banks.
 module own_unit #(
   parameter int CONTEXTS = 8,
+  parameter int SLOTS = 4,
   localparam int CTX_W = $clog2(CONTEXTS),
   localparam int ROW_W = CTX_W + 5
 ) (
@@ -20,13 +21,15 @@ module own_unit #(
   input  logic                issue_prev_whole,
   input  logic                issue_prev_second,
   input  logic [7:0]          issue_prev_tag,
-  input  logic [1:0]          issue_slot_update,
-  input  logic [1:0]          issue_slot_hit,
-  input  logic [1:0][1:0]     issue_slot_position,
-  input  logic [1:0][2:0]     issue_slot_present,
-  input  logic [1:0][2:0]     issue_slot_owned,
-  input  logic [1:0][2:0]     issue_slot_last,
-  input  logic [1:0]          issue_slot_before,
+  input  logic [SLOTS-1:0]        issue_slot_update,
+  input  logic [SLOTS-1:0]        issue_slot_hit,
+  input  logic [SLOTS-1:0][1:0]   issue_slot_position,
+  input  logic [SLOTS-1:0][2:0]   issue_slot_present,
+  input  logic [SLOTS-1:0][2:0]   issue_slot_owned,
+  input  logic [SLOTS-1:0][2:0]   issue_slot_split,
+  input  logic [SLOTS-1:0][2:0]   issue_slot_last,
+  input  logic [SLOTS-1:0]        issue_slot_before,
+  input  logic [SLOTS-1:0]        issue_slot_third_before,
   input  logic                issue_partial,
   input  logic [1:0]          issue_partial_position,
   input  logic [2:0]          issue_partial_last,
@@ -58,12 +61,12 @@ module own_unit #(
   output logic [3:0]          pay_write,
   output logic [ROW_W-1:0]    pay_write_row,
 
-  output logic [1:0]          slot_write,
-  output logic [CTX_W-1:0]    slot_write_ctx,
-  output logic [1:0]          slot_take,
-  output logic [1:0]          slot_second,
-  output logic                slot_single,
-  output logic [1:0][2:0]     slot_last,
+  output logic [SLOTS-1:0]        slot_write,
+  output logic [CTX_W-1:0]        slot_write_ctx,
+  output logic [SLOTS-1:0]        slot_take,
+  output logic                    slot_single,
+  output logic                    slot_right,
+  output logic [SLOTS-1:0][2:0]   slot_last,
   output logic [15:0]         slot_record,
   output logic [15:0]         slot_owner,
 
@@ -116,13 +119,15 @@ module own_unit #(
   logic             m0_prev_whole;
   logic             m0_prev_second;
   logic [7:0]       m0_prev_tag;
-  logic [1:0]       m0_slot_update;
-  logic [1:0]       m0_slot_hit;
-  logic [1:0][1:0]  m0_slot_position;
-  logic [1:0][2:0]  m0_slot_present;
-  logic [1:0][2:0]  m0_slot_owned;
-  logic [1:0][2:0]  m0_slot_last;
-  logic [1:0]       m0_slot_before;
+  logic [SLOTS-1:0]       m0_slot_update;
+  logic [SLOTS-1:0]       m0_slot_hit;
+  logic [SLOTS-1:0][1:0]  m0_slot_position;
+  logic [SLOTS-1:0][2:0]  m0_slot_present;
+  logic [SLOTS-1:0][2:0]  m0_slot_owned;
+  logic [SLOTS-1:0][2:0]  m0_slot_split;
+  logic [SLOTS-1:0][2:0]  m0_slot_last;
+  logic [SLOTS-1:0]       m0_slot_before;
+  logic [SLOTS-1:0]       m0_slot_third_before;
   logic             m0_partial;
   logic [1:0]       m0_partial_position;
   logic [2:0]       m0_partial_last;
@@ -155,8 +160,10 @@ module own_unit #(
       m0_slot_position <= issue_slot_position;
       m0_slot_present  <= issue_slot_present;
       m0_slot_owned    <= issue_slot_owned;
+      m0_slot_split    <= issue_slot_split;
       m0_slot_last     <= issue_slot_last;
       m0_slot_before   <= issue_slot_before;
+      m0_slot_third_before <= issue_slot_third_before;
       m0_partial       <= issue_partial;
       m0_partial_position <= issue_partial_position;
       m0_partial_last  <= issue_partial_last;
@@ -178,10 +185,9 @@ module own_unit #(
   logic             m1_prev_whole;
   logic             m1_prev_second;
   logic             m1_prev_held;
-  logic [1:0]       m1_slot_update;
-  logic [1:0][1:0]  m1_slot_position;
-  logic [1:0][2:0]  m1_slot_last;
-  logic [1:0]       m1_slot_second;
+  logic [SLOTS-1:0]       m1_slot_update;
+  logic [SLOTS-1:0][1:0]  m1_slot_position;
+  logic [SLOTS-1:0][2:0]  m1_slot_last;
   logic [31:0]      m1_prefix_bytes;
   logic [31:0]      m1_fixed_bytes;
   logic [7:0]       m1_start;
@@ -406,61 +412,91 @@ module own_unit #(
   // BYTE MASKS
   // The bytes of each granule are split by owner before the decision: the record owner's
   // prefix, which the new fragment takes only where the policy lets it, and the bytes that
-  // it takes whatever the record says (new bytes, and a second owner's bytes that the
+  // it takes whatever the record says (new bytes, and the later owners' bytes that the
   // policy gives up). The decision stage then needs one AND-OR per byte.
-  logic [1:0]  take_second;
-  logic [1:0]  slot_second_m0;
-  logic [31:0] prefix_bytes;
-  logic [31:0] fixed_bytes;
+  logic [SLOTS-1:0] take_second;
+  logic [SLOTS-1:0] take_third;
+  logic [31:0]      prefix_bytes;
+  logic [31:0]      fixed_bytes;
 
   logic [2:0] m0_policy;
 
   assign m0_policy = policy[m0_ctx];
 
-  for (genvar i = 0; i < 2; i++) begin : g_second
+  for (genvar i = 0; i < SLOTS; i++) begin : g_later
     assign take_second[i] = m0_policy == LAST || m0_policy == BSD || m0_policy == LINUX
                          || (m0_policy == BSD_RIGHT && m0_slot_before[i]);
-
-    // the new fragment becomes the second owner when the record's owner keeps its prefix
-    assign slot_second_m0[i] = m0_slot_hit[i]
-                            && ((m0_slot_owned[i] == m0_slot_present[i] && m0_slot_last[i] > m0_slot_present[i])
-                             || (m0_slot_owned[i] < m0_slot_present[i] && take_second[i]
-                                 && m0_slot_last[i] > m0_slot_owned[i]));
+    assign take_third[i]  = m0_policy == LAST || m0_policy == BSD || m0_policy == LINUX
+                         || (m0_policy == BSD_RIGHT && m0_slot_third_before[i]);
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_bytes
-    logic       on_first;
-    logic       on_second;
     logic       in_slot;
     logic [2:0] present_last;
     logic [2:0] owned_last;
+    logic [2:0] split_last;
     logic [2:0] end_last;
     logic       give_second;
+    logic       give_third;
 
-    assign on_first  = m0_slot_update[0] && m0_slot_position[0] == 2'(k);
-    assign on_second = m0_slot_update[1] && m0_slot_position[1] == 2'(k);
-    assign in_slot   = (on_first && m0_slot_hit[0]) || (on_second && m0_slot_hit[1]);
+    // at most one slot sits at each position
+    always_comb begin
+      in_slot      = 1'b0;
+      present_last = 3'd0;
+      owned_last   = 3'd0;
+      split_last   = 3'd0;
+      give_second  = 1'b0;
+      give_third   = 1'b0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (m0_slot_update[i] && m0_slot_hit[i] && m0_slot_position[i] == 2'(k)) begin
+          in_slot      = 1'b1;
+          present_last |= m0_slot_present[i];
+          owned_last   |= m0_slot_owned[i];
+          split_last   |= m0_slot_split[i];
+          give_second  |= take_second[i];
+          give_third   |= take_third[i];
+        end
+      end
+      if (!in_slot) begin
+        present_last = 3'd7;
+        owned_last   = 3'd7;
+        split_last   = 3'd7;
+      end
+    end
 
-    assign present_last = !in_slot ? 3'd7 : (on_first ? m0_slot_present[0] : m0_slot_present[1]);
-    assign owned_last   = !in_slot ? 3'd7 : (on_first ? m0_slot_owned[0] : m0_slot_owned[1]);
-    assign end_last     = (m0_partial && m0_partial_position == 2'(k)) ? m0_partial_last : 3'd7;
-    assign give_second  = on_first ? take_second[0] : take_second[1];
+    assign end_last = (m0_partial && m0_partial_position == 2'(k)) ? m0_partial_last : 3'd7;
 
     // byte ranges
     logic [7:0] covered;
     logic [7:0] owned;
+    logic [7:0] split;
     logic [7:0] held;
     logic [7:0] second;
+    logic [7:0] third;
     logic [7:0] fresh;
 
     assign covered = m0_mask[k] ? (8'hFF >> (3'd7 - end_last)) : 8'h00;
     assign owned   = 8'hFF >> (3'd7 - owned_last);
+    assign split   = 8'hFF >> (3'd7 - split_last);
     assign held    = m0_present[k] ? (8'hFF >> (3'd7 - present_last)) : 8'h00;
-    assign second  = covered & held & ~owned;
+    assign second  = covered & held & split & ~owned;
+    assign third   = covered & held & ~split;
     assign fresh   = covered & ~held;
 
     assign prefix_bytes[8*k +: 8] = covered & owned & held;
-    assign fixed_bytes[8*k +: 8]  = fresh | (give_second ? second : 8'h00);
+    assign fixed_bytes[8*k +: 8]  = fresh | (give_second ? second : 8'h00) | (give_third ? third : 8'h00);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && m0_valid) begin
+      for (int k = 0; k < 4; k++) begin
+        automatic int at_position = 0;
+        for (int i = 0; i < SLOTS; i++) begin
+          at_position += int'(m0_slot_update[i] && m0_slot_position[i] == 2'(k));
+        end
+        assert (at_position <= 1);
+      end
+    end
   end
 
   assign pay_go         = go;
@@ -510,7 +546,6 @@ module own_unit #(
       m1_slot_update   <= m0_slot_update;
       m1_slot_position <= m0_slot_position;
       m1_slot_last     <= m0_slot_last;
-      m1_slot_second   <= slot_second_m0;
       m1_prefix_bytes  <= row[0] ? {prefix_bytes[15:0], prefix_bytes[31:16]} : prefix_bytes;
       m1_fixed_bytes   <= row[0] ? {fixed_bytes[15:0], fixed_bytes[31:16]} : fixed_bytes;
       m1_start         <= m0_start;
@@ -707,28 +742,36 @@ module own_unit #(
   // Slots settle from the write stage, which keeps their registers off the path from the
   // ownership macros through the decision. Only the granule where a final fragment ends can
   // pass its old record to the slot, so one record is kept.
-  logic       record_slot;
-  logic [1:0] m2_slot_write;
+  logic [1:0]       record_position;
+  logic [SLOTS-1:0] m2_slot_write;
 
-  assign record_slot = m1_slot_last[0] == 3'd7;
+  always_comb begin
+    record_position = m1_slot_position[0];
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (m1_slot_update[i] && m1_slot_last[i] != 3'd7) begin
+        record_position = m1_slot_position[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m2_slot_write <= 2'b00;
+      m2_slot_write <= '0;
     end else begin
-      m2_slot_write <= m1_valid ? m1_slot_update : 2'b00;
+      m2_slot_write <= m1_valid ? m1_slot_update : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (m1_valid && |m1_slot_update) begin
-      slot_take[0] <= write_new[m1_slot_position[0]];
-      slot_take[1] <= write_new[m1_slot_position[1]];
-      slot_second  <= m1_slot_second;
-      slot_single  <= !(m1_policy == BSD || m1_policy == BSD_RIGHT || m1_policy == LINUX);
-      slot_last    <= m1_slot_last;
-      slot_record  <= own_old[16*m1_slot_position[record_slot] +: 16];
-      slot_owner   <= {m1_start, m1_tag};
+      for (int i = 0; i < SLOTS; i++) begin
+        slot_take[i] <= write_new[m1_slot_position[i]];
+      end
+      slot_single <= !(m1_policy == BSD || m1_policy == BSD_RIGHT || m1_policy == LINUX);
+      slot_right  <= m1_policy == BSD_RIGHT;
+      slot_last   <= m1_slot_last;
+      slot_record <= own_old[16*record_position +: 16];
+      slot_owner  <= {m1_start, m1_tag};
     end
   end
 
