@@ -614,21 +614,19 @@ Where requests meet
        seen. Completion is checked at its end.
    * - final fragments that end inside granules at different bytes
      - The bytes and the completion are those of the host of the policy, unless a window
-       meets the slot limit. A context keeps two slots. A slot holds a granule in which a
+       meets the slot limit. A context keeps four slots. A slot holds a granule in which a
        final fragment ended and that is not yet whole, or, under BSD, BSD-right and Linux,
-       a whole granule whose bytes two fragments own. Let the granule's present bytes be 0
-       to ``p - 1``, its first owner's bytes 0 to ``q - 1`` and the second owner's ``q`` to
-       ``p - 1``, starting at granule ``s2``. A window of a fragment starting at granule
-       ``s`` that covers bytes 0 to ``e - 1`` of the granule meets the limit when it ends
-       inside a granule without a slot while both slots hold other granules (under first
-       and last only when that granule is not whole), or, in a granule with ``q < p``,
-       when ``e < p`` and ``e`` is not ``q`` (under BSD-right only when ``s2 <= s``), or
-       when ``e > p`` and ``s < s2`` under BSD-right. The window writes nothing, starts one
+       a whole granule whose bytes several fragments own. A window meets the limit when it
+       ends inside a granule without a slot while all four slots hold other granules
+       (under first and last only when that granule is not whole), or when under BSD-right
+       it would leave a fourth owner in a granule. The window writes nothing, starts one
        FRAGLIMIT record (``evt_frag_limit``) and puts the context in discard. The later
        beats of its fragment count as late, also those that the lane had already taken.
-       Under every policy a host may complete a datagram that meets the limit, because two
-       slots cannot hold three partly present granules. Under BSD, BSD-right and Linux the
-       limit is also decided before the window's ownership records are read.
+       The first condition needs five final fragments that end in different granules, and
+       the second three that end in one granule, so a host may complete a datagram that
+       meets the limit. Under BSD, BSD-right and Linux a
+       window that ends inside a whole granule with one owner counts as needing a slot,
+       since it is decided before the granule's record is read.
    * - duplicate final fragment, context closed or in readout
      - Every lane beat is dropped (``evt_late``) and the record is not changed.
    * - duplicate final fragment, context freed

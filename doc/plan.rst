@@ -87,7 +87,7 @@ Lane pipeline
   merged and written back when one of its two granules is already present, with the same
   bypass rule. Otherwise it is written without a read.
 - A per-context granule map (256 flops, one per 8-byte granule) records which granules
-  are whole, and two slots per context describe granules that a final fragment ends inside
+  are whole, and four slots per context describe granules that a final fragment ends inside
   (see *Final fragments that end inside a granule*). A window's granules are written to
   the map in the cycle after its issue, and the next window's lookup and the completion
   check add them until then.
@@ -405,7 +405,7 @@ waits, when its own context's policy is not known yet. Its walk then goes first,
 background walk of another context is stopped, to be started again later. A walk of a
 context that is freed and allocated again is stopped as well, because its key has changed.
 The window waits in the ownership stage, or in the slot check when it ends inside a whole
-granule while both slots of its context are taken. The slot check's request is registered,
+granule while all slots of its context are taken. The slot check's request is registered,
 so it reaches the walker a cycle later, and a window waiting in the ownership stage goes
 ahead of it. The waiting window goes on at most 10 cycles after its own walk starts for
 IPv4 and 18 for IPv6 (one more in the slot check, which decides from flops), plus one
@@ -618,7 +618,7 @@ these cases:
 - a window that meets a slot, or that ends inside a granule while its context holds a
   slot, spends one cycle on the slot check, and waits while an earlier window of its
   context will still change a slot that it reads, or, when it ends inside a whole granule
-  while both slots are taken, until its context's policy is known
+  while all four slots are taken, until its context's policy is known
 - a window that needs a walk waits for it (see *Policy lookup*)
 
 The ownership and payload banks alternate between consecutive windows, which allows up to
