@@ -12,7 +12,10 @@ LANE_PERIOD_PS := 889
 # The specification's first outline of 195 x 110 um, scaled at its aspect
 # ratio to the synthesized area, so that the top's die stays about three
 # times as wide as tall.
-LANE_WIDTH := 225
+# Four slots per context added 10% of cell area, 59.5% at 225 um, and the
+# lane grew in width, which keeps the die closer to three times as wide as
+# tall than growing it in height would.
+LANE_WIDTH := 241.5
 # The byte-exact slots of the granule map added 6% of cell area, which put the
 # starting utilization at 56.9% at 126.9 um; the floorplan report's height
 # for 53% was 132.27 um.
