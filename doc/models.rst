@@ -81,9 +81,9 @@ rely on:
 fragment sets (datagrams of 2 to 8 granules, 2 to 6 fragments, every policy) and over six
 fixed cases, the first of which is the design review's three overlapping fragments. It
 also draws sets of two to four final fragments that end at different bytes, mostly inside
-granules, in any order, and compares byte for byte wherever the lane model meets no slot
-limit (see the specification, *Final fragments that end inside a granule*). Over 20,000
-such sets per policy no record differs. For each policy it prints how many sets meet the
+granules, in any order, and as many sets of five to eight, and compares byte for byte
+wherever the lane model meets no slot limit (see the specification, *Final fragments that
+end inside a granule*). Over 20,000 sets of each kind per policy no record differs. For each policy it prints how many sets meet the
 limit, by condition, and in how many of those the host completes the datagram. The
 specification gives these figures. The lane model looks the policy up before the limit
 check of a window that meets a present byte, because the limit depends on it.

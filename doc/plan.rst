@@ -331,8 +331,9 @@ the granule, after byte 0, and any later fragment that covers those bytes starts
 before the granule. So every later window takes them, their owners need not be told
 apart, and the slot keeps only the owner of byte ``p - 1`` for the Linux anchor. Under
 BSD-right the owners' starts never increase from byte 0 upwards, since a window takes
-every present byte whose owner started at or before it, so N takes a run of bytes that
-ends at ``p``. Under first and last no later decision reads who owns a present byte
+every present byte whose owner started at or before it, so N takes the bytes from the
+first one whose owner started at or before ``s`` up to its end ``e``. No BSD-right decision
+reads a tag, so owners with one start count as one owner there. Under first and last no later decision reads who owns a present byte
 (first never takes one and last always does), so their slots keep ``q = p`` after every
 write and a whole granule needs no slot. A granule with a slot is present, and its record
 and payload word are read and merged as for a whole granule. The slots are cleared when
@@ -372,8 +373,9 @@ The Python reference model keeps the same slots and limit, and the policy check 
 it with byte-level hosts over 20,000 random sets per policy of two to four final fragments
 that end at different bytes, and 20,000 of five to eight. Where no limit is met its
 records equal the hosts'. The sets of two to four meet no limit. Of the sets of five to
-eight, the limit is met in 1 (first and last), 50 (BSD and Linux) and 54 (BSD-right),
-that is in at most 0.3%, and in about half of them the host completes the datagram.
+eight, the limit is met in 1 (first and last), 50 (BSD and Linux) and 22 (BSD-right),
+that is in at most 0.25%, all at the first condition. The host completes 1 of them under
+first and last, 23 under BSD, 21 under Linux and 13 under BSD-right.
 
 The Murphi models keep whole granules and do not cover this section.
 
@@ -824,13 +826,14 @@ the lane's first synthesis has done so for the outline and the die.
    * - lane outline
      - about 195 x 110 um
      - about 225 x 127 um, same aspect ratio; 225 x 132.3 um since the slots for final
-       fragments that end inside a granule
+       fragments that end inside a granule, and 241.5 x 132.3 um since four slots per
+       context
    * - lane pin-edge band (input buffer, context table, carry)
      - about 25 um
      - scaled with the outline, about 29 um (planned)
    * - die
      - about 890 x 305 um
-     - 1,004.8 x 374.8 um (lane outline and a 108 um spine)
+     - about 1,071 x 374.8 um (lane outline and a 108 um spine)
    * - lanes
      - two rows of four, bottom row R0, top row MX, pin edges facing the spine
      -
@@ -866,13 +869,16 @@ the flops are in the input buffer (3,802), the readout row buffer (2,342), the c
 ratio to about 225 x 127 um, which starts at 53%. The slots of the granule map (see *Final
 fragments that end inside a granule*) raised the cell area, scan flops counted, to
 9,247.6 um2, which starts at 56.90% at 126.9 um, so the lane is 132.3 um tall and starts
-at 52.98% (51,258 cells at synthesis). The lane has 1,139 signal pins on its
-pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to spare.
+at 52.98% (51,258 cells at synthesis). Four slots per context in place of two raised it
+again, to 10,400 um2 and 58,404 cells, which starts at 59.5% at 225 um. The lane grew in
+width this time, to 241.5 um, where it starts at 53.05%, because growing it in height
+would have brought the die to 2.55 times as wide as tall. The lane has 1,139 signal pins on
+its pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to spare.
 
-The die is four lanes and three channels per row (4 x 225 + 3 x 10.8 = 932 um) plus a
+The die is four lanes and three channels per row (4 x 241.5 + 3 x 10.8 = 998.4 um) plus a
 west column of about 65 um (ingress stage, dispatcher, APB register file, clock root) and
-the egress merge at the east end, about 1,005 um in all. Its height is two lanes and a
-108 um spine, 374.8 um, so the die is about 2.7 times as wide as tall. The top's
+the egress merge at the east end, about 1,071 um in all. Its height is two lanes and a
+108 um spine, 374.8 um, so the die is about 2.9 times as wide as tall. The top's
 first synthesis is about two and a half times its 16,000-cell estimate, mostly flops of
 the port registers, the dispatch queue, the spine stages and the output FIFO, and still
 fills only a small part of the spine and the west column. The spine

@@ -86,10 +86,15 @@ def later_takes(policy, owner_start, start):
 
 class _Partial:
     """Slot of a granule that is partly present or has several owners: the owner {start,
-    tag} of each present byte, bytes 0 .. prefix - 1 being the record's."""
+    tag} of each present byte, bytes 0 .. prefix - 1 being the record's. Under BSD-right
+    no decision reads a tag, so owners with one start count as one there."""
 
-    def __init__(self, owners):
+    def __init__(self, owners, by_start=False):
         self.owners = owners
+        self.by_start = by_start
+
+    def _same(self, a, b):
+        return a[0] == b[0] if self.by_start else a == b
 
     @property
     def present(self):
@@ -98,13 +103,13 @@ class _Partial:
     @property
     def prefix(self):
         count = 1
-        while count < len(self.owners) and self.owners[count] == self.owners[0]:
+        while count < len(self.owners) and self._same(self.owners[count], self.owners[0]):
             count += 1
         return count
 
     def segments(self):
         """Number of runs of bytes with one owner."""
-        return 1 + sum(1 for a, b in zip(self.owners, self.owners[1:]) if a != b)
+        return 1 + sum(1 for a, b in zip(self.owners, self.owners[1:]) if not self._same(a, b))
 
 
 class _Fragment:
@@ -377,7 +382,7 @@ class LaneModel:
                 continue
             if context.policy == POLICY_BSD_RIGHT:
                 owners, _ = self._granule_owners(context, granule, covered)
-                if _Partial(owners).segments() > RIGHT_OWNERS:
+                if _Partial(owners, by_start=True).segments() > RIGHT_OWNERS:
                     return 2
         return 0
 
@@ -416,7 +421,7 @@ class LaneModel:
         for index in taken:
             context.payload[base + index] = chunk[index]
         context.owner_start[granule], context.owner_tag[granule] = owners[0]
-        slot = _Partial(owners)
+        slot = _Partial(owners, by_start=context.policy == POLICY_BSD_RIGHT)
         single = context.policy in (POLICY_FIRST, POLICY_LAST)
         if slot.present < GRANULE or (slot.prefix < GRANULE and not single):
             context.partial[granule] = slot

@@ -235,8 +235,25 @@ module granule_map #(
     assign kept_after = 2'(end_count < owned_count) + 2'(has_second && end_count < split_count)
                       + 2'(has_third && end_count < present_count);
 
+    // Owners with one start count as one, since no decision reads a tag here, so the run
+    // just past the window's end joins the window's own when its owner started with it.
+    logic [7:0] after_start;
+    logic       joined;
+
+    always_comb begin
+      if (end_count < owned_count) begin
+        after_start = slot_first[win_ctx][i];
+      end else if (has_second && end_count < split_count) begin
+        after_start = slot_start[win_ctx][i];
+      end else begin
+        after_start = slot_tag[win_ctx][i];
+      end
+    end
+
+    assign joined = kept_after != 2'd0 && after_start == win_start;
+
     assign limit_slot[i] = hit[i] && right && end_count > taken_from
-                        && 3'(kept_before) + 3'(kept_after) > 3'd2;
+                        && 3'(kept_before) + 3'(kept_after) - 3'(joined) > 3'd2;
 
     assign issue_slot_present[i]      = slot_present[win_ctx][i];
     assign issue_slot_owned[i]        = slot_owned[win_ctx][i];
@@ -608,8 +625,9 @@ module granule_map #(
     assign after_end[2]   = present_count;
     assign after_start[2] = old_tag;
 
-    // Pack the runs: kept ones (0 to 2), the window (3), then those after it. The slot check
-    // closed the context of a window that would leave a fourth.
+    // Pack the runs: kept ones (0 to 2), the window (3), then those after it, joining runs
+    // whose owners have one start. The slot check closed the context of a window that would
+    // leave a fourth.
     logic [2:0] run_count;
 
     always_comb begin
@@ -628,12 +646,14 @@ module granule_map #(
       right_valid = 3'b000;
       count = 0;
       for (int r = 0; r < 7; r++) begin
-        if (list_valid[r] && count < 3) begin
-          right_end[count]   = list_end[r];
-          right_start[count] = list_start[r];
-          right_valid[count] = 1'b1;
-        end
-        if (list_valid[r]) begin
+        if (list_valid[r] && count > 0 && count <= 3 && list_start[r] == right_start[count - 1]) begin
+          right_end[count - 1] = list_end[r];
+        end else if (list_valid[r]) begin
+          if (count < 3) begin
+            right_end[count]   = list_end[r];
+            right_start[count] = list_start[r];
+            right_valid[count] = 1'b1;
+          end
           count++;
         end
       end
