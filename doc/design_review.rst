@@ -18,7 +18,11 @@ plan with a directed lane bench of its own and gave cases P to R. A sixth review
 slot limit that depends on the context's policy, was made on the plan, the model and the
 RTL by reading alone (no simulation) and gave cases S to U. It found no fragment set for
 which the design gives other bytes or another completion than the host, apart from the
-stated limit.
+stated limit. A seventh review, of four slots per context with any number of owners under
+BSD and Linux and three under BSD-right, was made on the plan and the reference model,
+with the model run on exhaustive and random sets but not on the RTL, and gave cases V to
+Y. It found no set where the model's bytes or completion differ from the host's without
+a limit.
 
 .. list-table::
    :header-rows: 1
@@ -301,3 +305,35 @@ stated limit.
      - none
      - No change. The flag is read only where the policy is known or does not matter.
      - none
+   * - V
+     - BSD-right: [8,16) [8,14)F [8,12)F [8,10)F [0,8). Granule 1 ends up with four owners,
+       all starting at granule 1, so the context closed with FRAGLIMIT, while the host
+       completes 10 bytes.
+     - minor
+     - No BSD-right decision reads a tag, so owners with one start count as one, in the
+       model and in the RTL's slot check and settle. The fourth-owner condition is then
+       met in none of 20,000 sets of five to eight final fragments, against 54 before.
+     - model policy check, lane bench ``+test=policies`` (partial sets)
+   * - W
+     - The model's self-test still expected the two-slot limits (for example FRAGLIMIT
+       for [8,12)F [16,20)F [24,28)F [0,8) under first, where the host and the model now
+       time out), and no self-test or bench case met the new conditions.
+     - minor
+     - The self-test and the benches' directed cases were rewritten for four slots, with
+       cases for a fifth slot and a fourth BSD-right owner.
+     - ``python3 -m model.selftest``, ``frag_lane_tb +test=policies``
+   * - X
+     - The plan said that a BSD-right window takes a run of bytes that ends at ``p``. With
+       [8,15)F then [8,11)F the window takes bytes 0 to 2 of granule 1.
+     - minor
+     - Corrected: the window takes from the first byte whose owner started at or before
+       it up to its own end.
+     - none
+   * - Y
+     - The floorplan figures (225 x 132.3 um, 51,258 cells) and the README's limit example
+       and shares were those of two slots. The models note left out the sets of five to
+       eight.
+     - minor
+     - The plan's floorplan section now gives the synthesis of four slots and the 241.5 um
+       lane, and the README and the models note were brought up to date.
+     - the floorplan's utilization check
