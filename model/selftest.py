@@ -5,7 +5,7 @@ from model.check_policies import FIXED_CASES, to_fragments, compare, payload, pa
 from model.frag_model import (LaneModel, TopModel, POLICIES, POLICY_NAMES, POLICY_FIRST,
                               POLICY_LAST, POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX,
                               STATUS_COMPLETE, STATUS_OVERSIZE, STATUS_TIMEOUT,
-                              STATUS_FRAGLIMIT)
+                              STATUS_FRAGLIMIT, LANE_BEAT)
 
 
 def fixed_case_differences():
@@ -154,33 +154,54 @@ PARTIAL_CASES = {
     "bsd_right before second owner": (POLICY_BSD_RIGHT, [(16, 20, True), (8, 22, True),
                                                          (0, 18, True)],
                                       [(0, 8, 2), (8, 16, 1), (16, 18, 0)]),
+    # A window that ends inside the bytes of an owner other than the record's takes them up
+    # to its end, and the rest stay with that owner.
+    "bsd end inside second owner": (POLICY_BSD, [(8, 9, True), (8, 11, True), (0, 10, True)],
+                                    [(0, 10, 2)]),
+    "linux end inside second owner": (POLICY_LINUX, [(8, 11, True), (8, 9, True),
+                                                     (0, 10, True)],
+                                      [(0, 10, 2)]),
+    "bsd_right three owners": (POLICY_BSD_RIGHT, [(8, 10, True), (8, 9, True), (0, 11, True)],
+                               [(0, 8, 2), (8, 9, 1), (9, 10, 0), (10, 11, 2)]),
+    "first three slots": (POLICY_FIRST, [(8, 12, True), (16, 20, True), (24, 28, True),
+                                         (0, 8, False), (8, 16, False), (16, 24, False)],
+                          [(0, 8, 3), (8, 12, 0), (12, 16, 4), (16, 20, 1), (20, 24, 5),
+                           (24, 28, 2)]),
 }
 
 # Each set meets the slot limit condition given under the policies listed, at the fragment
-# given, and the fragments after it are late. Under BSD the fragment before meets it in the
-# set for condition 2. In the second set the window would free the slot of granule 1, but
-# granule 2 needs one when the window issues. Under the other policies the set gives the
-# host's record.
+# given, and the lane beats of the fragments after it are late. Under the other policies
+# the set gives the host's record. In the second set the window would free the slot of
+# granule 1, but granule 2 needs one when the window issues.
 LIMIT_CASES = [
-    (1, 2, [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)], POLICIES),
-    (1, 2, [(8, 12, True), (40, 44, True), (0, 20, True)], POLICIES),
-    (1, 3, [(8, 12, True), (24, 28, True), (32, 40, False), (32, 36, True), (0, 32, False)],
-     (POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX)),
-    (2, 3, [(8, 12, True), (8, 15, True), (8, 10, True), (8, 11, True), (0, 8, False)],
-     (POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX)),
-    (3, 4, [(8, 12, True), (8, 15, True), (24, 31, True), (24, 28, True), (0, 32, False),
-            (0, 8, False)], (POLICY_BSD_RIGHT,)),
+    (1, 4, [(8, 12, True), (16, 20, True), (24, 28, True), (32, 36, True), (40, 44, True),
+            (0, 8, False)], POLICIES),
+    (1, 4, [(8, 12, True), (24, 28, True), (40, 44, True), (56, 60, True), (0, 20, True),
+            (16, 24, False)], POLICIES),
+    (1, 5, [(8, 12, True), (16, 20, True), (24, 28, True), (32, 36, True), (40, 48, False),
+            (40, 44, True), (0, 40, False)], (POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX)),
+    (2, 3, [(16, 18, True), (16, 17, True), (8, 20, True), (8, 19, True), (0, 8, False)],
+     (POLICY_BSD_RIGHT,)),
+    (2, 3, [(24, 25, True), (16, 26, True), (8, 27, True), (0, 28, True), (0, 8, False)],
+     (POLICY_BSD_RIGHT,)),
 ]
-# A window that takes the record owner's bytes of a shared granule but ends before its
-# second owner's would leave three owners, so it meets the second condition.
-THIRD_OWNER_CASES = [
-    (POLICY_LINUX, [(32, 40, True), (8, 19, True), (16, 32, False), (8, 18, True),
-                    (24, 32, True), (0, 8, False)]),
-    (POLICY_BSD_RIGHT, [(40, 48, True), (8, 24, False), (24, 29, True), (16, 32, False),
-                        (24, 28, True), (16, 40, True), (0, 8, False)]),
+
+# Sets that meet no slot limit under any policy, each compared with the host: owners of
+# several bytes of one granule, and three slots taken at once.
+HOST_CASES = [
+    [(32, 40, True), (8, 19, True), (16, 32, False), (8, 18, True), (24, 32, True),
+     (0, 8, False)],
+    [(40, 48, True), (8, 24, False), (24, 29, True), (16, 32, False), (24, 28, True),
+     (16, 40, True), (0, 8, False)],
+    [(8, 12, True), (8, 15, True), (8, 10, True), (8, 11, True), (0, 8, False)],
+    [(8, 12, True), (8, 15, True), (24, 31, True), (24, 28, True), (0, 32, False),
+     (0, 8, False)],
+    [(8, 12, True), (24, 28, True), (32, 40, False), (32, 36, True), (0, 32, False)],
+    [(8, 12, True), (40, 44, True), (0, 20, True)],
+    [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)],
 ]
 PARTIAL_RANGES = ([ranges for _, ranges, _ in PARTIAL_CASES.values()]
-                  + [ranges for _, _, ranges, _ in LIMIT_CASES])
+                  + [ranges for _, _, ranges, _ in LIMIT_CASES] + HOST_CASES)
 
 
 def send_ranges(policy, ranges):
@@ -190,12 +211,35 @@ def send_ranges(policy, ranges):
     return lane
 
 
+def host_record(policy, ranges):
+    fragments = [(start, payload(number, end - start), final)
+                 for number, (start, end, final) in enumerate(ranges)]
+    return partial_host(policy, fragments)
+
+
 def expected_bytes(ranges, sources):
     data = bytearray()
     for first, stop, number in sources:
         start = ranges[number][0]
         data += payload(number, ranges[number][1] - start)[first - start:stop - start]
     return bytes(data)
+
+
+def lane_beats(start, end):
+    return -(-(end - start) // LANE_BEAT)
+
+
+def matches_host(policy, ranges):
+    """The lane meets no limit and gives the host's record, or both leave the datagram
+    open until its timeout."""
+    lane = send_ranges(policy, ranges)
+    lane.expire_open()
+    host = host_record(policy, ranges)
+    if host is None:
+        wanted = [(STATUS_TIMEOUT, b"")]
+    else:
+        wanted = [(STATUS_COMPLETE, host)]
+    return not lane.limit_conditions and [(r.status, r.data) for r in lane.records] == wanted
 
 
 def partial_scenarios():
@@ -211,34 +255,32 @@ def partial_scenarios():
         if found != wanted or (sources and lane.records[0].length != len(wanted[0][1])):
             errors.append(f"partial {name}")
 
+        # the expectation is the host's, not only the model's
+        host = host_record(policy, ranges)
+        if host != (None if sources is None else wanted[0][1]):
+            errors.append(f"partial {name} against the host")
+
     for condition, closing, ranges, limited in LIMIT_CASES:
         for policy in POLICIES:
-            lane = send_ranges(policy, ranges)
             if policy not in limited:
-                fragments = [(start, payload(number, end - start), final)
-                             for number, (start, end, final) in enumerate(ranges)]
-                host = partial_host(policy, fragments)
-                lane.expire_open()
-                if (lane.limit_conditions or host is None
-                        or [(r.status, r.data) for r in lane.records] != [(STATUS_COMPLETE, host)]):
+                if not matches_host(policy, ranges):
                     errors.append(f"limit {condition} {POLICY_NAMES[policy]} against the host")
                 continue
-            counted = closing + 1
-            if condition == 2 and policy == POLICY_BSD:
-                counted -= 1
+            lane = send_ranges(policy, ranges)
+            late = sum(lane_beats(start, end) for start, end, _ in ranges[closing + 1:])
             good = ([r.status for r in lane.records] == [STATUS_FRAGLIMIT]
                     and lane.limit_conditions == [condition]
                     and lane.events["frag_limit"] == 1
-                    and lane.events["fragment"] == counted
-                    and lane.events["late"] == len(ranges) - counted)
+                    and lane.events["fragment"] == closing + 1
+                    and lane.events["late"] == late)
             lane.expire_open()
             if not good or len(lane.records) != 1:
-                errors.append(f"limit {condition} {POLICY_NAMES[policy]}")
+                errors.append(f"limit {condition} {POLICY_NAMES[policy]} {ranges}")
 
-    for policy, ranges in THIRD_OWNER_CASES:
-        lane = send_ranges(policy, ranges)
-        if [r.status for r in lane.records] != [STATUS_FRAGLIMIT] or lane.limit_conditions != [2]:
-            errors.append(f"third owner {POLICY_NAMES[policy]}")
+    for ranges in HOST_CASES:
+        for policy in POLICIES:
+            if not matches_host(policy, ranges):
+                errors.append(f"host {POLICY_NAMES[policy]} {ranges}")
     return errors
 
 
