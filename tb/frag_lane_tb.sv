@@ -718,8 +718,8 @@ module frag_lane_tb;
 
   // FINAL FRAGMENTS THAT END INSIDE A GRANULE
   // A case lists its fragments in order of arrival as "[8,12)F [0,8)", F for a final one.
-  // Each fragment is one lane beat, with `gap` idle cycles before it. A case that never
-  // completes closes by its timeout.
+  // Each fragment goes as lane beats of up to 32 bytes, with `gap` idle cycles before its
+  // first. A case that never completes closes by its timeout.
   localparam int PARTIAL_TIMEOUT = 16;
   int fragment_start [16];
   int fragment_end [16];
@@ -752,14 +752,15 @@ module frag_lane_tb;
   endfunction
 
   // late_from >= 0: the fragment before it meets the ownership limit and closes the context
-  // as FRAGLIMIT, and from it on every beat is late. The window that meets the limit counts
-  // in `overlaps` when it covers a granule with a byte present, as the context is still open
-  // when it issues.
+  // as FRAGLIMIT, and from it on every lane beat is late. The window that meets the limit
+  // counts in `overlaps` when it covers a granule with a byte present, as the context is
+  // still open when it issues.
   task automatic partial_case(input string policy_name, input int policy, input int gap,
                               input string fragments, input logic [1:0] status,
                               input string owners, input int overlaps, input int late_from,
                               input int timeout = PARTIAL_TIMEOUT);
     int count;
+    int late;
     count = parse_fragments(fragments);
     directed_segment(policy, timeout);
     owners_from(owners);
@@ -774,8 +775,10 @@ module frag_lane_tb;
       expect_events(EVT_FRAGMENT, count, count);
     end else begin
       // The limit is found at the window, after the fragment's first beat joined the context.
+      late = 0;
+      for (int f = late_from; f < count; f++) late += (fragment_end[f] - fragment_start[f] + 31) / 32;
       expect_events(EVT_FRAGMENT, late_from, late_from);
-      expect_events(EVT_LATE, count - late_from, count - late_from);
+      expect_events(EVT_LATE, late, late);
     end
     for (int f = 0; f < count; f++)
       send_fragment(f, fragment_start[f], fragment_end[f] - fragment_start[f], fragment_final[f], gap);
@@ -802,15 +805,24 @@ module frag_lane_tb;
       partial_case("Linux", POLICY_LINUX, gap, "[8,20)F [16,32) [24,32) [32,40)F [0,8)",
                    STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1);
 
-      // ownership limits: a third partly present granule, a window that ends inside the
-      // second owner's bytes, and one that starts before the second owner and ends past it
-      // under BSD-right
-      partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [0,8)",
-                   STATUS_FRAGLIMIT, "", 0, 3);
-      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,15)F [8,10)F [8,11)F [0,8)",
-                   STATUS_FRAGLIMIT, "", 2, 3);
-      partial_case("BSD-right", POLICY_BSD_RIGHT, gap, "[8,12)F [8,15)F [24,31)F [24,28)F [0,32) [0,8)",
-                   STATUS_FRAGLIMIT, "", 3, 5);
+      // A window that ends inside the bytes of a second owner takes them up to its end under
+      // BSD and Linux. Under BSD-right granule 1 keeps three owners.
+      partial_case("BSD", POLICY_BSD, gap, "[8,9)F [8,11)F [0,10)F",
+                   STATUS_COMPLETE, "2222222222", 2, -1);
+      partial_case("Linux", POLICY_LINUX, gap, "[8,11)F [8,9)F [0,10)F",
+                   STATUS_COMPLETE, "2222222222", 2, -1);
+      partial_case("BSD-right", POLICY_BSD_RIGHT, gap, "[8,10)F [8,9)F [0,11)F",
+                   STATUS_COMPLETE, "22222222102", 2, -1);
+
+      // slot limits: a fifth granule that a final fragment ends inside, and a fourth owner
+      // of granule 2 or 3 under BSD-right, from a window that splits an owner's bytes or
+      // from one that starts before all three owners
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [32,36)F [40,44)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 0, 5);
+      partial_case("BSD-right", POLICY_BSD_RIGHT, gap, "[16,18)F [16,17)F [8,20)F [8,19)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 3, 4);
+      partial_case("BSD-right", POLICY_BSD_RIGHT, gap, "[24,25)F [16,26)F [8,27)F [0,28)F [0,8)",
+                   STATUS_FRAGLIMIT, "", 3, 4);
 
       // Under first later fragments take no present byte, so [8,13) needs no third owner.
       // Under BSD [0,15) takes the bytes of both owners of granule 1.
@@ -819,14 +831,14 @@ module frag_lane_tb;
       partial_case("BSD", POLICY_BSD, gap, "[8,12)F [8,14)F [0,15)F",
                    STATUS_COMPLETE, "222222222222222", 2, -1);
 
-      // Both slots taken and a final fragment that ends inside the whole granule 4: first
-      // and last need no slot for it, BSD does.
-      partial_case("first", POLICY_FIRST, gap, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
-                   STATUS_COMPLETE, "444444440000444444444444111144442222", 2, -1);
-      partial_case("last", POLICY_LAST, gap, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
-                   STATUS_COMPLETE, "444444444444444444444444444444443333", 2, -1);
-      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
-                   STATUS_FRAGLIMIT, "", 1, 4);
+      // All four slots taken and a final fragment that ends inside the whole granule 5:
+      // first and last need no slot for it, BSD does.
+      partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [32,36)F [40,48) [40,44)F [0,40)",
+                   STATUS_COMPLETE, "66666666000066661111666622226666333366664444", 3, -1);
+      partial_case("last", POLICY_LAST, gap, "[8,12)F [16,20)F [24,28)F [32,36)F [40,48) [40,44)F [0,40)",
+                   STATUS_COMPLETE, "66666666666666666666666666666666666666665555", 3, -1);
+      partial_case("BSD", POLICY_BSD, gap, "[8,12)F [16,20)F [24,28)F [32,36)F [40,48) [40,44)F [0,40)",
+                   STATUS_FRAGLIMIT, "", 1, 6);
 
       // A window that ends at byte 4 of granule 3, where B = [24,40) owns bytes 4 to 7,
       // leaves B the second owner, which the Linux anchor of [32,40) then names.
@@ -842,12 +854,11 @@ module frag_lane_tb;
 
     // Final fragments that end at different bytes of one granule. Under first [0,22) takes
     // none of the bytes that [16,22) owns, and under last [0,16) takes the whole granule, so
-    // no granule gets a third owner and both complete. A third granule that final fragments
-    // end inside needs a third slot. The short timeout frees the discarding context before
-    // the next case.
+    // both complete. Three granules that final fragments end inside take three slots, and
+    // the fillers complete the datagram.
     for (int gap = 0; gap <= 4; gap += 4) begin
       partial_case("first", POLICY_FIRST, gap, "[8,12)F [16,20)F [24,28)F [0,8) [8,16) [16,24)",
-                   STATUS_FRAGLIMIT, "", 0, 3, 4);
+                   STATUS_COMPLETE, "3333333300004444111155552222", 2, -1);
       partial_case("first", POLICY_FIRST, gap, "[16,22)F [16,29)F [8,16) [0,22)F",
                    STATUS_COMPLETE, "3333333322222222000000", 2, -1, 4);
       partial_case("last", POLICY_LAST, gap, "[8,14)F [8,12)F [16,20)F [0,16)",

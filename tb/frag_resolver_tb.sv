@@ -991,8 +991,8 @@ module frag_resolver_tb;
 
   // FINAL FRAGMENTS THAT END INSIDE A GRANULE
   // A case lists its fragments in order of arrival as "[8,12)F [0,8)", F for a final one,
-  // each one ingress beat sent back to back. A case that never completes closes by its
-  // timeout.
+  // each as ingress beats of up to 64 bytes sent back to back. A case that never completes
+  // closes by its timeout.
   localparam int PARTIAL_TIMEOUT = 16;
   int fragment_start [16];
   int fragment_end [16];
@@ -1027,12 +1027,13 @@ module frag_resolver_tb;
   int partial_cases = 0;
 
   // late_from >= 0: the fragment before it meets the ownership limit and closes the context
-  // as FRAGLIMIT, and from it on every beat is late. The window that meets the limit counts
-  // in `overlaps` when it covers a granule with a byte present, as the context is still open
-  // when it issues.
+  // as FRAGLIMIT, and from it on every lane beat is late. The window that meets the limit
+  // counts in `overlaps` when it covers a granule with a byte present, as the context is
+  // still open when it issues.
   task automatic partial_case(string policy_name, int policy, string fragments, int status,
                               string owners, int overlaps, int late_from, int lane = -1);
     int count;
+    int late;
     count = parse_fragments(fragments);
     set_policy(policy);
     directed_segment($sformatf("%s %s, lane %0d", policy_name, fragments,
@@ -1051,8 +1052,11 @@ module frag_resolver_tb;
       expect_events(EVT_FRAGMENT, count, count);
     end else begin
       // The limit is found at the window, after the fragment's first beat joined the context.
+      late = 0;
+      for (int f = late_from; f < count; f++)
+        late += (fragment_end[f] - fragment_start[f] + 31) / 32;
       expect_events(EVT_FRAGMENT, late_from, late_from);
-      expect_events(EVT_LATE, count - late_from, count - late_from);
+      expect_events(EVT_LATE, late, late);
     end
     for (int f = 0; f < count; f++)
       add_fragment(f, fragment_start[f], fragment_end[f] - fragment_start[f], fragment_final[f], 0);
@@ -1078,29 +1082,38 @@ module frag_resolver_tb;
     partial_case("Linux", POLICY_LINUX, "[8,20)F [16,32) [24,32) [32,40)F [0,8)",
                  STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1);
 
-    // ownership limits: a third partly present granule, a window that ends inside the
-    // second owner's bytes, and one that starts before the second owner and ends past it
-    // under BSD-right
-    partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 0, 3);
-    partial_case("BSD", POLICY_BSD, "[8,12)F [8,15)F [8,10)F [8,11)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 2, 3);
-    partial_case("BSD-right", POLICY_BSD_RIGHT, "[8,12)F [8,15)F [24,31)F [24,28)F [0,32) [0,8)",
-                 STATUS_FRAGLIMIT, "", 3, 5);
+    // A window that ends inside the bytes of a second owner takes them up to its end under
+    // BSD and Linux. Under BSD-right granule 1 keeps three owners.
+    partial_case("BSD", POLICY_BSD, "[8,9)F [8,11)F [0,10)F",
+                 STATUS_COMPLETE, "2222222222", 2, -1);
+    partial_case("Linux", POLICY_LINUX, "[8,11)F [8,9)F [0,10)F",
+                 STATUS_COMPLETE, "2222222222", 2, -1);
+    partial_case("BSD-right", POLICY_BSD_RIGHT, "[8,10)F [8,9)F [0,11)F",
+                 STATUS_COMPLETE, "22222222102", 2, -1);
+
+    // slot limits: a fifth granule that a final fragment ends inside, and a fourth owner of
+    // granule 2 or 3 under BSD-right, from a window that splits an owner's bytes or from one
+    // that starts before all three owners
+    partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [32,36)F [40,44)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 0, 5);
+    partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,18)F [16,17)F [8,20)F [8,19)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 3, 4);
+    partial_case("BSD-right", POLICY_BSD_RIGHT, "[24,25)F [16,26)F [8,27)F [0,28)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 3, 4);
 
     // Under first [8,13) takes no present byte and under BSD [0,15) takes the bytes of both
-    // owners of granule 1, so neither leaves a third owner.
+    // owners of granule 1.
     partial_case("first", POLICY_FIRST, "[8,12)F [8,14)F [8,13)F [0,8)",
                  STATUS_COMPLETE, "3333333300001", 2, -1);
     partial_case("BSD", POLICY_BSD, "[8,12)F [8,14)F [0,15)F",
                  STATUS_COMPLETE, "222222222222222", 2, -1);
 
-    // Both slots taken and a final fragment that ends inside the whole granule 4: last
+    // All four slots taken and a final fragment that ends inside the whole granule 5: last
     // needs no slot for it, Linux does.
-    partial_case("last", POLICY_LAST, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
-                 STATUS_COMPLETE, "444444444444444444444444444444443333", 2, -1);
-    partial_case("Linux", POLICY_LINUX, "[8,12)F [24,28)F [32,40) [32,36)F [0,32)",
-                 STATUS_FRAGLIMIT, "", 1, 4);
+    partial_case("last", POLICY_LAST, "[8,12)F [16,20)F [24,28)F [32,36)F [40,48) [40,44)F [0,40)",
+                 STATUS_COMPLETE, "66666666666666666666666666666666666666665555", 3, -1);
+    partial_case("Linux", POLICY_LINUX, "[8,12)F [16,20)F [24,28)F [32,36)F [40,48) [40,44)F [0,40)",
+                 STATUS_FRAGLIMIT, "", 1, 6);
 
     // [8,28) ends where B = [24,40) starts to own granule 3, so B stays its second owner and
     // is the Linux anchor of [32,40).
@@ -1123,14 +1136,13 @@ module frag_resolver_tb;
     window_beside_walk();
     apb_write(ADDR_TIMEOUT, PARTIAL_TIMEOUT);
 
-    // Final fragments that end at different bytes of one granule. Under first [0,22) takes
-    // none of the bytes that [16,22) owns, and under last [0,16) takes the whole granule, so
-    // no granule gets a third owner and both complete. A third granule that final fragments
-    // end inside needs a third slot. The short timeout frees the discarding context before
-    // the next case.
-    apb_write(ADDR_TIMEOUT, 32'd4);
+    // Three granules that final fragments end inside take three slots, and the fillers
+    // complete the datagram. Final fragments that end at different bytes of one granule:
+    // under first [0,22) takes none of the bytes that [16,22) owns, and under last [0,16)
+    // takes the whole granule, so both complete.
     partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [0,8) [8,16) [16,24)",
-                 STATUS_FRAGLIMIT, "", 0, 3);
+                 STATUS_COMPLETE, "3333333300004444111155552222", 2, -1);
+    apb_write(ADDR_TIMEOUT, 32'd4);
     partial_case("first", POLICY_FIRST, "[16,22)F [16,29)F [8,16) [0,22)F",
                  STATUS_COMPLETE, "3333333322222222000000", 2, -1);
     partial_case("last", POLICY_LAST, "[8,14)F [8,12)F [16,20)F [0,16)",
@@ -1167,25 +1179,27 @@ module frag_resolver_tb;
   endtask
 
   // A slot limit met in the middle of a fragment, and lane beats past 2 KB behind beats
-  // whose windows are still in flight. Under BSD-right [0,128) starts before B = [32,46),
-  // the second owner of granule 5, and passes it in its second window. The beats after the
-  // window that meets the limit are late, also those already taken, while the windows in
-  // flight before a beat past 2 KB are not.
+  // whose windows are still in flight. Under BSD-right A = [40,42), B = [32,44) and
+  // C = [24,45) own bytes of granule 5 in that order, and [0,128), which starts before all
+  // three, would take its bytes 5 to 7 in its second window as a fourth owner. The beats
+  // after the window that meets the limit are late, also those already taken, while the
+  // windows in flight before a beat past 2 KB are not.
   task automatic limit_inside_fragment();
     set_policy(POLICY_BSD_RIGHT);
     directed_segment("slot limit and beats past 2 KB inside a fragment, lane 0", 0);
     expect_record(STATUS_FRAGLIMIT, 0);
-    add_fragment(0, 40, 4, 1'b1, 0);
-    add_fragment(1, 32, 14, 1'b1, 0);
-    add_fragment(2, 0, 128, 1'b0, 0);
+    add_fragment(0, 40, 2, 1'b1, 0);
+    add_fragment(1, 32, 12, 1'b1, 0);
+    add_fragment(2, 24, 21, 1'b1, 0);
+    add_fragment(3, 0, 128, 1'b0, 0);
     use_flow(directed_flow(0));
     expect_record(STATUS_OVERSIZE, 0);
     add_fragment(0, 1856, 256, 1'b0, 20);
     use_flow(directed_flow(0));
     expect_record(STATUS_OVERSIZE, 0);
     add_fragment(0, 1888, 192, 1'b0, 20);
-    expect_events(EVT_FRAGMENT, 5, 5);
-    expect_events(EVT_OVERLAP, 2, 2);
+    expect_events(EVT_FRAGMENT, 6, 6);
+    expect_events(EVT_OVERLAP, 4, 4);
     expect_events(EVT_FRAG_LIMIT, 1, 1);
     expect_events(EVT_OVERSIZE, 2, 2);
     expect_events(EVT_LATE, 3, 3);
@@ -1216,12 +1230,13 @@ module frag_resolver_tb;
       if (c > 0)
         use_flow(directed_flow(0));
       expect_record(STATUS_FRAGLIMIT, 0);
-      add_fragment(0, 40, 4, 1'b1, 10);
-      add_fragment(1, 32, 14, 1'b1, 0);
-      add_fragment(2, 0, 128, 1'b0, 0);
+      add_fragment(0, 40, 2, 1'b1, 10);
+      add_fragment(1, 32, 12, 1'b1, 0);
+      add_fragment(2, 24, 21, 1'b1, 0);
+      add_fragment(3, 0, 128, 1'b0, 0);
     end
-    expect_events(EVT_FRAGMENT, 24, 24);
-    expect_events(EVT_OVERLAP, 16, 16);
+    expect_events(EVT_FRAGMENT, 32, 32);
+    expect_events(EVT_OVERLAP, 32, 32);
     expect_events(EVT_FRAG_LIMIT, 8, 8);
     expect_events(EVT_LATE, 16, 16);
     run_directed();
@@ -1243,15 +1258,16 @@ module frag_resolver_tb;
     repeat (16 * ROUND_TIMEOUT + 64) @(posedge clk);
   endtask
 
-  // Under first, [24,28)F and [16,20)F take both slots of a context in lane 1, [8,16) fills
-  // granule 1 and [0,8) completes the datagram. The window of [0,8) reads the slots but covers
-  // no present granule and ends inside none, so it needs neither a slot nor the policy, and
-  // must not wait for the context's walk. In the second round seven IPv6 datagrams on the
-  // 16-level chain take contexts 0 to 6 just before, so the walk of the eighth has not
-  // started when [0,8) comes. The first round sends the same beats after every walk has
-  // ended and gives the reference time from the last beat of [0,8) to the record. Waiting for
-  // a walk of 16 levels costs at least 18 cycles (a cycle a level, one to start and one for
-  // the root read), so the second round may exceed the reference by at most 8.
+  // Under first, [40,44)F, [32,36)F, [24,28)F and [16,20)F take all four slots of a context
+  // in lane 1, [8,16) fills granule 1 and [0,8) completes the datagram. The window of [0,8)
+  // reads the slots but covers no present granule and ends inside none, so it needs neither
+  // a slot nor the policy, and must not wait for the context's walk. In the second round
+  // seven IPv6 datagrams on the 16-level chain take contexts 0 to 6 just before, so the walk
+  // of the eighth has not started when [0,8) comes. The first round sends the same beats
+  // after every walk has ended and gives the reference time from the last beat of [0,8) to
+  // the record. Waiting for a walk of 16 levels costs at least 18 cycles (a cycle a level,
+  // one to start and one for the root read), so the second round may exceed the reference
+  // by at most 8.
   localparam int WALK_SLACK = 8;
 
   task automatic window_beside_walk();
@@ -1273,12 +1289,14 @@ module frag_resolver_tb;
       end
       slotted = directed_flow(1, round == 1);
       use_flow(slotted);
-      add_fragment(0, 24, 4, 1'b1, round == 0 ? 300 : 20);
-      add_fragment(1, 16, 4, 1'b1, 0);
-      add_fragment(2, 8, 8, 1'b0, 0);
+      add_fragment(0, 40, 4, 1'b1, round == 0 ? 300 : 20);
+      add_fragment(1, 32, 4, 1'b1, 0);
+      add_fragment(2, 24, 4, 1'b1, 0);
+      add_fragment(3, 16, 4, 1'b1, 0);
+      add_fragment(4, 8, 8, 1'b0, 0);
       last_beat = beat_total;
-      add_fragment(3, 0, 8, 1'b0, 8);
-      owners_from("33333333222222221111");
+      add_fragment(5, 0, 8, 1'b0, 8);
+      owners_from("55555555444444443333");
       record = record_total;
       expect_record(STATUS_COMPLETE, 20);
       for (int i = 0; i < 7; i++) begin
@@ -1287,7 +1305,7 @@ module frag_resolver_tb;
         owners_from("0000000000000000000000000000000011111111");
         expect_record(STATUS_COMPLETE, 40);
       end
-      expect_events(EVT_FRAGMENT, 18, 18);
+      expect_events(EVT_FRAGMENT, 20, 20);
       expect_events(EVT_COMPLETE, 8, 8);
       run_directed();
       elapsed = record_cycle[record] - accept_cycle[last_beat];
