@@ -133,7 +133,7 @@ PARTIAL_CASES = {
     "bsd past second owner": (POLICY_BSD, [(8, 12, True), (8, 14, True), (0, 15, True),
                                            (0, 8, False)],
                               [(0, 15, 2)]),
-    # both slots taken and a final fragment that ends inside a whole granule
+    # two slots taken and a final fragment that ends inside a whole granule
     "first whole granule": (POLICY_FIRST, [(8, 12, True), (24, 28, True), (32, 40, False),
                                            (32, 36, True), (0, 32, False)],
                             [(0, 8, 4), (8, 12, 0), (12, 24, 4), (24, 28, 1), (28, 32, 4),
