@@ -180,7 +180,7 @@ LIMIT_CASES = [
             (16, 24, False)], POLICIES),
     (1, 5, [(8, 12, True), (16, 20, True), (24, 28, True), (32, 36, True), (40, 48, False),
             (40, 44, True), (0, 40, False)], (POLICY_BSD, POLICY_BSD_RIGHT, POLICY_LINUX)),
-    (2, 3, [(16, 18, True), (16, 17, True), (8, 20, True), (8, 19, True), (0, 8, False)],
+    (2, 3, [(32, 33, True), (24, 34, True), (8, 36, True), (16, 35, True), (0, 8, False)],
      (POLICY_BSD_RIGHT,)),
     (2, 3, [(24, 25, True), (16, 26, True), (8, 27, True), (0, 28, True), (0, 8, False)],
      (POLICY_BSD_RIGHT,)),
@@ -199,6 +199,7 @@ HOST_CASES = [
     [(8, 12, True), (24, 28, True), (32, 40, False), (32, 36, True), (0, 32, False)],
     [(8, 12, True), (40, 44, True), (0, 20, True)],
     [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)],
+    [(16, 18, True), (16, 17, True), (8, 20, True), (8, 19, True), (0, 8, False)],
 ]
 PARTIAL_RANGES = ([ranges for _, ranges, _ in PARTIAL_CASES.values()]
                   + [ranges for _, _, ranges, _ in LIMIT_CASES] + HOST_CASES)

@@ -195,11 +195,21 @@ module granule_map #(
     assign second_before = slot_start[win_ctx][i] <= win_start;
     assign third_before  = slot_tag[win_ctx][i] <= win_start;
 
+    // The compares are made for every context and selected by the one-hot context, which
+    // keeps the context select after them on the way to the issue enables.
+    logic [CONTEXTS-1:0] window_each;
+    logic [CONTEXTS-1:0] before_each;
+
+    for (genvar c = 0; c < CONTEXTS; c++) begin : g_each
+      assign window_each[c] = slot_valid[c][i] && slot_granule[c][i][7:2] == win_index;
+      assign before_each[c] = slot_valid[c][i] && slot_granule[c][i] == before_start;
+    end
+
     assign valid_all[i]   = valid;
-    assign in_window[i]   = valid && granule[7:2] == win_index;
+    assign in_window[i]   = |(window_each & win_ctx_hot);
     assign hit[i]         = in_window[i] && win_mask[granule[1:0]];
     assign hit_partial[i] = hit[i] && partial && granule[1:0] == partial_position;
-    assign at_before[i]   = valid && win_first && win_start != 8'd0 && granule == before_start;
+    assign at_before[i]   = |(before_each & win_ctx_hot) && win_first && win_start != 8'd0;
     assign busy_slot[i]   = slot_pending[win_ctx][i] && (hit[i] || at_before[i]);
     assign end_count      = hit_partial[i] ? 4'(partial_last) + 4'd1 : 4'd8;
 
@@ -492,9 +502,53 @@ module granule_map #(
 
   // SLOT UPDATE
   // A slot is taken at the issue of the window that ends inside its granule and is settled
-  // a cycle after that window's decision, which tells whether the record's owner kept or
-  // lost its bytes. It is freed once the granule is whole with one owner. Counts below are
-  // of bytes, 0 to 8.
+  // two cycles after that window's decision, which tells whether the record's owner kept or
+  // lost its bytes. It is freed once the granule is whole with one owner. The settle first
+  // registers the slot's old state, selected by context, so that the context select and
+  // the new state's logic fall in different cycles. Counts below are of bytes, 0 to 8.
+  logic [SLOTS-1:0]      settle_write;
+  logic [CTX_W-1:0]      settle_ctx;
+  logic [SLOTS-1:0]      settle_take;
+  logic                  settle_single;
+  logic                  settle_right;
+  logic [SLOTS-1:0][2:0] settle_last;
+  logic [15:0]           settle_record;
+  logic [15:0]           settle_owner;
+  logic [2:0]            settle_present [SLOTS];
+  logic [2:0]            settle_owned   [SLOTS];
+  logic [2:0]            settle_split   [SLOTS];
+  logic [7:0]            settle_first   [SLOTS];
+  logic [7:0]            settle_start   [SLOTS];
+  logic [7:0]            settle_tag     [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_write <= '0;
+    end else begin
+      settle_write <= slot_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|slot_write) begin
+      settle_ctx    <= slot_write_ctx;
+      settle_take   <= slot_take;
+      settle_single <= slot_single;
+      settle_right  <= slot_right;
+      settle_last   <= slot_last;
+      settle_record <= slot_record;
+      settle_owner  <= slot_owner;
+      for (int i = 0; i < SLOTS; i++) begin
+        settle_present[i] <= slot_present[slot_write_ctx][i];
+        settle_owned[i]   <= slot_owned[slot_write_ctx][i];
+        settle_split[i]   <= slot_split[slot_write_ctx][i];
+        settle_first[i]   <= slot_first[slot_write_ctx][i];
+        settle_start[i]   <= slot_start[slot_write_ctx][i];
+        settle_tag[i]     <= slot_tag[slot_write_ctx][i];
+      end
+    end
+  end
+
   logic [2:0] new_present [SLOTS];
   logic [2:0] new_owned   [SLOTS];
   logic [2:0] new_split   [SLOTS];
@@ -515,19 +569,19 @@ module granule_map #(
     logic [7:0] owner_start;
     logic [7:0] owner_tag;
 
-    assign present_count = 4'(slot_present[slot_write_ctx][i]) + 4'd1;
-    assign owned_count   = 4'(slot_owned[slot_write_ctx][i]) + 4'd1;
-    assign split_count   = 4'(slot_split[slot_write_ctx][i]) + 4'd1;
-    assign end_count     = 4'(slot_last[i]) + 4'd1;
+    assign present_count = 4'(settle_present[i]) + 4'd1;
+    assign owned_count   = 4'(settle_owned[i]) + 4'd1;
+    assign split_count   = 4'(settle_split[i]) + 4'd1;
+    assign end_count     = 4'(settle_last[i]) + 4'd1;
     assign total         = (end_count > present_count) ? end_count : present_count;
-    assign old_start     = slot_start[slot_write_ctx][i];
-    assign old_tag       = slot_tag[slot_write_ctx][i];
-    assign {owner_start, owner_tag} = slot_owner;
+    assign old_start     = settle_start[i];
+    assign old_tag       = settle_tag[i];
+    assign {owner_start, owner_tag} = settle_owner;
 
     // Only the granule where a final fragment ends can keep part of its old record, and the
     // write stage passes that record. It also names the record's owner of a slot just taken
     // on a whole granule.
-    assign old_first = (slot_last[i] != 3'd7) ? slot_record[15:8] : slot_first[slot_write_ctx][i];
+    assign old_first = (settle_last[i] != 3'd7) ? settle_record[15:8] : settle_first[i];
 
     // BSD and Linux: the new fragment's bytes end at the end count, after its own start
     // or after the record's bytes that it left. The owner of the last byte changes only
@@ -538,117 +592,115 @@ module granule_map #(
     always_comb begin
       shared_owned = owned_count;
       shared_tag   = old_tag;
-      if (slot_take[i]) begin
+      if (settle_take[i]) begin
         shared_owned = end_count;
         if (end_count >= present_count) begin
           shared_owned = total;
         end else if (owned_count == present_count) begin
-          shared_tag = slot_record[7:0];
+          shared_tag = settle_record[7:0];
         end
       end else if (end_count > owned_count && end_count >= present_count) begin
         shared_tag = owner_tag;
       end
     end
 
-    // BSD-right: up to three runs of bytes with one owner each, before the window's run,
-    // the window's own, and after it.
+    // BSD-right: up to three runs of bytes with one start each: those before the window's
+    // run, the window's own, and those after it.
+    logic       has_second;
+    logic       has_third;
     logic       second_taken;
     logic       third_taken;
     logic [3:0] taken_from;
-    logic [3:0] run_end   [4];
-    logic [7:0] run_start [4];
-    logic [3:0] run_valid;
-    logic [3:0] right_end   [3];
-    logic [7:0] right_start [3];
-    logic [2:0] right_valid;
+    logic       takes;
 
+    assign has_second   = owned_count < split_count;
+    assign has_third    = split_count < present_count;
     assign second_taken = old_start <= owner_start;
     assign third_taken  = old_tag <= owner_start;
 
     always_comb begin
-      if (slot_take[i]) begin
+      if (settle_take[i]) begin
         taken_from = 4'd0;
-      end else if (owned_count < split_count && second_taken) begin
+      end else if (has_second && second_taken) begin
         taken_from = owned_count;
-      end else if (split_count < present_count && third_taken) begin
+      end else if (has_third && third_taken) begin
         taken_from = split_count;
       end else begin
         taken_from = present_count;
       end
     end
 
-    // The runs in byte order, the window's own in place of the bytes that it takes.
+    assign takes = end_count > taken_from;
+
+    // runs in byte order: kept before (0 to 2), the window (3), kept after (4 to 6)
+    logic [3:0] list_end   [7];
+    logic [7:0] list_start [7];
+    logic [6:0] list_valid;
+    logic       joined;
+
+    assign list_end[0]   = owned_count;
+    assign list_start[0] = old_first;
+    assign list_end[1]   = split_count;
+    assign list_start[1] = old_start;
+    assign list_end[2]   = present_count;
+    assign list_start[2] = old_tag;
+    assign list_start[3] = owner_start;
+    assign list_end[4]   = owned_count;
+    assign list_start[4] = old_first;
+    assign list_end[5]   = split_count;
+    assign list_start[5] = old_start;
+    assign list_end[6]   = present_count;
+    assign list_start[6] = old_tag;
+
+    // Owners with one start count as one, since no decision reads a tag here, so a run just
+    // past the window's end whose owner started with it joins the window's run.
+    logic [2:0] after_valid;
+    logic [2:0] after_first;
+
+    assign after_valid[0] = takes && end_count < owned_count;
+    assign after_valid[1] = takes && end_count < split_count && has_second;
+    assign after_valid[2] = takes && end_count < present_count && has_third;
+    assign after_first    = after_valid & ~{after_valid[1:0], 1'b0} & ~{after_valid[0], 2'b00};
+    assign joined         = (after_first[0] && old_first == owner_start)
+                         || (after_first[1] && old_start == owner_start)
+                         || (after_first[2] && old_tag == owner_start);
+
     always_comb begin
-      run_valid = 4'b0000;
-      for (int r = 0; r < 4; r++) begin
-        run_end[r]   = 4'd0;
-        run_start[r] = 8'd0;
-      end
-      if (end_count <= taken_from) begin
-        run_valid    = {1'b0, split_count < present_count, owned_count < split_count, 1'b1};
-        run_end[0]   = owned_count;
-        run_start[0] = old_first;
-        run_end[1]   = split_count;
-        run_start[1] = old_start;
-        run_end[2]   = present_count;
-        run_start[2] = old_tag;
+      if (!takes) begin
+        list_valid = {4'b0000, has_third, has_second, 1'b1};
       end else begin
-        // kept before the window
-        run_valid[0] = taken_from != 4'd0;
-        run_end[0]   = owned_count;
-        run_start[0] = old_first;
-        run_valid[1] = taken_from > owned_count && owned_count < split_count;
-        run_end[1]   = split_count;
-        run_start[1] = old_start;
-        run_valid[2] = taken_from > split_count && split_count < present_count;
-        run_end[2]   = present_count;
-        run_start[2] = old_tag;
-        // the window
-        run_valid[3] = 1'b1;
-        run_end[3]   = end_count;
-        run_start[3] = owner_start;
+        list_valid[0] = taken_from != 4'd0;
+        list_valid[1] = taken_from > owned_count && has_second;
+        list_valid[2] = taken_from > split_count && has_third;
+        list_valid[3] = 1'b1;
+        list_valid[6:4] = after_valid & ~(joined ? after_first : 3'b000);
       end
     end
 
-    // Bytes past the window's end keep their owners.
-    logic [2:0] after_valid;
-    logic [3:0] after_end   [3];
-    logic [7:0] after_start [3];
+    always_comb begin
+      list_end[3] = end_count;
+      if (joined) begin
+        list_end[3] = after_first[0] ? owned_count : (after_first[1] ? split_count : present_count);
+      end
+    end
 
-    assign after_valid[0] = end_count > taken_from && end_count < owned_count;
-    assign after_end[0]   = owned_count;
-    assign after_start[0] = old_first;
-    assign after_valid[1] = end_count > taken_from && end_count < split_count && owned_count < split_count;
-    assign after_end[1]   = split_count;
-    assign after_start[1] = old_start;
-    assign after_valid[2] = end_count > taken_from && end_count < present_count && split_count < present_count;
-    assign after_end[2]   = present_count;
-    assign after_start[2] = old_tag;
-
-    // Pack the runs: kept ones (0 to 2), the window (3), then those after it, joining runs
-    // whose owners have one start. The slot check closed the context of a window that would
+    // Pack the first three runs. The slot check closed the context of a window that would
     // leave a fourth.
+    logic [3:0] right_end   [3];
+    logic [7:0] right_start [3];
+    logic [2:0] right_valid;
     logic [2:0] run_count;
 
     always_comb begin
-      logic [3:0] list_end   [7];
-      logic [7:0] list_start [7];
-      logic [6:0] list_valid;
-      int         count;
-
-      list_end   = '{run_end[0], run_end[1], run_end[2], run_end[3], after_end[0], after_end[1], after_end[2]};
-      list_start = '{run_start[0], run_start[1], run_start[2], run_start[3], after_start[0], after_start[1], after_start[2]};
-      list_valid = {after_valid, run_valid};
+      int count;
+      count = 0;
+      right_valid = 3'b000;
       for (int r = 0; r < 3; r++) begin
         right_end[r]   = total;
         right_start[r] = 8'd0;
       end
-      right_valid = 3'b000;
-      count = 0;
       for (int r = 0; r < 7; r++) begin
-        if (list_valid[r] && count > 0 && count <= 3 && list_start[r] == right_start[count - 1]) begin
-          right_end[count - 1] = list_end[r];
-        end else if (list_valid[r]) begin
+        if (list_valid[r]) begin
           if (count < 3) begin
             right_end[count]   = list_end[r];
             right_start[count] = list_start[r];
@@ -661,7 +713,7 @@ module granule_map #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && slot_write[i] && slot_right && !slot_single) begin
+      if (rst_n && settle_write[i] && settle_right && !settle_single) begin
         assert (run_count <= 3'd3);
       end
     end
@@ -671,13 +723,13 @@ module granule_map #(
       logic [3:0] owned_next;
       logic [3:0] split_next;
 
-      if (slot_single) begin
+      if (settle_single) begin
         owned_next   = total;
         split_next   = total;
         new_first[i] = owner_start;
         new_start[i] = old_start;
         new_tag[i]   = old_tag;
-      end else if (slot_right) begin
+      end else if (settle_right) begin
         owned_next   = right_end[0];
         split_next   = right_valid[2] ? right_end[1] : total;
         new_first[i] = right_start[0];
@@ -710,7 +762,7 @@ module granule_map #(
       assign this_clear  = clear && clear_ctx == CTX_W'(c);
       assign this_alloc  = issue_load && win_ctx == CTX_W'(c) && take_slot[i];
       assign this_hit    = issue_load && win_ctx == CTX_W'(c) && slot_checked && checked_hit[i];
-      assign this_settle = slot_write[i] && slot_write_ctx == CTX_W'(c);
+      assign this_settle = settle_write[i] && settle_ctx == CTX_W'(c);
 
       logic       valid_q;
       logic       pending_q;

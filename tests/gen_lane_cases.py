@@ -1389,16 +1389,17 @@ def whole_granule_ranges(c):
 
 
 def fourth_owner_ranges(c):
-    """Under BSD-right, three final fragments end inside granule G. In even contexts a window
-    then takes part of the third owner's run and leaves the rest to it, in odd ones a
-    fourth fragment starting before all three brings new bytes."""
-    granule = 3 + c % 4
+    """Under BSD-right, three final fragments with different starts end inside granule G. In
+    even contexts a window that starts between the second and third owners' starts then
+    takes part of the third owner's run and leaves the rest to it, in odd ones a fourth
+    fragment starting before all three brings new bytes. Owners with one start count as
+    one, so the starts differ, and none is 0, where a fragment would complete the datagram."""
+    granule = 4 + c % 4
     base = 8 * granule
     if c % 2 == 0:
         a = 2 + c % 3
-        n = a + 3
-        return [(base, base + a, True), (base, base + a - 1, True), (base - 8, base + n, True),
-                (base - 8, base + n - 1, True), (0, 8, False)]
+        return [(base, base + a, True), (base - 8, base + a + 1, True),
+                (base - 24, base + a + 3, True), (base - 16, base + a + 2, True), (0, 8, False)]
     ends = [1 + c % 3, 2 + c % 3, 4 + c % 3, 6 + c % 2]
     return [(base - 8 * i, base + ends[i], True) for i in range(4)] + [(0, 8, False)]
 
