@@ -141,6 +141,7 @@ module frag_lane #(
   logic [CONTEXTS-1:0] ctx_open;
   logic [CONTEXTS-1:0] ctx_timed_out;
   logic [CONTEXTS-1:0] ctx_busy;
+  logic [CONTEXTS-1:0] settle_busy;
   logic [CONTEXTS-1:0] close_busy;
   logic [CONTEXTS-1:0] check_busy;
   logic                complete_req;
@@ -378,6 +379,7 @@ module frag_lane #(
     .limit_req          (limit_req),
     .limit_ctx          (limit_ctx),
     .check_ctx_busy     (check_busy),
+    .settle_ctx_busy    (settle_busy),
     .evt_fragment       (window_fragment_pulse),
     .evt_overlap        (overlap_pulse),
     .evt_late           (window_late_pulse)
@@ -462,7 +464,7 @@ module frag_lane #(
     .busy               (own_busy)
   );
 
-  assign ctx_busy = aligner_busy | own_busy;
+  assign ctx_busy = aligner_busy | own_busy | settle_busy;
 
   // Closes are decided at window issue and by the completion check after it, so a held
   // beat need not wait for windows in the ownership unit.

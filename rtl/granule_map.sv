@@ -67,6 +67,7 @@ module granule_map #(
   output logic                limit_req,
   output logic [CTX_W-1:0]    limit_ctx,
   output logic [CONTEXTS-1:0] check_ctx_busy,
+  output logic [CONTEXTS-1:0] settle_ctx_busy,
 
   output logic                evt_fragment,
   output logic                evt_overlap,
@@ -166,6 +167,8 @@ module granule_map #(
   assign right  = policy_right[win_ctx];
 
   // SLOT LOOKUP
+  logic             slot_staged;
+  logic             slot_checked;
   logic [SLOTS-1:0] in_window;
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0] hit_partial;
@@ -216,39 +219,15 @@ module granule_map #(
     // BSD-RIGHT OWNER COUNT
     // Owners' starts never rise from byte 0 up, so the window takes the bytes from the first
     // owner that started at or before it to its end. The owners before that run, the
-    // window and the owners past its end must number three at most.
+    // window and the owners past its end must number three at most. The compares are
+    // registered in the slot check's first cycle and counted in its second.
     logic       has_second;
     logic       has_third;
-    logic [3:0] taken_from;
-    logic [1:0] kept_before;
-    logic [1:0] kept_after;
+    logic [7:0] after_start;
+    logic       after_same;
 
     assign has_second = owned_count < split_count;
     assign has_third  = split_count < present_count;
-
-    always_comb begin
-      if (first_before) begin
-        taken_from  = 4'd0;
-        kept_before = 2'd0;
-      end else if (has_second && second_before) begin
-        taken_from  = owned_count;
-        kept_before = 2'd1;
-      end else if (has_third && third_before) begin
-        taken_from  = split_count;
-        kept_before = 2'd2;
-      end else begin
-        taken_from  = present_count;
-        kept_before = 2'd1 + 2'(has_second) + 2'(has_third);
-      end
-    end
-
-    assign kept_after = 2'(end_count < owned_count) + 2'(has_second && end_count < split_count)
-                      + 2'(has_third && end_count < present_count);
-
-    // Owners with one start count as one, since no decision reads a tag here, so the run
-    // just past the window's end joins the window's own when its owner started with it.
-    logic [7:0] after_start;
-    logic       joined;
 
     always_comb begin
       if (end_count < owned_count) begin
@@ -260,9 +239,61 @@ module granule_map #(
       end
     end
 
-    assign joined = kept_after != 2'd0 && after_start == win_start;
+    // Owners with one start count as one, since no decision reads a tag here, so the run
+    // just past the window's end joins the window's own when its owner started with it.
+    assign after_same = after_start == win_start;
 
-    assign limit_slot[i] = hit[i] && right && end_count > taken_from
+    logic       staged_hit;
+    logic [3:0] staged_present;
+    logic [3:0] staged_owned;
+    logic [3:0] staged_split;
+    logic [3:0] staged_end;
+    logic [2:0] staged_before;
+    logic       staged_same;
+
+    always_ff @(posedge clk) begin
+      if (!slot_staged && !slot_checked) begin
+        staged_hit     <= hit[i] && right;
+        staged_present <= present_count;
+        staged_owned   <= owned_count;
+        staged_split   <= split_count;
+        staged_end     <= end_count;
+        staged_before  <= {third_before, second_before, first_before};
+        staged_same    <= after_same;
+      end
+    end
+
+    logic       staged_second;
+    logic       staged_third;
+    logic [3:0] taken_from;
+    logic [1:0] kept_before;
+    logic [1:0] kept_after;
+    logic       joined;
+
+    assign staged_second = staged_owned < staged_split;
+    assign staged_third  = staged_split < staged_present;
+
+    always_comb begin
+      if (staged_before[0]) begin
+        taken_from  = 4'd0;
+        kept_before = 2'd0;
+      end else if (staged_second && staged_before[1]) begin
+        taken_from  = staged_owned;
+        kept_before = 2'd1;
+      end else if (staged_third && staged_before[2]) begin
+        taken_from  = staged_split;
+        kept_before = 2'd2;
+      end else begin
+        taken_from  = staged_present;
+        kept_before = 2'd1 + 2'(staged_second) + 2'(staged_third);
+      end
+    end
+
+    assign kept_after = 2'(staged_end < staged_owned) + 2'(staged_second && staged_end < staged_split)
+                      + 2'(staged_third && staged_end < staged_present);
+    assign joined     = kept_after != 2'd0 && staged_same;
+
+    assign limit_slot[i] = staged_hit && staged_end > taken_from
                         && 3'(kept_before) + 3'(kept_after) - 3'(joined) > 3'd2;
 
     assign issue_slot_present[i]      = slot_present[win_ctx][i];
@@ -332,7 +363,7 @@ module granule_map #(
 
   assign policy_wait  = need_slot && slots_full && whole_end && !known;
   assign decide_wait  = |busy_slot || (need_slot && any_pending) || policy_wait;
-  assign decide_limit = |limit_slot || (need_slot && slots_full && !(whole_end && single));
+  assign decide_limit = need_slot && slots_full && !(whole_end && single);
 
   // The walk request is registered to keep the slot lookup off the walker's inputs.
   always_ff @(posedge clk) begin
@@ -349,14 +380,15 @@ module granule_map #(
 
   // SLOT CHECK
   // A window that meets a slot, or ends inside a granule of a context that holds one,
-  // spends a cycle here and issues with the slot decision from flops, which keeps the slot
-  // lookup out of the issue enables. The decision stays true for that cycle, since it is
-  // taken only when no slot that it reads is pending. A context without slots gives slot 0
-  // straight away, as at the end of an ordinary datagram.
+  // spends two cycles here and issues with the slot decision from flops, which keeps the
+  // slot lookup out of the issue enables. The first cycle registers the lookup, the second
+  // the limit. The decision stays true meanwhile, since it is taken only when no slot that
+  // it reads is pending. A context without slots gives slot 0 straight away, as at the end
+  // of an ordinary datagram.
   logic             any_slot;
   logic             fresh_slot;
   logic             touch;
-  logic             slot_checked;
+  logic             staged_limit;
   logic             checked_limit;
   logic [SLOTS-1:0] checked_hit;
   logic [SLOTS-1:0] checked_alloc;
@@ -373,19 +405,27 @@ module granule_map #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_staged  <= 1'b0;
       slot_checked <= 1'b0;
     end else if (win_take) begin
+      slot_staged  <= 1'b0;
       slot_checked <= 1'b0;
-    end else if (win_valid && touch && !decide_wait) begin
+    end else if (slot_staged) begin
+      slot_staged  <= 1'b0;
       slot_checked <= 1'b1;
+    end else if (win_valid && touch && !decide_wait && !slot_checked) begin
+      slot_staged <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!slot_checked) begin
-      checked_limit <= decide_limit;
+    if (!slot_staged && !slot_checked) begin
+      staged_limit  <= decide_limit;
       checked_hit   <= hit;
       checked_alloc <= alloc_slot;
+    end
+    if (slot_staged) begin
+      checked_limit <= staged_limit || |limit_slot;
     end
   end
 
@@ -502,10 +542,11 @@ module granule_map #(
 
   // SLOT UPDATE
   // A slot is taken at the issue of the window that ends inside its granule and is settled
-  // two cycles after that window's decision, which tells whether the record's owner kept or
-  // lost its bytes. It is freed once the granule is whole with one owner. The settle first
-  // registers the slot's old state, selected by context, so that the context select and
-  // the new state's logic fall in different cycles. Counts below are of bytes, 0 to 8.
+  // three cycles after that window's decision, which tells whether the record's owner kept
+  // or lost its bytes. It is freed once the granule is whole with one owner. The settle
+  // registers the slot's old state, selected by context, then its runs of owners, and then
+  // packs them, so that the context select, the runs and the packing fall in different
+  // cycles. Counts below are of bytes, 0 to 8.
   logic [SLOTS-1:0]      settle_write;
   logic [CTX_W-1:0]      settle_ctx;
   logic [SLOTS-1:0]      settle_take;
@@ -546,6 +587,27 @@ module granule_map #(
         settle_start[i]   <= slot_start[slot_write_ctx][i];
         settle_tag[i]     <= slot_tag[slot_write_ctx][i];
       end
+    end
+  end
+
+  logic [SLOTS-1:0] packed_write;
+  logic [CTX_W-1:0] packed_ctx;
+  logic             packed_single;
+  logic             packed_right;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packed_write <= '0;
+    end else begin
+      packed_write <= settle_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|settle_write) begin
+      packed_ctx    <= settle_ctx;
+      packed_single <= settle_single;
+      packed_right  <= settle_right;
     end
   end
 
@@ -684,6 +746,25 @@ module granule_map #(
       end
     end
 
+    // The runs are registered here, and packed and written in the next cycle.
+    logic [3:0] packed_end   [7];
+    logic [7:0] packed_start [7];
+    logic [6:0] packed_valid;
+    logic [3:0] packed_total;
+    logic [3:0] packed_shared;
+    logic [7:0] packed_tag;
+
+    always_ff @(posedge clk) begin
+      if (|settle_write) begin
+        packed_end    <= list_end;
+        packed_start  <= list_start;
+        packed_valid  <= list_valid;
+        packed_total  <= total;
+        packed_shared <= shared_owned;
+        packed_tag    <= shared_tag;
+      end
+    end
+
     // Pack the first three runs. The slot check closed the context of a window that would
     // leave a fourth.
     logic [3:0] right_end   [3];
@@ -696,14 +777,14 @@ module granule_map #(
       count = 0;
       right_valid = 3'b000;
       for (int r = 0; r < 3; r++) begin
-        right_end[r]   = total;
+        right_end[r]   = packed_total;
         right_start[r] = 8'd0;
       end
       for (int r = 0; r < 7; r++) begin
-        if (list_valid[r]) begin
+        if (packed_valid[r]) begin
           if (count < 3) begin
-            right_end[count]   = list_end[r];
-            right_start[count] = list_start[r];
+            right_end[count]   = packed_end[r];
+            right_start[count] = packed_start[r];
             right_valid[count] = 1'b1;
           end
           count++;
@@ -713,39 +794,40 @@ module granule_map #(
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && settle_write[i] && settle_right && !settle_single) begin
+      if (rst_n && packed_write[i] && packed_right && !packed_single) begin
         assert (run_count <= 3'd3);
       end
     end
 
-    // new state
+    // new state: the window's start, the old second and third starts and the tags come
+    // from the run list, whose entries 3, 5 and 6 hold them
     always_comb begin
       logic [3:0] owned_next;
       logic [3:0] split_next;
 
-      if (settle_single) begin
-        owned_next   = total;
-        split_next   = total;
-        new_first[i] = owner_start;
-        new_start[i] = old_start;
-        new_tag[i]   = old_tag;
-      end else if (settle_right) begin
+      if (packed_single) begin
+        owned_next   = packed_total;
+        split_next   = packed_total;
+        new_first[i] = packed_start[3];
+        new_start[i] = packed_start[5];
+        new_tag[i]   = packed_start[6];
+      end else if (packed_right) begin
         owned_next   = right_end[0];
-        split_next   = right_valid[2] ? right_end[1] : total;
+        split_next   = right_valid[2] ? right_end[1] : packed_total;
         new_first[i] = right_start[0];
         new_start[i] = right_start[1];
         new_tag[i]   = right_start[2];
       end else begin
-        owned_next   = shared_owned;
-        split_next   = total;
-        new_first[i] = owner_start;
-        new_start[i] = old_start;
-        new_tag[i]   = shared_tag;
+        owned_next   = packed_shared;
+        split_next   = packed_total;
+        new_first[i] = packed_start[3];
+        new_start[i] = packed_start[5];
+        new_tag[i]   = packed_tag;
       end
-      new_present[i] = 3'(total - 4'd1);
+      new_present[i] = 3'(packed_total - 4'd1);
       new_owned[i]   = 3'(owned_next - 4'd1);
       new_split[i]   = 3'(split_next - 4'd1);
-      new_valid[i]   = !(total == 4'd8 && owned_next == 4'd8);
+      new_valid[i]   = !(packed_total == 4'd8 && owned_next == 4'd8);
     end
   end
 
@@ -762,7 +844,7 @@ module granule_map #(
       assign this_clear  = clear && clear_ctx == CTX_W'(c);
       assign this_alloc  = issue_load && win_ctx == CTX_W'(c) && take_slot[i];
       assign this_hit    = issue_load && win_ctx == CTX_W'(c) && slot_checked && checked_hit[i];
-      assign this_settle = settle_write[i] && settle_ctx == CTX_W'(c);
+      assign this_settle = packed_write[i] && packed_ctx == CTX_W'(c);
 
       logic       valid_q;
       logic       pending_q;
@@ -921,6 +1003,12 @@ module granule_map #(
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_check_busy
     assign check_ctx_busy[c] = (check_valid && check_ctx == CTX_W'(c)) || (result_valid && complete_ctx == CTX_W'(c));
+  end
+
+  // A context is not freed while a slot of it still settles, so that no settle writes into
+  // the next datagram's slots.
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_settle_busy
+    assign settle_ctx_busy[c] = (|settle_write && settle_ctx == CTX_W'(c)) || (|packed_write && packed_ctx == CTX_W'(c));
   end
 
 endmodule

@@ -1096,8 +1096,11 @@ module frag_resolver_tb;
     // that starts before all three owners
     partial_case("first", POLICY_FIRST, "[8,12)F [16,20)F [24,28)F [32,36)F [40,44)F [0,8)",
                  STATUS_FRAGLIMIT, "", 0, 5);
+    partial_case("BSD-right", POLICY_BSD_RIGHT, "[32,33)F [24,34)F [8,36)F [16,35)F [0,8)",
+                 STATUS_FRAGLIMIT, "", 5, 4);
+    // owners with one start count as one under BSD-right
     partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,18)F [16,17)F [8,20)F [8,19)F [0,8)",
-                 STATUS_FRAGLIMIT, "", 3, 4);
+                 STATUS_COMPLETE, "4444444433333333103", 3, -1);
     partial_case("BSD-right", POLICY_BSD_RIGHT, "[24,25)F [16,26)F [8,27)F [0,28)F [0,8)",
                  STATUS_FRAGLIMIT, "", 3, 4);
 
