@@ -410,7 +410,7 @@ The window waits in the ownership stage, or in the slot check when it ends insid
 granule while all slots of its context are taken. The slot check's request is registered,
 so it reaches the walker a cycle later, and a window waiting in the ownership stage goes
 ahead of it. The waiting window goes on at most 10 cycles after its own walk starts for
-IPv4 and 18 for IPv6 (one more in the slot check, which decides from flops), plus one
+IPv4 and 18 for IPv6 (two more in the slot check, which decides from flops), plus one
 cycle when a background walk is stopped and one for every trie write that arrives during
 the walk. A window in the slot check can first wait for the walk of a window in the
 ownership stage.
@@ -618,9 +618,12 @@ these cases:
   windows are past the completion check (the aligner and its skid register, the issue and
   the check's two cycles, and one more cycle because the wait is taken from flops)
 - a window that meets a slot, or that ends inside a granule while its context holds a
-  slot, spends one cycle on the slot check, and waits while an earlier window of its
-  context will still change a slot that it reads, or, when it ends inside a whole granule
-  while all four slots are taken, until its context's policy is known
+  slot, spends two cycles on the slot check (the lookup, then the BSD-right owner count),
+  and waits while an earlier window of its context will still change a slot that it reads,
+  or, when it needs a new slot while all four are taken, until they have settled and, when
+  it ends inside a whole granule, until its context's policy is known. A slot settles
+  three cycles after its window's decision (its old state, its runs of owners, and their
+  packing, each registered).
 - a window that needs a walk waits for it (see *Policy lookup*)
 
 The ownership and payload banks alternate between consecutive windows, which allows up to

@@ -362,7 +362,9 @@ module granule_map #(
   end
 
   assign policy_wait  = need_slot && slots_full && whole_end && !known;
-  assign decide_wait  = |busy_slot || (need_slot && any_pending) || policy_wait;
+  // A new slot is taken without waiting while one is free, since a slot that settles can
+  // only become free. With every slot taken, the window waits for them to settle.
+  assign decide_wait  = |busy_slot || (need_slot && slots_full && any_pending) || policy_wait;
   assign decide_limit = need_slot && slots_full && !(whole_end && single);
 
   // The walk request is registered to keep the slot lookup off the walker's inputs.
