@@ -758,8 +758,10 @@ module granule_map #(
 
     always_ff @(posedge clk) begin
       if (|settle_write) begin
-        packed_end    <= list_end;
-        packed_start  <= list_start;
+        for (int r = 0; r < 7; r++) begin
+          packed_end[r]   <= list_end[r];
+          packed_start[r] <= list_start[r];
+        end
         packed_valid  <= list_valid;
         packed_total  <= total;
         packed_shared <= shared_owned;

@@ -487,14 +487,17 @@ module own_unit #(
     assign fixed_bytes[8*k +: 8]  = fresh | (give_second ? second : 8'h00) | (give_third ? third : 8'h00);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n && m0_valid) begin
-      for (int k = 0; k < 4; k++) begin
-        automatic int at_position = 0;
-        for (int i = 0; i < SLOTS; i++) begin
-          at_position += int'(m0_slot_update[i] && m0_slot_position[i] == 2'(k));
-        end
-        assert (at_position <= 1);
+  // at most one slot at each position
+  for (genvar k = 0; k < 4; k++) begin : g_position_check
+    logic [SLOTS-1:0] at_position;
+
+    for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+      assign at_position[i] = m0_slot_update[i] && m0_slot_position[i] == 2'(k);
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && m0_valid) begin
+        assert ($countones(at_position) <= 1);
       end
     end
   end
