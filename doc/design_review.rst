@@ -334,6 +334,6 @@ a limit.
        and shares were those of two slots. The models note left out the sets of five to
        eight.
      - minor
-     - The plan's floorplan section now gives the synthesis of four slots and the 245 um
+     - The plan's floorplan section now gives the synthesis of four slots and the 248.5 um
        lane, and the README and the models note were brought up to date.
      - the floorplan's utilization check

@@ -829,14 +829,14 @@ the lane's first synthesis has done so for the outline and the die.
    * - lane outline
      - about 195 x 110 um
      - about 225 x 127 um, same aspect ratio; 225 x 132.3 um since the slots for final
-       fragments that end inside a granule, and 245 x 132.3 um since four slots per
+       fragments that end inside a granule, and 248.5 x 132.3 um since four slots per
        context
    * - lane pin-edge band (input buffer, context table, carry)
      - about 25 um
      - scaled with the outline, about 29 um (planned)
    * - die
      - about 890 x 305 um
-     - about 1,085 x 374.8 um (lane outline and a 108 um spine)
+     - about 1,099 x 374.8 um (lane outline and a 108 um spine)
    * - lanes
      - two rows of four, bottom row R0, top row MX, pin edges facing the spine
      -
@@ -873,15 +873,14 @@ ratio to about 225 x 127 um, which starts at 53%. The slots of the granule map (
 fragments that end inside a granule*) raised the cell area, scan flops counted, to
 9,247.6 um2, which starts at 56.90% at 126.9 um, so the lane is 132.3 um tall and starts
 at 52.98% (51,258 cells at synthesis). Four slots per context in place of two, with the
-registers of their two-cycle settle, raised it again, to 10,617 um2 and 60,065 cells,
-which would start at 60.8% at 225 um. The lane grew in width this time, to 245 um, where
-it starts at about 53%, because growing it in height would have brought the die to about
-2.5 times as wide as tall. The lane has 1,139 signal pins on
-its pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to spare.
+registers of their three-cycle settle, raised it again, to 10,854 um2 (61,433 cells),
+which would start at 62% at 225 um. The lane grew in width this time, to 248.5 um, where
+it starts at 52.91%, because growing it in height would have brought the die to about 2.5
+times as wide as tall. The lane has 1,139 signal pins on its pin edge, one per 0.2 um, which the vertical layers M3 and M5 hold with room to spare.
 
-The die is four lanes and three channels per row (4 x 245 + 3 x 10.8 = 1,012.4 um) plus a
+The die is four lanes and three channels per row (4 x 248.5 + 3 x 10.8 = 1,026.4 um) plus a
 west column of about 65 um (ingress stage, dispatcher, APB register file, clock root) and
-the egress merge at the east end, about 1,085 um in all. Its height is two lanes and a
+the egress merge at the east end, about 1,099 um in all. Its height is two lanes and a
 108 um spine, 374.8 um, so the die is about 2.9 times as wide as tall. The top's
 first synthesis is about two and a half times its 16,000-cell estimate, mostly flops of
 the port registers, the dispatch queue, the spine stages and the output FIFO, and still

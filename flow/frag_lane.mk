@@ -12,11 +12,11 @@ LANE_PERIOD_PS := 889
 # The specification's first outline of 195 x 110 um, scaled at its aspect
 # ratio to the synthesized area, so that the top's die stays about three
 # times as wide as tall.
-# Four slots per context and their settle registers added 13% of cell area,
-# 10,617 um2, and the lane grew in width to start at about 53%, which keeps
+# Four slots per context and their settle registers added 15% of cell area,
+# 10,863 um2, and the lane grew in width to start at about 53%, which keeps
 # the die closer to three times as wide as tall than growing it in height
 # would.
-LANE_WIDTH := 245
+LANE_WIDTH := 248.5
 # The byte-exact slots of the granule map added 6% of cell area, which put the
 # starting utilization at 56.9% at 126.9 um; the floorplan report's height
 # for 53% was 132.27 um.

@@ -568,8 +568,8 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 after 10 passes of the detailed route
      - 65,105 cells after the tree, 15.2% SLVT, 53.63% starting utilization
-   * - lane 24 (`the timing RTL, closed after the tree <lane_24_timing_rtl.rst>`__, d4df20b and 18554d4)
-     - ECO repair on the extracted detailed route; its whole route from the guides was running at this row's commit
+   * - lane 24 (`the timing RTL, closed after the tree <lane_24_timing_rtl.rst>`__, 5c6679b and 11a4674)
+     - ECO repair on the extracted detailed route; stopped in its whole route from the guides (databases lost)
      - -3.2 ps (placement); +0.5 ps (tree); -115.4 ps (end of the global route stage); -149.3 ps (detailed route, extracted); +15.0 ps (ECO repair, on the extraction)
      - -71.6 ns (detailed route, extracted); 0 after the ECO repair
      - -11.3 ps (FF, detailed route); +5.3 ps (FF) after the ECO repair

@@ -1,14 +1,14 @@
 Lane run 24: the timing RTL, closed after the tree
 ==================================================
 
-This run builds the lane at d4df20b with ``make lane-final lane-final-views lane-picture``
+This run builds the lane at 5c6679b with ``make lane-final lane-final-views lane-picture``
 (synthesis to placement on eight threads, the later stages on twelve). Its ECO stage
 stopped at its own input check (hold repair had put a delay cell on ``in_hash[7]``'s port
-net), and 18554d4, which buffers such a port again, was run from the ECO stage on; the
+net), and 11a4674, which buffers such a port again, was run from the ECO stage on; the
 stages before it are the same at both commits. Timing rests on the abstract SRAM models
 and is an estimate.
 
-Against lane run 23 the RTL has these changes (d4df20b), for the causes that run 23 showed:
+Against lane run 23 the RTL has these changes (5c6679b), for the causes that run 23 showed:
 
 - The old words of the ownership decision and of the merge are selected by one-hot flags
   of the decision stage, four for each merge position and four for each ownership word,
@@ -95,6 +95,7 @@ from cycle 2,400, the lanes' credits already differ, with every skid register em
 each traced cycle. The fragmented workload reads 0.9937 (0.9929
 before), and the lane's 0.8318 is unchanged.
 
-At this commit the whole route from the ECO's guides (``9_eco_route``) was running; its
-result, the threshold-voltage round, the final stage and the lane's sign-off are not in
-this record.
+The run stopped in the whole route from the ECO's guides (``9_eco_route``), at its second
+iteration with 3,746 violations, when its machine was replaced, and its databases were
+lost with it. The threshold-voltage round, the final stage and the lane's sign-off were
+not run. The RTL changed after it (four slots per context), so the run was not repeated.
