@@ -115,6 +115,10 @@ PARTIAL_CASES = {
           [(0, 8, 2), (8, 12, 0), (12, 15, 1)]),
     "e": (POLICY_FIRST, [(16, 17, True), (8, 15, True), (0, 17, True)],
           [(0, 8, 2), (8, 15, 1), (15, 16, 2), (16, 17, 0)]),
+    # a granule at the window's third position with six bytes present, which a later
+    # fragment covers and under first fills only past them
+    "first third position": (POLICY_FIRST, [(16, 22, True), (8, 24, False), (0, 8, False)],
+                             [(0, 8, 2), (8, 16, 1), (16, 22, 0)]),
     # Linux anchor: fragment 1 owns byte 23, the last byte of the granule before fragment
     # 2's start, while the record of that granule names fragment 0
     "linux anchor": (POLICY_LINUX, [(8, 20, True), (16, 32, False), (24, 32, False),

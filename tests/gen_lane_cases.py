@@ -1393,15 +1393,19 @@ def fourth_owner_ranges(c):
     even contexts a window that starts between the second and third owners' starts then
     takes part of the third owner's run and leaves the rest to it, in odd ones a fourth
     fragment starting before all three brings new bytes. Owners with one start count as
-    one, so the starts differ, and none is 0, where a fragment would complete the datagram."""
+    one, so the starts differ, and none is 0, where a fragment would complete the datagram.
+    Final fragments that end inside granules 1 to c % 4 come first, so that granule G takes
+    slot c % 4 and each slot meets the condition."""
     granule = 4 + c % 4
     base = 8 * granule
+    before = [(8 * g, 8 * g + 3, True) for g in range(1, c % 4 + 1)]
     if c % 2 == 0:
         a = 2 + c % 3
-        return [(base, base + a, True), (base - 8, base + a + 1, True),
-                (base - 24, base + a + 3, True), (base - 16, base + a + 2, True), (0, 8, False)]
+        return before + [(base, base + a, True), (base - 8, base + a + 1, True),
+                         (base - 24, base + a + 3, True), (base - 16, base + a + 2, True),
+                         (0, 8, False)]
     ends = [1 + c % 3, 2 + c % 3, 4 + c % 3, 6 + c % 2]
-    return [(base - 8 * i, base + ends[i], True) for i in range(4)] + [(0, 8, False)]
+    return before + [(base - 8 * i, base + ends[i], True) for i in range(4)] + [(0, 8, False)]
 
 
 def slot_limits(case):
