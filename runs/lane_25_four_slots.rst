@@ -1,0 +1,75 @@
+Lane run 25: four slots per context, to placement
+=================================================
+
+This run builds the lane on the RTL with four slots per context (specification, *Final
+fragments that end inside a granule*), with ``make lane-final lane-final-views
+lane-picture`` on eight threads to placement and twelve after it. Three builds of the RTL
+were made, because the first one showed the slot logic far outside the period. The second
+and third were taken to placement only, as trials, and none of the builds was routed in
+detail. Timing rests on the abstract SRAM models and is an estimate.
+
+Four slots in place of two raised the lane's cell area at synthesis from 9,420 to
+10,400 um2 (58,404 cells at 759df5d), which starts at 59.5% at 225 um. The lane grew in
+width, to 241.5 um at 759df5d, and to 248.5 um for the settle registers that the third
+build added.
+
+.. code-block:: text
+
+    759df5d  1_synth: 58404 cells; starting utilization 53.05% (cells 10400 um2 over 19606 um2 free)
+    759df5d  4_place: worst setup slack -1104.4 ps, TNS -1162061.6 ps, worst hold slack -9.1 ps
+    759df5d  5_cts SS: worst setup slack -1126.9 ps, TNS -1319018.5 ps, worst hold slack 14.9 ps
+    759df5d  6_groute SS: worst setup slack -1292.5 ps, TNS -1651792.5 ps, worst hold slack 11.8 ps
+    011862d  4_place: worst setup slack -137.3 ps, TNS -139011.7 ps; 63217 cells, SLVT 2.4%
+    0dc9319  1_synth: 61535 cells; starting utilization 54.15% at 245 um (cells 10863 um2 over 20062 um2 free)
+    0dc9319  4_place: worst setup slack -55.2 ps, TNS -17595.0 ps, worst hold slack -9.1 ps
+    0dc9319  4_place: 63599 cells, SLVT 1.6%, placed utilization 56.66%
+    5be67ac  2_floorplan: starting utilization 52.91% at 248.5 um (cells 10854 um2 over 20512 um2 free)
+
+The first build's worst paths ran from the write stage's context register through the
+select of a slot's old state by context and the BSD-right packing of its owners into the
+slot registers, about 2 ns of logic (1,400 endpoints), and from the aligner's window
+context through the slot lookup and the BSD-right owner count into the slot check's
+decision (-324 ps), which also slowed the issue paths into the length and check registers
+(-280 ps). Its tree and global route (no overflow, 41.32% usage) were made before this
+was read, and its detailed route was stopped at its start.
+
+The RTL then settled a slot in two cycles, with the old state registered by context first,
+and made the slot lookup's window compares for each context before the one-hot context
+select (011862d). The second build read -137.3 ps at placement: the slot check's decision
+(-118 ps), the settle's second cycle (-110 ps) and the merge's write data (-93 ps, 512
+endpoints). The third build (0dc9319) took the slot check to two cycles, the lookup and then
+the BSD-right owner count, and the settle to three, the old state, the runs of owners and
+their packing. Its placement reads -55.2 ps, on the settle's middle cycle (old state into
+the registered runs), with 664 endpoints below zero in a placement-parasitics report of
+the same database, the worst -27 ps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build (SS)
+     - placement
+     - tree
+     - global route
+   * - lane run 24 (5c6679b, two slots)
+     - -3.2 ps, -0.04 ns
+     - +0.5 ps, 0
+     - -115.4 ps, -47.3 ns
+   * - 759df5d
+     - -1,104.4 ps, -1,162 ns
+     - -1,126.9 ps, -1,319 ns
+     - -1,292.5 ps, -1,652 ns
+   * - 011862d
+     - -137.3 ps, -139 ns
+     - not run
+     - not run
+   * - 0dc9319
+     - -55.2 ps, -17.6 ns
+     - not run
+     - not run
+
+The two added check cycles and the longer settle cost no bench figure: the lane bench's
+workload reads 0.8333 lane beats per cycle on the present RTL, and a window that needs a
+new slot now waits for settling slots only when all four are taken. The present RTL
+(after 0dc9319: that wait, and assertions written for Icarus) has been synthesized and
+floorplanned at 248.5 um, and has not been placed. Its tree, routing, ECO and
+threshold-voltage rounds, views and sign-off were not run.

@@ -57,8 +57,8 @@ figures at c4fb341 and 20988c2 are of the earlier RTL and the 126.9 um lane.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane +15.0 ps after the ECO's repair on the extracted detailed route (flow's report; its route from the guides not finished), -149.3 ps on the detailed route before it | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL |
-| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; present RTL: lane +5.3 ps at FF after the ECO's repair (flow's report) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL (not signed off) |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane -55.2 ps at placement only (flow's report, trial); RTL with two slots: lane +15.0 ps after the ECO's repair on the extracted detailed route, before the run was lost | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 25 (0dc9319), lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL |
+| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; RTL with two slots: lane +5.3 ps at FF after the ECO's repair (flow's report); present RTL not past placement | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL (not signed off) |
 | ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9967 (RTL; 0.9972 at 3d86676, before the aligner's skid register) | top bench, workload run (5c6679b) | met; below the earlier 0.9972 (see the open items) |
 | ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9937 (RTL) | top bench, fragmented run (5c6679b) | met |
 | lane throughput | at least 0.5 lane beats per cycle | 0.8318 (RTL) | lane bench, workload run (5c6679b) | met |
@@ -67,17 +67,17 @@ figures at c4fb341 and 20988c2 are of the earlier RTL and the 126.9 um lane.
 | clock insertion from the corner pin | at most 595 ps (150 ps in a lane) | 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF over both levels (project's check); the lane alone 348.7 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), lane run 19 (c4fb341) | open |
 | clock skew over both levels | at most 100 ps (40 ps in a lane) | 98.5 ps at SS, 93.6 ps at TT and 96.4 ps at FF over both levels (project's check; 116.6, 101.5 and 101.7 ps on top back 20); the lane alone 44.4 ps at SS (flow's report) | top sign-off 13 (20988c2 with c4fb341), top sign-off 12 (47c6829 with c4fb341), lane run 19 (c4fb341) | met over both levels; the lane's own share is exceeded |
 | SLVT share | at most 28% of cells at each level | lane 12.4% (flow's report), top 6.83% (project's check on the final database) | lane run 19 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| lane starting utilization | 53% | 53.97% at 225 x 132.3 um (project's check on the floorplan) | lane run 24 (5c6679b) | met (the project's check allows 1 point) |
+| lane starting utilization | 53% | 52.91% at 248.5 x 132.3 um (floorplan report) | lane run 25 (5be67ac) | met (the project's check allows 1 point) |
 | plain channels between lanes | at most 12 um | at most 10.872 um (project's check) | top sign-off 13 (20988c2 with c4fb341) | met |
 | routing layers | lane M1 to M6, top to M7, M8 and M9 for power | lane routed on M2 to M6, top on M2 to M7, both with no router marker, short or open (sign-off); the DRC deck passes at both levels (the top's on 748 of its 3,737 windows) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
 | static IR drop per rail | 3% (1% lane, 2% top) | lane 0.56% on VDD and 0.58% on VSS; top 1.47% on VDD and 1.56% on VSS (estimates, macros at their Liberty power, at least the requirements' 3.0 and 1.6 mW, 572.5 mW in all) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met |
-| cells, estimates | lane 24,000, top 16,000 | lane 51,356 at synthesis, top 40,069 at synthesis (57,364 and 77,565 with buffers and the tree at the end of the earlier RTL's layouts, 63,348 in the present RTL's lane after its tree) | lane run 24 (5c6679b), top synthesis (aee6230), lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
-| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL (lane sign-off 11 of lane run 23 failed on setup, slew and port buffers; lane run 24 is not yet signed off; the top is not built) |
+| cells, estimates | lane 24,000, top 16,000 | lane 61,433 at synthesis (51,356 with two slots), top 40,069 at synthesis (57,364 and 77,565 with buffers and the tree at the end of the earlier RTL's layouts, 63,599 in the present RTL's lane after placement) | lane run 25 (5be67ac, 0dc9319), lane run 24 (5c6679b), top synthesis (aee6230), lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | see below |
+| sign-off | SIGNOFF PASS at every level | lane: SIGNOFF PASS (28 checks; frozen, antenna, rebuilt, levels, faults and record not applicable as the command reports them); top: SIGNOFF PASS in one whole run (29 checks; frozen, antenna, rebuilt, faults and record not applicable as the command reports them) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341) | met on the earlier RTL; open on the present RTL (lane sign-off 11 of lane run 23 failed on setup, slew and port buffers; the present RTL is laid out only to placement; the top is not built) |
 
-The lane maps to about twice the planned cells at `CONTEXTS` = 8: its registers alone (a
-10-deep input buffer, a 2,048-bit granule map, the per-context carries and a four-beat row
-buffer) come to about 14,900 flops. Fewer contexts save little (42,400 cells at 6) and
-miss both throughput goals, so `CONTEXTS` stays at 8 (perf 01).
+The lane maps to about two and a half times the planned cells at `CONTEXTS` = 8: its
+registers alone (a 10-deep input buffer, a 2,048-bit granule map, the per-context carries
+and a four-beat row buffer) come to about 14,900 flops. Fewer contexts save little (42,400
+cells at 6) and miss both throughput goals, so `CONTEXTS` stays at 8 (perf 01).
 
 ## What is closed and what is open
 
@@ -102,13 +102,14 @@ Closed:
   databases (72 top chains with the lanes', 136,100 scan flops).
 
 Open (the next work):
-- The lane on the present RTL (lane run 24, `runs/lane_24_timing_rtl.rst`): setup met
-  after the tree (+0.5 ps at SS) for the first time on this RTL; the global route loses
-  115 ps (the merge's write data from the decision, 512 endpoints, and the aligner's window
-  data), the extracted detailed route reads -149.3 ps (TNS -71.6 ns), and the ECO's repair
-  on the extraction reaches +15.0 ps at SS with hold +5.3 ps at FF. Its whole route from the
-  guides, the threshold-voltage round, the final stage and the lane's sign-off were not
-  finished at this commit. The top, its views and `make signoff` wait on closing this.
+- The lane on the present RTL: lane run 25 (`runs/lane_25_four_slots.rst`) was taken only
+  to placement, where it reads PLACE_FIGURE at SS (trial on 0dc9319). Its first build of
+  the four-slot RTL read -1,104 ps at placement, from the slot settle and the slot check,
+  which the RTL now spreads over three and two cycles. The tree, routing, ECO and
+  threshold-voltage rounds, views and the lane's sign-off are the next work. On the RTL
+  before the four slots, lane run 24 (5c6679b) had met setup after its tree (+0.5 ps) and
+  its ECO's repair reached +15.0 ps on the extracted route before the run was lost. The
+  top, its views and `make signoff` wait on closing the lane.
 - The top bench's workload figure is 0.9967 on the present RTL against 0.9972 before the
   aligner's skid register (one more one-cycle gap in 1,805 measured cycles). It meets the
   0.99 target but is below the figure stated before. The RTL without the skid reads 0.9972
@@ -119,20 +120,28 @@ Open (the next work):
   the bump list (`signoff/frag_resolver.power.toml`, generated by
   `make top-power-sources`) is of that grid; placement and every later stage must be made
   on the lane's final views, then `make signoff` from a clean checkout.
-- The slot limit (specification, *Final fragments that end inside a granule*): a context
-  whose final fragments end inside granules at different bytes is closed with FRAGLIMIT
-  when the two slots cannot hold the owners that its host keeps. Under first and last this
-  happens only at a third partly present granule (for example [8,12)F [16,20)F [24,28)F
-  [0,8) [8,16) [16,24) under first, which the host completes with 28 bytes); under BSD,
-  BSD-right and Linux the limit is decided before the window's records are read and also
-  closes sets that would need no third owner. Over 20,000 random sets per policy the model
-  meets it in 0.7% (first, last) to 4.4% (BSD) of the sets, and the host completes most of
-  them. An exact host result needs byte owners for any number of partial granules, which
-  the memory plan (two 256 x 64 ownership SRAMs of 16-bit records, payload SRAMs without a
-  write mask) cannot hold.
+- The slot limit (specification, *Final fragments that end inside a granule*) remains, and
+  it is a miss: the host completes some datagrams that the lane closes with FRAGLIMIT. A
+  context keeps four slots. A window meets the limit when it ends inside a fifth partly
+  present granule (or, under BSD, BSD-right and Linux, inside a whole granule with one owner
+  while all four slots are taken), or when under BSD-right it would leave a fourth owner,
+  with a fourth start, in a granule. Over 20,000 random sets per policy of two to four final
+  fragments that end at different bytes the model meets no limit. Over 20,000 sets of five
+  to eight it meets the limit in 1 set under first and last (0.005%), 50 under BSD and
+  Linux (0.25%) and 22 under BSD-right (0.11%), all at the first condition, and the host
+  completes 1, 23 (BSD), 21 (Linux) and 13 (BSD-right) of them. An exact host result for
+  any number of partial granules needs byte counts and owners for every granule, which the
+  memory plan (two 256 x 64 ownership SRAMs of 16-bit records, payload SRAMs without a
+  write mask) cannot hold. The four slots cost about 7,000 cells at synthesis against two
+  (61,433 against 51,356), and the lane grew from 225 to 248.5 um.
 - The review of the policy-dependent slot limit (`doc/design_review.rst`, cases S to U)
   was made by reading the plan, the model and the RTL; its fragment sets were not
-  simulated.
+  simulated. The review of four slots (cases V to Y) ran the model on exhaustive and
+  random sets and did not read or run the RTL; the benches check the RTL against the
+  model.
+- The lane's four-state reset run prints failed assertions of the ownership unit's one-hot
+  old-word selects, which compare unknown macro words in Icarus; the run passes on its own
+  checks, and these assertion messages are not examined by it.
 - Clock insertion over both levels: 921.3 ps at SS, 759.2 ps at TT and 674.5 ps at FF
   against 595 ps (project's check on top back 22, earlier RTL). The lane's own tree takes
   about 250 to 350 ps against its 150 ps share, and the trunk reaches the lane pins at
