@@ -205,6 +205,10 @@ HOST_CASES = [
     [(8, 12, True), (16, 20, True), (24, 28, True), (0, 8, False)],
     [(16, 18, True), (16, 17, True), (8, 20, True), (8, 19, True), (0, 8, False)],
 ]
+# Granule 10, at the window's third position with six bytes present, in slot 0 to 3, covered
+# by a later fragment
+HOST_CASES += [[(8 * g, 8 * g + 3, True) for g in (1, 3, 5)[:slot]]
+               + [(80, 86, True), (64, 88, False), (0, 80, False)] for slot in range(4)]
 PARTIAL_RANGES = ([ranges for _, ranges, _ in PARTIAL_CASES.values()]
                   + [ranges for _, _, ranges, _ in LIMIT_CASES] + HOST_CASES)
 

@@ -3,10 +3,10 @@ Lane run 25: four slots per context, to placement
 
 This run builds the lane on the RTL with four slots per context (specification, *Final
 fragments that end inside a granule*), with ``make lane-final lane-final-views
-lane-picture`` on eight threads to placement and twelve after it. Three builds of the RTL
+lane-picture`` on eight threads to placement and twelve after it. Four builds of the RTL
 were made, because the first one showed the slot logic far outside the period. The second
-and third were taken to placement only, as trials, and none of the builds was routed in
-detail. Timing rests on the abstract SRAM models and is an estimate.
+and third were taken to placement only, as trials, the fourth (the present RTL) was
+started with ``make lane-groute``, and none of the builds was routed in detail. Timing rests on the abstract SRAM models and is an estimate.
 
 Four slots in place of two raised the lane's cell area at synthesis from 9,420 to
 10,400 um2 (58,404 cells at 759df5d), which starts at 59.5% at 225 um. The lane grew in
@@ -23,7 +23,9 @@ build added.
     0dc9319  1_synth: 61535 cells; starting utilization 54.15% at 245 um (cells 10863 um2 over 20062 um2 free)
     0dc9319  4_place: worst setup slack -55.2 ps, TNS -17595.0 ps, worst hold slack -9.1 ps
     0dc9319  4_place: 63599 cells, SLVT 1.6%, placed utilization 56.66%
-    5be67ac  2_floorplan: starting utilization 52.91% at 248.5 um (cells 10854 um2 over 20512 um2 free)
+    e94d47b  2_floorplan: starting utilization 52.91% at 248.5 um (cells 10854 um2 over 20512 um2 free)
+    e94d47b  4_place: worst setup slack -84.2 ps, TNS -77186.0 ps, worst hold slack -9.1 ps
+    e94d47b  4_place: 63420 cells, SLVT 1.0%, placed utilization 55.35%
 
 The first build's worst paths ran from the write stage's context register through the
 select of a slot's old state by context and the BSD-right packing of its owners into the
@@ -62,14 +64,22 @@ the same database, the worst -27 ps there.
      - -137.3 ps, -139 ns
      - not run
      - not run
-   * - 0dc9319
+   * - 0dc9319 (245 um)
      - -55.2 ps, -17.6 ns
      - not run
      - not run
+   * - e94d47b (RTL of 4ef2cb6, 248.5 um)
+     - -84.2 ps, -77.2 ns
+     - not finished
+     - not run
 
-The two added check cycles and the longer settle cost no bench figure: the lane bench's
-workload reads 0.8333 lane beats per cycle on the present RTL, and a window that needs a
-new slot now waits for settling slots only when all four are taken. The present RTL
-(after 0dc9319: that wait, and assertions written for Icarus) has been synthesized and
-floorplanned at 248.5 um, and has not been placed. Its tree, routing, ECO and
-threshold-voltage rounds, views and sign-off were not run.
+The present RTL (4ef2cb6, built at e94d47b, which adds only documents and bench cases)
+differs from 0dc9319 by a window that needs a new slot waiting for settling slots only
+when all four are taken, and by assertions written for Icarus. At 248.5 um it reads
+-84.2 ps at placement (TNS -77.2 ns). Its worst paths are no longer the slot logic but the
+ownership macro's output through the decision into the merge's write data
+(``u_merge.g_bank[*].last_q``), the path that limited lane runs 23 and 24, which the wider
+lane lengthens between the ownership column and the payload columns. The lane bench's
+workload reads 0.8333 lane beats per cycle on this RTL and the top bench's 0.9956 ingress
+beats per cycle (0.9967 with two slots). Its tree, routing, ECO and threshold-voltage
+rounds, views and sign-off were not finished.

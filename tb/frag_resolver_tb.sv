@@ -1130,6 +1130,10 @@ module frag_resolver_tb;
                  STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1, 2);
     partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,20)F [8,22)F [0,22)F",
                  STATUS_COMPLETE, "2222222211111111000011", 2, -1, 2);
+    // the same second owner against a fragment that covers the whole granule, in every lane
+    for (int lane = 0; lane < 8; lane++)
+      partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,20)F [8,22)F [0,24)F",
+                   STATUS_COMPLETE, "222222221111111100001122", 2, -1, lane);
 
     limit_inside_fragment();
     closes_in_every_context();
