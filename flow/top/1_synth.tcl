@@ -27,7 +27,7 @@ if {$::env(TOP_LANE_LIB) ne ""} {
 
 # The lane's instances carry its RTL's parameters, which a hardened block
 # does not take.
-setparam -unset CONTEXTS -unset CTX_W -unset ROW_W t:frag_lane
+setparam -unset CONTEXTS -unset CTX_W -unset ROW_W -unset SLOTS t:frag_lane
 select -assert-none t:frag_lane r:* %i
 hierarchy -check -top frag_resolver
 
