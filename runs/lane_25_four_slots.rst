@@ -6,7 +6,8 @@ fragments that end inside a granule*), with ``make lane-final lane-final-views
 lane-picture`` on eight threads to placement and twelve after it. Four builds of the RTL
 were made, because the first one showed the slot logic far outside the period. The second
 and third were taken to placement only, as trials, the fourth (the present RTL) was
-started with ``make lane-groute``, and none of the builds was routed in detail. Timing rests on the abstract SRAM models and is an estimate.
+taken through its tree with ``make lane-groute``, and none of the builds was routed in
+detail. Timing rests on the abstract SRAM models and is an estimate.
 
 Four slots in place of two raised the lane's cell area at synthesis from 9,420 to
 10,400 um2 (58,404 cells at 759df5d), which starts at 59.5% at 225 um. The lane grew in
@@ -26,6 +27,10 @@ build added.
     e94d47b  2_floorplan: starting utilization 52.91% at 248.5 um (cells 10854 um2 over 20512 um2 free)
     e94d47b  4_place: worst setup slack -84.2 ps, TNS -77186.0 ps, worst hold slack -9.1 ps
     e94d47b  4_place: 63420 cells, SLVT 1.0%, placed utilization 55.35%
+    e94d47b  5_cts SS: worst setup slack -87.7 ps, TNS -90591.5 ps, worst hold slack 15.8 ps
+    e94d47b  5_cts FF: worst setup slack 198.2 ps, TNS 0.0 ps, worst hold slack 3.0 ps
+    e94d47b  5_cts SS: clock insertion 425.1 ps, skew 170.1 ps over 17537 clock pins
+    e94d47b  5_cts: 75361 cells, SLVT 13.3% (2640 s)
 
 The first build's worst paths ran from the write stage's context register through the
 select of a slot's old state by context and the BSD-right packing of its owners into the
@@ -70,8 +75,8 @@ the same database, the worst -27 ps there.
      - not run
    * - e94d47b (RTL of 4ef2cb6, 248.5 um)
      - -84.2 ps, -77.2 ns
+     - -87.7 ps, -90.6 ns
      - not finished
-     - not run
 
 The present RTL (4ef2cb6, built at e94d47b, which adds only documents and bench cases)
 differs from 0dc9319 by a window that needs a new slot waiting for settling slots only
@@ -81,5 +86,9 @@ ownership macro's output through the decision into the merge's write data
 (``u_merge.g_bank[*].last_q``), the path that limited lane runs 23 and 24, which the wider
 lane lengthens between the ownership column and the payload columns. The lane bench's
 workload reads 0.8333 lane beats per cycle on this RTL and the top bench's 0.9956 ingress
-beats per cycle (0.9967 with two slots). Its tree, routing, ECO and threshold-voltage
-rounds, views and sign-off were not finished.
+beats per cycle (0.9967 with two slots). After its tree it reads -87.7 ps at SS (TNS
+-90.6 ns) and +3.0 ps of hold at FF, where lane run 24 had closed setup (+0.5 ps), so the
+wider lane's decision-to-merge path is the next cause to work on, before routing. The
+tree's insertion is 425.1 ps and its skew 170.1 ps at SS (395.3 and 131.2 ps on lane run
+24). Its global route was running when this record was written, and its detailed route,
+ECO and threshold-voltage rounds, views and sign-off were not run.
