@@ -6,8 +6,8 @@ fragments that end inside a granule*), with ``make lane-final lane-final-views
 lane-picture`` on eight threads to placement and twelve after it. Four builds of the RTL
 were made, because the first one showed the slot logic far outside the period. The second
 and third were taken to placement only, as trials, the fourth (the present RTL) was
-taken through its tree with ``make lane-groute``, and none of the builds was routed in
-detail. Timing rests on the abstract SRAM models and is an estimate.
+taken through its global route with ``make lane-groute``, and none of the builds was
+routed in detail. Timing rests on the abstract SRAM models and is an estimate.
 
 Four slots in place of two raised the lane's cell area at synthesis from 9,420 to
 10,400 um2 (58,404 cells at 759df5d), which starts at 59.5% at 225 um. The lane grew in
@@ -31,6 +31,9 @@ build added.
     e94d47b  5_cts FF: worst setup slack 198.2 ps, TNS 0.0 ps, worst hold slack 3.0 ps
     e94d47b  5_cts SS: clock insertion 425.1 ps, skew 170.1 ps over 17537 clock pins
     e94d47b  5_cts: 75361 cells, SLVT 13.3% (2640 s)
+    e94d47b  6_groute SS: worst setup slack -403.9 ps, TNS -527828.5 ps, worst hold slack 8.9 ps
+    e94d47b  6_groute FF: worst setup slack -54.9 ps, TNS -589.1 ps, worst hold slack -4.7 ps
+    e94d47b  global route: 0 overflow, 40.18% usage (1832 s for the stage)
 
 The first build's worst paths ran from the write stage's context register through the
 select of a slot's old state by context and the BSD-right packing of its owners into the
@@ -76,7 +79,7 @@ the same database, the worst -27 ps there.
    * - e94d47b (RTL of 4ef2cb6, 248.5 um)
      - -84.2 ps, -77.2 ns
      - -87.7 ps, -90.6 ns
-     - not finished
+     - -403.9 ps, -527.8 ns
 
 The present RTL (4ef2cb6, built at e94d47b, which adds only documents and bench cases)
 differs from 0dc9319 by a window that needs a new slot waiting for settling slots only
@@ -90,5 +93,10 @@ beats per cycle (0.9967 with two slots). After its tree it reads -87.7 ps at SS 
 -90.6 ns) and +3.0 ps of hold at FF, where lane run 24 had closed setup (+0.5 ps), so the
 wider lane's decision-to-merge path is the next cause to work on, before routing. The
 tree's insertion is 425.1 ps and its skew 170.1 ps at SS (395.3 and 131.2 ps on lane run
-24). Its global route was running when this record was written, and its detailed route,
-ECO and threshold-voltage rounds, views and sign-off were not run.
+24). Its global route has no overflow but reads -403.9 ps at SS (TNS -527.8 ns), against
+-115.4 ps on lane run 24. The worst path there runs from the aligner's window index
+(``u_aligner.win_index_q2``) through the slot lookup into the clock-gate check of the
+aligner's window gate, with an 88 ps wire of 265 ps slew on the way: the slot lookup's
+compares for each context spread the window index over the wider lane. That path, and the
+decision-to-merge path, are the causes to work on before a detailed route. Its detailed
+route, ECO and threshold-voltage rounds, views and sign-off were not run.

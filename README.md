@@ -40,10 +40,12 @@ check each of these in every run.
 
 The lane's outline is 248.5 x 132.3 um for the four slots, and the die about 1,099 x 374.8
 um (planned; the top's floorplan has not been made at this size). The present RTL has
-been laid out through the lane's clock tree: lane run 25 (`runs/lane_25_four_slots.rst`) reads
+been laid out through the lane's global route: lane run 25 (`runs/lane_25_four_slots.rst`) reads
 -84.2 ps at SS at placement (TNS -77.2 ns) and -87.7 ps after its clock tree (TNS -90.6 ns, hold
-+3.0 ps at FF), on the decision-to-merge path of the earlier runs, and its routing, ECO,
-views and sign-off were not finished. The last layouts that finished are of
++3.0 ps at FF), on the decision-to-merge path of the earlier runs. Its global route reads
+-403.9 ps (TNS -527.8 ns, no overflow), worst from the aligner's window index through the
+slot lookup into the aligner's window gate, and its detailed route, ECO, views and
+sign-off were not run. The last layouts that finished are of
 earlier RTL: lane run 23 (ae3b09e) routed in detail, which failed lane sign-off 11, and
 lane run 19 (c4fb341), which passed lane sign-off 10. Lane run 24 (5c6679b with the ECO
 stage of 11a4674) stopped in its ECO's whole route when its machine was replaced. The top
@@ -58,7 +60,7 @@ figures at c4fb341 and 20988c2 are of the earlier RTL and the 126.9 um lane.
 
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane -84.2 ps at placement and -87.7 ps after the tree (flow's report), not routed; RTL with two slots: lane +15.0 ps after the ECO's repair on the extracted detailed route, before the run was lost | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 25 (e94d47b), lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL |
+| setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane -84.2 ps at placement, -87.7 ps after the tree and -403.9 ps after the global route (flow's report), not routed in detail; RTL with two slots: lane +15.0 ps after the ECO's repair on the extracted detailed route, before the run was lost | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 25 (e94d47b), lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL |
 | hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; RTL with two slots: lane +5.3 ps at FF after the ECO's repair (flow's report); present RTL not past placement | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL (not signed off) |
 | ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9956 (RTL; 0.9967 at 5c6679b with two slots, 0.9972 at 3d86676 before the aligner's skid register) | top bench, workload run (4ef2cb6) | met; below the earlier figures (see the open items) |
 | ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9937 (RTL) | top bench, fragmented run (4ef2cb6) | met |
@@ -105,7 +107,8 @@ Closed:
 
 Open (the next work):
 - The lane on the present RTL: lane run 25 (`runs/lane_25_four_slots.rst`) was taken
-  through its tree, where it reads -87.7 ps at SS (TNS -90.6 ns, e94d47b). Its first build of
+  through its global route, where it reads -87.7 ps at SS after the tree and -403.9 ps after
+  the global route (e94d47b; see the record for both paths). Its first build of
   the four-slot RTL read -1,104 ps at placement, from the slot settle and the slot check,
   which the RTL now spreads over three and two cycles. The tree, routing, ECO and
   threshold-voltage rounds, views and the lane's sign-off are the next work. On the RTL
