@@ -576,12 +576,12 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0
      - 0 after the detailed route
      - 63,348 cells after the tree, 13.2% SLVT, 53.97% starting utilization
-   * - lane 25 (`four slots per context, to placement <lane_25_four_slots.rst>`__, 759df5d, 011862d, 0dc9319)
+   * - lane 25 (`four slots per context, to the global route <lane_25_four_slots.rst>`__, 759df5d, 011862d, 0dc9319, e94d47b)
      - global route (759df5d, detailed route stopped at its start); placement (011862d, 0dc9319); global route (e94d47b)
      - -1,104.4 ps (placement), -1,126.9 ps (tree), -1,292.5 ps (global route) at 759df5d; -137.3 ps (placement) at 011862d; -55.2 ps (placement) at 0dc9319; -84.2 ps (placement), -87.7 ps (tree) and -403.9 ps (global route) at e94d47b
      - -1,162 ns, -139 ns, -17.6 ns and -77.2 ns at placement
      - -9.1 ps (placement, before the tree); +3.0 ps (FF, tree, e94d47b)
-     - 0 (global route at 759df5d, 41.32% usage)
+     - 0 (global route at 759df5d, 41.32% usage, and at e94d47b, 40.18%)
      - not run
      - 58,404 cells at synthesis (759df5d), 61,535 (0dc9319); 63,599 after placement, 1.6% SLVT (0dc9319); 52.91% starting utilization at 248.5 um (5be67ac)
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)

@@ -1,5 +1,5 @@
-Lane run 25: four slots per context, to placement
-=================================================
+Lane run 25: four slots per context, to the global route
+========================================================
 
 This run builds the lane on the RTL with four slots per context (specification, *Final
 fragments that end inside a granule*), with ``make lane-final lane-final-views
