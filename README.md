@@ -120,6 +120,8 @@ Open (the next work):
   try to prove that at the top's size; they are listed in `tb/mutant_survivors.rst`. One,
   lane 0's BSD-right flag of slot 0 held at 1 while a window waits in the ownership stage,
   needs a top bench case in which such a window stalls there, which does not exist yet.
+- The top bench's runs take 45 s in all on the present RTL (CI at a891e93), over the 40 s
+  that the sign-off command asks for so that its gate and mutant runs stay short.
 - The top bench's workload figure is 0.9956 on the present RTL, against 0.9967 with two
   slots per context and 0.9972 before the aligner's skid register. It meets the 0.99
   target but is below the figures stated before. The slot check's second cycle and the
