@@ -38,6 +38,8 @@ module aligner #(
   output logic [11:0]         win_end,
   output logic [CTX_W-1:0]    win_ctx_copy,
   output logic [5:0]          win_index_copy,
+  output logic [CTX_W-1:0]    win_ctx_slot,
+  output logic [5:0]          win_index_slot,
 
   output logic [CONTEXTS-1:0] busy
 );
@@ -236,9 +238,9 @@ module aligner #(
   // A window goes to the window register when it is free or taken, and otherwise to the skid
   // register, which the window register takes next. The window's context and index drive the
   // granule map's selects, and the context is also kept one-hot for the map's row selects. A
-  // copy of both feeds the ownership unit (its issue stage and its row compares); Yosys
-  // merges the copy with the original register despite keep, so in the netlist one register
-  // drives both.
+  // copy of both feeds the ownership unit (its issue stage and its row compares), and another
+  // the granule map's slot lookup, so that each drives logic in one part of the lane. Yosys
+  // merges equal registers despite keep, so the copies hold the inverted values.
   localparam int WIN_W = CTX_W + 6 + 4 + 256 + 8 + 8 + 1 + 1 + 1 + 1 + 1 + 12;
 
   logic [WIN_W-1:0] new_window;
@@ -276,11 +278,15 @@ module aligner #(
     skid_window <= new_window;
   end
 
-  (* keep *) logic [CTX_W-1:0] win_ctx_q2;
-  (* keep *) logic [5:0]       win_index_q2;
+  (* keep *) logic [CTX_W-1:0] win_ctx_own_n;
+  (* keep *) logic [5:0]       win_index_own_n;
+  (* keep *) logic [CTX_W-1:0] win_ctx_slot_n;
+  (* keep *) logic [5:0]       win_index_slot_n;
 
-  assign win_ctx_copy   = win_ctx_q2;
-  assign win_index_copy = win_index_q2;
+  assign win_ctx_copy   = ~win_ctx_own_n;
+  assign win_index_copy = ~win_index_own_n;
+  assign win_ctx_slot   = ~win_ctx_slot_n;
+  assign win_index_slot = ~win_index_slot_n;
 
   clock_gate u_window_gate (
     .clk         (clk),
@@ -292,8 +298,10 @@ module aligner #(
   always_ff @(posedge win_clk) begin
     {win_ctx, win_index, win_mask, win_data, win_start, win_tag,
      win_first, win_head, win_last, win_final, win_spec, win_end} <= next_window;
-    win_ctx_q2   <= next_window[WIN_W-1 -: CTX_W];
-    win_index_q2 <= next_window[WIN_W-CTX_W-1 -: 6];
+    win_ctx_own_n    <= ~next_window[WIN_W-1 -: CTX_W];
+    win_index_own_n  <= ~next_window[WIN_W-CTX_W-1 -: 6];
+    win_ctx_slot_n   <= ~next_window[WIN_W-1 -: CTX_W];
+    win_index_slot_n <= ~next_window[WIN_W-CTX_W-1 -: 6];
     win_ctx_hot  <= CONTEXTS'(1) << next_window[WIN_W-1 -: CTX_W];
   end
 
