@@ -353,7 +353,21 @@ status-only FRAGLIMIT record and put in discard, as at the fragment limit, if th
 
 The first condition is the memory plan's limit: records of 16 bits and payload macros
 without a write mask keep no byte counts, so the partly present granules of a context
-must fit in its slots. A granule needs a slot only where a final fragment ends inside it,
+must fit in its slots. Keeping the state of every granule in flops instead would cost, per
+lane of 2,048 granules,
+
+- under first and last, the present bytes of each granule (3 bits), 6,144 flops,
+- under BSD and Linux, also the record owner's bytes (3 bits) and whether the owner of the
+  next granule's byte 0 holds the granule's last byte (1 bit, the Linux anchor), 14,336
+  flops,
+- under BSD-right, the start of each owner of each byte, since a granule can hold eight
+  owners with eight starts (final fragments that end at each of its bytes, each starting
+  a granule earlier than the one before) and every later window compares its start with
+  each of them, up to 64 bits per granule, 131,072 bits.
+
+The lane's clock tree reaches about 17,500 clock pins in all (lane run 25), and the two
+ownership macros hold 32,768 bits, so none of these fits the plan's cell and macro
+counts, and the limit stays a listed miss. A granule needs a slot only where a final fragment ends inside it,
 so a datagram meets this condition only with five or more final fragments that end in
 different granules. Under BSD, BSD-right and Linux a window that ends inside a whole
 granule with one owner needs a slot only when it takes the owner's bytes, which the
