@@ -38,8 +38,7 @@ module aligner #(
   output logic [11:0]         win_end,
   output logic [CTX_W-1:0]    win_ctx_copy,
   output logic [5:0]          win_index_copy,
-  output logic [CTX_W-1:0]    win_ctx_slot,
-  output logic [5:0]          win_index_slot,
+  output logic [5:0]          win_index_gray,
 
   output logic [CONTEXTS-1:0] busy
 );
@@ -238,9 +237,10 @@ module aligner #(
   // A window goes to the window register when it is free or taken, and otherwise to the skid
   // register, which the window register takes next. The window's context and index drive the
   // granule map's selects, and the context is also kept one-hot for the map's row selects. A
-  // copy of both feeds the ownership unit (its issue stage and its row compares), and another
-  // the granule map's slot lookup, so that each drives logic in one part of the lane. Yosys
-  // merges equal registers despite keep, so the copies hold the inverted values.
+  // copy of both feeds the ownership unit (its issue stage and its row compares), and a Gray
+  // copy of the index the granule map's slot lookup, so that each drives logic in one part of
+  // the lane. Yosys merges equal registers despite keep, so the copies hold other codes: the
+  // ownership unit's are inverted.
   localparam int WIN_W = CTX_W + 6 + 4 + 256 + 8 + 8 + 1 + 1 + 1 + 1 + 1 + 12;
 
   logic [WIN_W-1:0] new_window;
@@ -278,15 +278,13 @@ module aligner #(
     skid_window <= new_window;
   end
 
-  (* keep *) logic [CTX_W-1:0] win_ctx_own_n;
-  (* keep *) logic [5:0]       win_index_own_n;
-  (* keep *) logic [CTX_W-1:0] win_ctx_slot_n;
-  (* keep *) logic [5:0]       win_index_slot_n;
+  logic [CTX_W-1:0] win_ctx_own_n;
+  logic [5:0]       win_index_own_n;
+  logic [5:0]       next_index;
 
+  assign next_index     = next_window[WIN_W-CTX_W-1 -: 6];
   assign win_ctx_copy   = ~win_ctx_own_n;
   assign win_index_copy = ~win_index_own_n;
-  assign win_ctx_slot   = ~win_ctx_slot_n;
-  assign win_index_slot = ~win_index_slot_n;
 
   clock_gate u_window_gate (
     .clk         (clk),
@@ -298,10 +296,9 @@ module aligner #(
   always_ff @(posedge win_clk) begin
     {win_ctx, win_index, win_mask, win_data, win_start, win_tag,
      win_first, win_head, win_last, win_final, win_spec, win_end} <= next_window;
-    win_ctx_own_n    <= ~next_window[WIN_W-1 -: CTX_W];
-    win_index_own_n  <= ~next_window[WIN_W-CTX_W-1 -: 6];
-    win_ctx_slot_n   <= ~next_window[WIN_W-1 -: CTX_W];
-    win_index_slot_n <= ~next_window[WIN_W-CTX_W-1 -: 6];
+    win_ctx_own_n   <= ~next_window[WIN_W-1 -: CTX_W];
+    win_index_own_n <= ~next_index;
+    win_index_gray  <= next_index ^ (next_index >> 1);
     win_ctx_hot  <= CONTEXTS'(1) << next_window[WIN_W-1 -: CTX_W];
   end
 

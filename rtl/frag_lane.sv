@@ -236,8 +236,7 @@ module frag_lane #(
   logic [5:0]          win_index;
   logic [CTX_W-1:0]    win_ctx_own;
   logic [5:0]          win_index_own;
-  logic [CTX_W-1:0]    win_ctx_slot;
-  logic [5:0]          win_index_slot;
+  logic [5:0]          win_index_gray;
   logic [3:0]          win_mask;
   logic [255:0]        win_data;
   logic [7:0]          win_start;
@@ -284,8 +283,7 @@ module frag_lane #(
     .win_end      (win_end),
     .win_ctx_copy   (win_ctx_own),
     .win_index_copy (win_index_own),
-    .win_ctx_slot   (win_ctx_slot),
-    .win_index_slot (win_index_slot),
+    .win_index_gray (win_index_gray),
     .busy         (aligner_busy)
   );
 
@@ -343,8 +341,7 @@ module frag_lane #(
     .win_ctx            (win_ctx),
     .win_ctx_hot        (win_ctx_hot),
     .win_index          (win_index),
-    .slot_ctx           (win_ctx_slot),
-    .slot_index         (win_index_slot),
+    .win_index_gray     (win_index_gray),
     .win_mask           (win_mask),
     .win_start          (win_start),
     .win_first          (win_first),

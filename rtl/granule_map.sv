@@ -23,8 +23,7 @@ module granule_map #(
   input  logic [CTX_W-1:0]    win_ctx,
   input  logic [CONTEXTS-1:0] win_ctx_hot,   // win_ctx one-hot, from registers of its own
   input  logic [5:0]          win_index,
-  input  logic [CTX_W-1:0]    slot_ctx,      // copies of win_ctx and win_index for the slot lookup
-  input  logic [5:0]          slot_index,
+  input  logic [5:0]          win_index_gray,   // Gray copy of win_index for the slot lookup
   input  logic [3:0]          win_mask,
   input  logic [7:0]          win_start,
   input  logic                win_first,
@@ -134,7 +133,7 @@ module granule_map #(
   always_ff @(posedge clk) begin
     if (rst_n && win_valid) begin
       assert (win_ctx_hot == CONTEXTS'(1) << win_ctx);
-      assert (slot_ctx == win_ctx && slot_index == win_index);
+      assert (win_index_gray == (win_index ^ (win_index >> 1)));
     end
   end
 
@@ -192,14 +191,14 @@ module granule_map #(
     logic       second_before;
     logic       third_before;
 
-    assign valid         = slot_valid[slot_ctx][i];
-    assign granule       = slot_granule[slot_ctx][i];
-    assign present_count = 4'(slot_present[slot_ctx][i]) + 4'd1;
-    assign owned_count   = 4'(slot_owned[slot_ctx][i]) + 4'd1;
-    assign split_count   = 4'(slot_split[slot_ctx][i]) + 4'd1;
-    assign first_before  = slot_first[slot_ctx][i] <= win_start;
-    assign second_before = slot_start[slot_ctx][i] <= win_start;
-    assign third_before  = slot_tag[slot_ctx][i] <= win_start;
+    assign valid         = slot_valid[win_ctx][i];
+    assign granule       = slot_granule[win_ctx][i];
+    assign present_count = 4'(slot_present[win_ctx][i]) + 4'd1;
+    assign owned_count   = 4'(slot_owned[win_ctx][i]) + 4'd1;
+    assign split_count   = 4'(slot_split[win_ctx][i]) + 4'd1;
+    assign first_before  = slot_first[win_ctx][i] <= win_start;
+    assign second_before = slot_start[win_ctx][i] <= win_start;
+    assign third_before  = slot_tag[win_ctx][i] <= win_start;
 
     // The compares are made for every context and selected by the one-hot context, which
     // keeps the context select after them on the way to the issue enables.
@@ -207,7 +206,10 @@ module granule_map #(
     logic [CONTEXTS-1:0] before_each;
 
     for (genvar c = 0; c < CONTEXTS; c++) begin : g_each
-      assign window_each[c] = slot_valid[c][i] && slot_granule[c][i][7:2] == slot_index;
+      logic [5:0] window_gray;
+
+      assign window_gray    = slot_granule[c][i][7:2] ^ (slot_granule[c][i][7:2] >> 1);
+      assign window_each[c] = slot_valid[c][i] && window_gray == win_index_gray;
       assign before_each[c] = slot_valid[c][i] && slot_granule[c][i] == before_start;
     end
 
@@ -216,7 +218,7 @@ module granule_map #(
     assign hit[i]         = in_window[i] && win_mask[granule[1:0]];
     assign hit_partial[i] = hit[i] && partial && granule[1:0] == partial_position;
     assign at_before[i]   = |(before_each & win_ctx_hot) && win_first && win_start != 8'd0;
-    assign busy_slot[i]   = slot_pending[slot_ctx][i] && (hit[i] || at_before[i]);
+    assign busy_slot[i]   = slot_pending[win_ctx][i] && (hit[i] || at_before[i]);
     assign end_count      = hit_partial[i] ? 4'(partial_last) + 4'd1 : 4'd8;
 
     // BSD-RIGHT OWNER COUNT
@@ -234,11 +236,11 @@ module granule_map #(
 
     always_comb begin
       if (end_count < owned_count) begin
-        after_start = slot_first[slot_ctx][i];
+        after_start = slot_first[win_ctx][i];
       end else if (has_second && end_count < split_count) begin
-        after_start = slot_start[slot_ctx][i];
+        after_start = slot_start[win_ctx][i];
       end else begin
-        after_start = slot_tag[slot_ctx][i];
+        after_start = slot_tag[win_ctx][i];
       end
     end
 
@@ -299,9 +301,9 @@ module granule_map #(
     assign limit_slot[i] = staged_hit && staged_end > taken_from
                         && 3'(kept_before) + 3'(kept_after) - 3'(joined) > 3'd2;
 
-    assign issue_slot_present[i]      = slot_present[slot_ctx][i];
-    assign issue_slot_owned[i]        = slot_owned[slot_ctx][i];
-    assign issue_slot_split[i]        = slot_split[slot_ctx][i];
+    assign issue_slot_present[i]      = slot_present[win_ctx][i];
+    assign issue_slot_owned[i]        = slot_owned[win_ctx][i];
+    assign issue_slot_split[i]        = slot_split[win_ctx][i];
     assign issue_slot_before[i]       = second_before;
     assign issue_slot_third_before[i] = third_before;
   end
@@ -312,7 +314,7 @@ module granule_map #(
     slot_map = 4'b0000;
     for (int i = 0; i < SLOTS; i++) begin
       if (in_window[i]) begin
-        slot_map[slot_granule[slot_ctx][i][1:0]] = 1'b1;
+        slot_map[slot_granule[win_ctx][i][1:0]] = 1'b1;
       end
     end
   end
@@ -322,7 +324,7 @@ module granule_map #(
   always_comb begin
     prev_tag = 8'd0;
     for (int i = 0; i < SLOTS; i++) begin
-      prev_tag |= at_before[i] ? slot_tag[slot_ctx][i] : 8'd0;
+      prev_tag |= at_before[i] ? slot_tag[win_ctx][i] : 8'd0;
     end
   end
 
@@ -360,7 +362,7 @@ module granule_map #(
   always_comb begin
     any_pending = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
-      any_pending |= slot_pending[slot_ctx][i];
+      any_pending |= slot_pending[win_ctx][i];
     end
   end
 
@@ -438,7 +440,7 @@ module granule_map #(
   assign issue_slot_update = issue_slot_hit | take_slot;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_issue_slot
-    assign issue_slot_position[i] = take_slot[i] ? partial_position : slot_granule[slot_ctx][i][1:0];
+    assign issue_slot_position[i] = take_slot[i] ? partial_position : slot_granule[win_ctx][i][1:0];
     assign issue_slot_last[i]     = (take_slot[i] || hit_partial[i]) ? partial_last : 3'd7;
   end
 

@@ -30,7 +30,15 @@ set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[ingress_region]]
 $blockage setMaxDensity $::env(LANE_INGRESS_DENSITY)
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(LANE_PLACE_DENSITY) \
+set place_args {}
+if {$::env(LANE_PLACE_ROUTABILITY)} {
+  foreach {layer adjustment} $::env(LANE_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_routing_layers -signal $::env(LANE_MIN_ROUTING_LAYER)-$::env(LANE_MAX_ROUTING_LAYER)
+  lappend place_args -routability_driven
+}
+global_placement -timing_driven {*}$place_args -density $::env(LANE_PLACE_DENSITY) \
   -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $blockage
 write_db $build/4_1_global_place.odb
