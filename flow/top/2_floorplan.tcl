@@ -353,8 +353,10 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # input budget (read slot, pop, valid and the sent flags) are fenced at the
 # core's edge beside its pin, with the synchronizer that gates m_axis_tvalid in
 # reset. The synchronizer that gates s_axis_tready is fenced beside that pin.
+# On the 1,098.8 um die the placer diverged (GPL-0305) inside the egress fence
+# of 8.1 x 2.7 um, so both fences are 20 rows tall.
 set pin_fence_width 8.1
-set pin_fence_height 2.7
+set pin_fence_height 5.4
 set egress_port [registers_reached [list [[$block findBTerm m_axis_tready] getNet]]]
 lappend egress_port [$block findInst u_egress_merge.u_port_sync.stage1_reg] \
   [$block findInst u_egress_merge.port_rst_n_reg]
