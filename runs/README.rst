@@ -392,6 +392,14 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 (8,061 after the first pass)
      - not run
      - 69,237 instances, 6,956 hold buffers after the tree
+   * - top 25 (`floorplan and placement on the 248.5 um lane <top_25_new_die.rst>`__, on lane run 26's placed views)
+     - placement and early checks, die 1098.8 x 374.8 um
+     - -26.0 ps (placement)
+     - -0.05 ns
+     - +10.2 ps
+     - not run
+     - not run
+     - 55,730 cells, 67% utilization with the lanes
    * - top back 05 (`first routed top <top_back_05_first_routed_top.rst>`__)
      - detailed route, fill, extraction and GDS, run 24's placement, lane views of lane route 02
      - -108.6 ps (extracted, flow's report)
@@ -584,6 +592,14 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 (global route at 759df5d, 41.32% usage, and at e94d47b, 40.18%)
      - not run
      - 58,404 cells at synthesis (759df5d), 61,535 (0dc9319); 63,599 after placement, 1.6% SLVT (0dc9319); 52.91% starting utilization at 248.5 um (5be67ac)
+   * - lane 26 (`copies of the window index, to the global route <lane_26_window_copies.rst>`__, 1ee22ab)
+     - global route
+     - -49.5 ps (placement), -85.5 ps (tree), -760.2 ps (global route)
+     - -23.2 ns, -44.1 ns, -568.6 ns
+     - -0.1 ps (FF, tree); -41.8 ps (FF, global route)
+     - 0 (global route), nets detoured about four times their length
+     - not run
+     - 62,268 cells at synthesis, 75,729 after the global route, 12.8% SLVT, 53.15% starting utilization
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps
