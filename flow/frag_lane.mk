@@ -38,7 +38,8 @@ LANE_COLUMNS := trie payload01 ownership payload23
 # PLACEMENT
 LANE_PLACE_DENSITY := 0.65
 # Routability-driven global placement, with the global route's layer
-# adjustments, spreads cells where the router would detour (lane run 27).
+# adjustments, gained 48 ps at placement on lane run 27 but lost 26 ps at
+# the global route, so it is off.
 LANE_PLACE_ROUTABILITY := 0
 LANE_PLACE_REPAIR_TIMING := 1
 LANE_SCAN_STITCH := 1

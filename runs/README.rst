@@ -600,6 +600,22 @@ with ideal clocks before the tree. Columns that a run did not reach are marked a
      - 0 (global route), nets detoured about four times their length
      - not run
      - 62,268 cells at synthesis, 75,729 after the global route, 12.8% SLVT, 53.15% starting utilization
+   * - lane 27a (`separate copy registers <lane_27_gray_copy.rst>`__, d57a96b)
+     - global route
+     - -87.3 ps (placement), -122.2 ps (tree), -290.3 ps (global route)
+     - -76.1 ns, -168.0 ns, -342.5 ns
+     - -11.8 ps (FF, global route)
+     - 0
+     - not run
+     - 62,060 cells at synthesis, 75,998 after the global route, 13.0% SLVT, 53.19% starting utilization
+   * - lane 27b (`separate copy registers, routability-driven placement <lane_27_gray_copy.rst>`__, d57a96b)
+     - global route
+     - -39.0 ps (placement), -158.3 ps (tree), -316.3 ps (global route)
+     - -5.2 ns, -102.2 ns, -465.6 ns
+     - -7.3 ps (FF, global route)
+     - 0
+     - not run
+     - 75,665 cells after the global route, 14.4% SLVT
    * - top back 08 (`an ECO round on the routed top <top_back_08_eco.rst>`__)
      - ECO, whole route, threshold-voltage round, final stage and GDS on lane run 17's views
      - -87.7 ps
