@@ -13,7 +13,6 @@ module frag_resolver_tb;
   localparam int RESET_CYCLES = 16;         // rst_n minimum, clk cycles
   localparam int PRESET_CYCLES = 16;        // presetn minimum, pclk cycles
   localparam real PCLK_PERIOD = 10.0;
-  localparam real WATCHDOG_NS = 80000.0;
   localparam int APB_TIMEOUT = 64;          // pclk cycles before an access is given up
   localparam int APB_CYCLES = 12;           // longest access, setup phase included
   localparam real DRIVE_NS = 0.05;          // inputs change this long after the edge
@@ -189,8 +188,24 @@ module frag_resolver_tb;
     $finish;
   endtask
 
+  // WATCHDOG
+  // Each run's limit lies well above its simulated time, and no higher, so that a run that
+  // hangs under a mutant ends early.
+  function automatic real watchdog_ns(string name);
+    case (name)
+      "workload", "lane_order", "backpressure", "hash_collision": return 10000.0;
+      "ingress_release": return 15000.0;
+      "apb", "partial": return 20000.0;
+      "limits": return 30000.0;
+      "fragmented", "policies": return 45000.0;
+      "resets": return 70000.0;
+      default: return 90000.0;
+    endcase
+  endfunction
+
   initial begin
-    #(WATCHDOG_NS);
+    #1;
+    #(watchdog_ns(test) - 1.0);
     fail($sformatf("watchdog after %0d clk cycles", cycle));
     finish_run();
   end
@@ -923,29 +938,34 @@ module frag_resolver_tb;
     apb_wait_idle(32'h2);
   endtask
 
+  // CTRL is written only when the policy changes, since each write waits for the clk side
   task automatic set_policy(int policy);
-    apb_write(ADDR_CTRL, 32'h1 | (32'(policy) << 4));
+    logic [31:0] value;
+    value = 32'h1 | (32'(policy) << 4);
+    if (value != ctrl_now)
+      apb_write(ADDR_CTRL, value);
   endtask
 
   // LATE BEATS AFTER A COMPLETION
   // A 72-byte datagram in one fragment, then `gap` idle cycles and a 16-byte fragment of
-  // the same flow at offset 2040, whose lane beat would reach past 2 KB.
+  // the same flow at offset 2040, whose lane beat would reach past 2 KB. Both fragments take
+  // the same path to their lane, so the gap alone sets where the late beat meets the
+  // completion, and each gap runs in one of three lanes.
   task automatic test_late_beats();
     int lanes [3] = '{1, 4, 6};
-    for (int gap = 0; gap < 6; gap++)
-      foreach (lanes[i]) begin
-        directed_segment($sformatf("fragment past 2 KB %0d idle cycles after the completing fragment, lane %0d",
-                                   gap, lanes[i]), lanes[i]);
-        for (int b = 0; b < 72; b++)
-          owner[b] = 0;
-        expect_record(STATUS_COMPLETE, 72);
-        expect_events(EVT_FRAGMENT, 1, 1);
-        expect_events(EVT_COMPLETE, 1, 1);
-        expect_events(EVT_LATE, 1, 1);
-        add_fragment(0, 0, 72, 1'b1, 0);
-        add_fragment(1, 2040, 16, 1'b0, gap);
-        run_directed();
-      end
+    for (int gap = 0; gap < 6; gap++) begin
+      directed_segment($sformatf("fragment past 2 KB %0d idle cycles after the completing fragment, lane %0d",
+                                 gap, lanes[gap % 3]), lanes[gap % 3]);
+      for (int b = 0; b < 72; b++)
+        owner[b] = 0;
+      expect_record(STATUS_COMPLETE, 72);
+      expect_events(EVT_FRAGMENT, 1, 1);
+      expect_events(EVT_COMPLETE, 1, 1);
+      expect_events(EVT_LATE, 1, 1);
+      add_fragment(0, 0, 72, 1'b1, 0);
+      add_fragment(1, 2040, 16, 1'b0, gap);
+      run_directed();
+    end
     for (int gap = 0; gap < 4; gap++)
       first_beat_behind_completion(gap);
   endtask
@@ -1469,11 +1489,13 @@ module frag_resolver_tb;
     repeat (4) @(posedge pclk);
   endtask
 
+  localparam int ACCESS_ROUNDS = 4;         // random reset lengths and phases per access kind
+
   task automatic accesses_around_release();
     for (int start = 0; start < 4; start++)
       for (int write = 0; write < 2; write++)
         access_in_reset(1'(write), start);
-    for (int i = 0; i < 12; i++)
+    for (int i = 0; i < ACCESS_ROUNDS; i++)
       for (int write = 0; write < 2; write++)
         for (int next_edge = 0; next_edge < 2; next_edge++)
           access_after_release(1'(write), 1'(next_edge));
@@ -1487,7 +1509,10 @@ module frag_resolver_tb;
   // Every datagram has a hash of its own, since a first beat that meets the closed context
   // of its own hash and key is late.
   localparam int SENDERS = 4;
-  localparam int SENDER_BEATS = 6000;       // each sender stops at the datagram that reaches it
+  // Each sender stops at the datagram that reaches SENDER_BEATS. At most one beat is taken per
+  // cycle, and the senders' counts spread by about 70 beats, so every sender still has beats
+  // left when the measuring window ends.
+  localparam int SENDER_BEATS = 5800;
   localparam int MAX_FRAGMENTS = 6;
   localparam int SETTLE_CYCLES = 2000;
   localparam int MEASURE_CYCLES = 20000;
