@@ -1150,16 +1150,13 @@ module frag_resolver_tb;
                  STATUS_COMPLETE, "4444444400000000000011111111111133333333", 2, -1, 2);
     partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,20)F [8,22)F [0,22)F",
                  STATUS_COMPLETE, "2222222211111111000011", 2, -1, 2);
-    // the same second owner against a fragment that covers the whole granule, in every lane
-    for (int lane = 0; lane < 8; lane++)
-      partial_case("BSD-right", POLICY_BSD_RIGHT, "[16,20)F [8,22)F [0,24)F",
-                   STATUS_COMPLETE, "222222221111111100001122", 2, -1, lane);
 
     limit_inside_fragment();
     closes_in_every_context();
     write_walk_chain();
     slot_behind_walk();
     second_owner_after_stall();
+    earlier_second_owner_after_stall();
     window_beside_walk();
     apb_write(ADDR_TIMEOUT, PARTIAL_TIMEOUT);
 
@@ -1174,6 +1171,12 @@ module frag_resolver_tb;
                  STATUS_COMPLETE, "3333333322222222000000", 2, -1);
     partial_case("last", POLICY_LAST, "[8,14)F [8,12)F [16,20)F [0,16)",
                  STATUS_COMPLETE, "33333333333333332222", 2, -1);
+
+    // Under BSD [32,56) leaves bytes 32 to 35 of granule 4 to [32,36) and takes 36 to 39 as
+    // its second owner, in the fourth slot. [32,40) then keeps the record owner's bytes and
+    // takes the second owner's, since that owner now starts at byte 36.
+    partial_case("BSD", POLICY_BSD, "[8,12)F [16,20)F [24,28)F [32,36)F [32,56)F [32,40) [0,32)",
+                 STATUS_COMPLETE, "66666666666666666666666666666666333355554444444444444444", 3, -1, 5);
   endtask
 
   // A node word for every lane, with only the TRIE_DATA registers that change written.
@@ -1407,6 +1410,42 @@ module frag_resolver_tb;
     expect_events(EVT_FRAGMENT, 60, 60);
     expect_events(EVT_COMPLETE, 30, 30);
     expect_events(EVT_OVERLAP, 30, 30);
+    run_directed();
+  endtask
+
+  // Under BSD-right, A = [16,20) keeps bytes 16 to 19 against B = [8,22), which starts
+  // before it, and B owns bytes 20 and 21 of granule 2 as the second owner. N = [0,24) starts
+  // before both and keeps neither, so it takes only bytes 0 to 7, 22 and 23. Just ahead of N
+  // an IPv6 datagram on the 16-level chain sends [0,32) and then [0,32 * windows)F, whose
+  // first window overlaps and waits in the ownership stage for the walk. N's window queues
+  // behind that datagram's windows and follows them through the ownership stage as they
+  // write its banks.
+  task automatic earlier_second_owner_after_stall();
+    int slotted;
+    int ahead;
+    set_policy(POLICY_BSD_RIGHT);
+    directed_segment("BSD-right second owner with an earlier start after an ownership stall, lane 0", 0);
+    for (int windows = 2; windows <= 3; windows++)
+      for (int gap = 0; gap < 3; gap++) begin
+        slotted = windows == 2 && gap == 0 ? 0 : directed_flow(0);
+        ahead = directed_flow(0, 1'b1);
+        use_flow(slotted);
+        add_fragment(0, 16, 4, 1'b1, 60);
+        add_fragment(1, 8, 14, 1'b1, 0);
+        use_flow(ahead);
+        add_fragment(0, 0, 32, 1'b0, 30);
+        add_fragment(1, 0, 32 * windows, 1'b1, 0);
+        for (int b = 0; b < 32 * windows; b++)
+          owner[b] = 1;
+        expect_record(STATUS_COMPLETE, 32 * windows);
+        use_flow(slotted);
+        add_fragment(2, 0, 24, 1'b1, gap);
+        owners_from("222222221111111100001122");
+        expect_record(STATUS_COMPLETE, 24);
+      end
+    expect_events(EVT_FRAGMENT, 30, 30);
+    expect_events(EVT_COMPLETE, 12, 12);
+    expect_events(EVT_OVERLAP, 18, 18);
     run_directed();
   endtask
 
