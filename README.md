@@ -64,7 +64,7 @@ figures at c4fb341 and 20988c2 are of the earlier RTL and the 126.9 um lane.
 | target | specification | measured | run (commit) | state |
 |---|---|---|---|---|
 | setup at SS, 5% OCV, 27 ps uncertainty | 889 ps period | lane +15.2 ps (sign-off); top +11.5 ps (sign-off); over both levels +0.7 ps (project's flat timing, an ingress input); present RTL: lane -87.3 ps at placement, -122.2 ps after the tree and -290.3 ps after the global route (flow's report), not routed in detail; top -26.0 ps at placement on placed lane views (flow's report); RTL with two slots: lane +15.0 ps after the ECO's repair on the extracted detailed route, before the run was lost | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 27a (d57a96b), top run 25 (6447c98 on lane run 26's views), lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL |
-| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; RTL with two slots: lane +5.3 ps at FF after the ECO's repair (flow's report); present RTL not past placement | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (5c6679b, 11a4674) | met on the earlier RTL; open on the present RTL (not signed off) |
+| hold at FF and SS | no negative slack | lane +5.0 ps at FF; top +5.0 ps at FF, +10.8 ps at TT, +18.0 ps at SS; flat timing +5.0 ps at FF in func and in shift, +18.0 ps at SS in both; RTL with two slots: lane +5.3 ps at FF after the ECO's repair (flow's report); present RTL: lane -11.8 ps at FF after the global route (flow's report, before any ECO) | lane sign-off 10 (c4fb341), top sign-off 13 (20988c2 with c4fb341); lane run 24 (5c6679b, 11a4674), lane run 27a (d57a96b) | met on the earlier RTL; open on the present RTL (not signed off) |
 | ingress throughput, four lanes, random order | at least 0.99 beats per cycle | 0.9956 (RTL; 0.9967 at 5c6679b with two slots, 0.9972 at 3d86676 before the aligner's skid register) | top bench, workload run (CI at 6f912db) | met; below the earlier figures (see the open items) |
 | ingress throughput, four lanes, datagrams of 2 to 6 fragments in random order | at least 0.99 beats per cycle | 0.9937 (RTL) | top bench, fragmented run (CI at 6f912db) | met |
 | lane throughput | at least 0.5 lane beats per cycle | 0.8333 (RTL) | lane bench, workload run (CI at 6f912db) | met |
