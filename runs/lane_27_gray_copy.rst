@@ -79,5 +79,15 @@ Registering the selected context's slot fields when the window register loads, w
 slot writes of that cycle bypassed, takes the select out of the cycle. And the global
 route stage repairs slew and capacitance before its last whole route, whose new routes are
 not repaired again, which is how weak cells end up on long wires (27b, and lane run 26's
-``net10440``). Neither change was made or run. Detailed route, ECO, views and sign-off were
-not run.
+``net10440``). A trial from 27a's global-route database, with a scratch script outside the
+flow, ran ``repair_design``, an incremental route and ``detailed_placement`` once more:
+
+.. code-block:: text
+
+    trial_before SS: worst setup slack -290.3 ps, TNS -342513.5 ps, worst hold slack 7.1 ps
+    trial_after SS: worst setup slack -257.2 ps, TNS -314158.2 ps, worst hold slack 7.1 ps
+    trial_after FF: worst setup slack 143.3 ps, TNS 0.0 ps, worst hold slack -27.0 ps
+
+It gains 33 ps of setup and loses 15 ps of hold at FF, which hold repair would take back,
+so the context select is the larger cause. Neither change is in the flow or the RTL yet.
+Detailed route, ECO, views and sign-off were not run.
